@@ -8,7 +8,7 @@ PLATFORM := build/platform
 RTL := $(sort $(wildcard rtl/*.sv))
 
 PLATFORM_FILES := $(addprefix $(PLATFORM)/,platform.tcl dont_use.tcl rc.tcl layers.tcl cells.txt clock_cells.txt physical_cells.txt)
-OPEN_FILES := flow/lib/open.tcl flow/jmd/setup.tcl $(PLATFORM_FILES)
+OPEN_FILES := flow/lib/open.tcl flow/jmd/setup.tcl flow/jmd/rc_fit.tcl flow/jmd/margins.tcl $(PLATFORM_FILES)
 SDC_FILES := $(addprefix constraints/,jmd_flow.sdc jmd_common.sdc jmd_board.sdc jmd_ports.sdc jmd_resets.sdc)
 
 OPENROAD := openroad -exit -no_init -no_splash -threads 4
@@ -67,6 +67,7 @@ clean:
 SIGNOFF_OUT := build/signoff/jmd
 OWN_CHECKS = \
 	"python3 model/check_model.py" \
+	"python3 scripts/power_sources.py --check --vsrc $(BUILD)" \
 	"PLACED_DB=$(BUILD)/final.odb $(OPENROAD) flow/check_floorplan.tcl" \
 	"python3 scripts/scan_shift.py $(BUILD)/final.odb" \
 	"python3 scripts/reset_sim.py $(BUILD)/final.odb" \
@@ -77,7 +78,7 @@ OWN_CHECKS = \
 	"python3 scripts/stage_margins.py --report $(SIGNOFF_OUT)/report.json"
 
 .PHONY: signoff own-checks
-signoff: gds views
+signoff: gds views ir-floorplan
 	@mkdir -p $(LOGS)
 	signoff run signoff/jmd.toml -j 8 --out $(SIGNOFF_OUT) > $(LOGS)/signoff.log 2>&1; status=$$?; \
 	  tail -3 $(LOGS)/signoff.log; \

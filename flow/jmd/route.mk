@@ -4,7 +4,7 @@ ROUTE_THREADS ?= 14
 ROUTE_OPENROAD := ROUTE_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -no_splash -threads $(ROUTE_THREADS)
 
 $(BUILD)/6_cts.stamp: $(BUILD)/5_place.odb FORCE
-	$(call stamp,$(BUILD)/5_place.odb flow/lib/cts.tcl $(OPEN_FILES) $(SDC_FILES),openroad -version)
+	$(call stamp,$(BUILD)/5_place.odb flow/lib/cts.tcl flow/lib/fanout.tcl $(OPEN_FILES) $(SDC_FILES),openroad -version)
 
 $(BUILD)/6_cts.odb: $(BUILD)/6_cts.stamp
 	$(call openroad_stage,6_cts,flow/lib/cts.tcl)
@@ -31,15 +31,13 @@ $(BUILD)/9_eco.odb: $(BUILD)/9_eco.stamp
 	$(ROUTE_OPENROAD) flow/lib/eco.tcl > $(LOGS)/9_eco.log 2>&1 || { tail -20 $(LOGS)/9_eco.log; exit 1; }
 	@touch $@
 
-# The ECO stage stops in repair_timing on the routed database (RSZ-0074,
-# the resizer builds its estimates from global-route guides that no longer
-# match the routed nets), so the finished database is made from the
-# detailed route until that is solved. make eco runs the stage alone.
-$(BUILD)/final.stamp: $(BUILD)/8_droute.odb FORCE
-	$(call stamp,$(BUILD)/8_droute.odb flow/lib/final.tcl $(OPEN_FILES),openroad -version)
+# The finished database is the ECO stage's: fill, supply connections and
+# the pictures on the repaired, routed block.
+$(BUILD)/final.stamp: $(BUILD)/9_eco.odb FORCE
+	$(call stamp,$(BUILD)/9_eco.odb flow/lib/final.tcl $(OPEN_FILES),openroad -version)
 
 $(BUILD)/final.odb: $(BUILD)/final.stamp
-	FINAL_FROM=8_droute $(OPENROAD) flow/lib/final.tcl > $(LOGS)/final.log 2>&1 || { tail -20 $(LOGS)/final.log; exit 1; }
+	FINAL_FROM=9_eco $(OPENROAD) flow/lib/final.tcl > $(LOGS)/final.log 2>&1 || { tail -20 $(LOGS)/final.log; exit 1; }
 	@touch $@
 
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/lib/stream.sh

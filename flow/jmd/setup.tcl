@@ -1,6 +1,8 @@
 set design jmd
-set build_dir build/jmd
-set report_dir build/jmd/reports
+# JMD_BUILD moves a trial run's databases and reports out of the flow's own
+# folder; make leaves it unset.
+set build_dir [expr {[info exists ::env(JMD_BUILD)] ? $::env(JMD_BUILD) : "build/jmd"}]
+set report_dir $build_dir/reports
 set platform_dir build/platform
 
 set core_period 1176

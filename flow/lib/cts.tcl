@@ -19,15 +19,19 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 
-# Clock gates are cloned until none drives more than 16 flops, each clone
+# Clock gates are cloned until none drives more than 12 flops, each clone
 # beside its group and strong enough to drive it without a tree of its own.
 # Left whole, a gate with a thousand flops got a subtree four levels deep
 # below the gate tree, and latencies at the flops spread from 145 to 620 ps
 # at SS. The tree is then built only on the two clock ports' nets, so that
 # each gate sits at a leaf and its flops follow one gate delay behind the
 # ungated ones.
-set gate_group 16
-set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+#
+# Groups of 16 on ICGx3 left 79 clock pins over the 60 ps slew limit at TT,
+# worst 90 ps on a group of 16 flops and 22.6 fF (run 004). Groups of 12 on
+# ICGx5 take the load down by a quarter and the drive up by two thirds.
+set gate_group 12
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
 source flow/lib/fanout.tcl
 set clones 0
 foreach gate [$block getInsts] {
@@ -36,8 +40,7 @@ foreach gate [$block getInsts] {
   set pins {}
   foreach iterm [$gated getITerms] {
     if {![$iterm isInputSignal]} continue
-    set box [[$iterm getInst] getBBox]
-    lappend pins [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lappend pins [pin_at $iterm]
   }
   $gate swapMaster $gate_master
   if {[llength $pins] <= $gate_group} continue
@@ -58,17 +61,7 @@ foreach gate [$block getInsts] {
       incr clones
     }
     incr index
-    set x 0
-    set y 0
-    foreach pin $group {
-      lassign $pin iterm pin_x pin_y
-      $iterm disconnect
-      $iterm connect $net
-      incr x $pin_x
-      incr y $pin_y
-    }
-    $clone setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-    $clone setPlacementStatus PLACED
+    move_group $group $net $clone
   }
 }
 puts "$clones clock gate clones"
@@ -108,11 +101,47 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 elapsed clock_tree
 
-# Each SRAM takes the net that feeds the core_clk leaf buffer nearest its
-# clock pin, one buffer ahead of the flops around it. That leaves the SRAM
-# about a buffer delay early, which its 50 ps input hold needs more than its
-# reads do. Leaves behind clock gates, and those of the tree that feeds the
-# gates, are passed over.
+# Registers that no clock gate drives sit on the leaf nets beside the gates,
+# so they ran a gate delay ahead of the gated ones: 33 of 220 core_clk port
+# registers lay 39 to 59 ps ahead of the mean insertion at SS (run 004). On
+# each core_clk leaf, the ungated registers get a delay buffer of their own,
+# for groups of at most 12 by location, so that they too sit one cell below
+# the leaf.
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set delay_buffers 0
+set delayed_registers 0
+foreach leaf [$block getInsts] {
+  if {![string match clkbuf_leaf_*_core_clk [$leaf getName]]} continue
+  set leaf_net [[$leaf findITerm Y] getNet]
+  set pins {}
+  foreach iterm [$leaf_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![string match SDF* $master] && ![string match DFF* $master]} continue
+    lappend pins [pin_at $iterm]
+  }
+  if {[llength $pins] == 0} continue
+  foreach group [split_by_location $pins $gate_group] {
+    set buffer [odb::dbInst_create $block $delay_master clkdelay_$delay_buffers]
+    set net [odb::dbNet_create $block clkdelay_net_$delay_buffers]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $leaf_net
+    [$buffer findITerm Y] connect $net
+    move_group $group $net $buffer
+    incr delayed_registers [llength $group]
+    incr delay_buffers
+  }
+}
+global_connect
+puts "$delayed_registers ungated core_clk registers behind $delay_buffers delay buffers"
+estimate_parasitics -placement
+elapsed ungated_delay
+
+# Each SRAM takes the output net of the core_clk leaf buffer nearest its
+# clock pin, one cell ahead of the flops around it, which hang below the
+# leaf's delay buffers or clock gates. That leaves the SRAM about a buffer
+# delay early, which its 50 ps input hold needs more than its reads do. Only
+# leaves that carry ungated registers of the SRAM's own tree are taken.
 proc tree_root {net} {
   for {set depth 0} {$depth < 16} {incr depth} {
     set driver ""
@@ -142,7 +171,7 @@ foreach {iterm net} $macro_clocks {
     if {[tree_root [[$leaf findITerm A] getNet]] ne $net} continue
     set drives_flops 0
     foreach load [[[$leaf findITerm Y] getNet] getITerms] {
-      if {[string match SDF* [[[$load getInst] getMaster] getName]]} {
+      if {[string match clkdelay_* [[$load getInst] getName]]} {
         set drives_flops 1
         break
       }
@@ -154,7 +183,7 @@ foreach {iterm net} $macro_clocks {
   if {$nearest eq ""} {
     error "no leaf buffer of [$net getName] found for [[$iterm getInst] getName]"
   }
-  set feed [[$nearest findITerm A] getNet]
+  set feed [[$nearest findITerm Y] getNet]
   $iterm connect $feed
   puts [format "%s clk on %s, %.1f um from leaf %s" [[$iterm getInst] getName] [$feed getName] \
     [expr {$best / double($dbu)}] [$nearest getName]]
@@ -226,7 +255,7 @@ estimate_parasitics -placement
 set test_pins [get_ports {scan_en test_mode}]
 set_case_analysis 0 $test_pins
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10 -max_iterations 30
+repair_timing -setup -setup_margin $setup_margin_ps(6_cts) -max_iterations 30
 unset_case_analysis $test_pins
 repair_timing -hold -hold_margin 10 -allow_setup_violations
 set_case_analysis 0 $test_pins

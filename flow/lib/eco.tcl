@@ -15,9 +15,12 @@ proc elapsed {step} {
   puts [format "elapsed %-18s %4d s" $step [expr {[clock seconds] - $::start}]]
 }
 
-# New and resized nets are estimated from the placement; the guides left by
-# global route no longer match the routed nets (RSZ-0074), so the resizer
-# must not build its estimates from them.
+# The global router follows every change from here on and routes the
+# changed nets at -end_incremental. The resizer estimates the nets that it
+# changes from the placement, not from the global router, whose guides need
+# not match a routed net any more (RSZ-0074, run 004). Every other net keeps
+# its extracted parasitics.
+global_route -start_incremental
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/8_droute.spef
@@ -34,15 +37,16 @@ proc snapshot {} {
   return $state
 }
 set before [snapshot]
+puts "before repairs: setup WNS [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold WNS [sta::format_time [sta::worst_slack_cmd min] 1] ps"
 
 # Repairs on the extracted database: setup in the functional mode, then hold
 # with the test pins free.
-global_route -start_incremental
-repair_timing -setup -setup_margin 0 -max_iterations 10
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup -setup_margin 5 -max_iterations 10
 unset_case_analysis $test_pins
-repair_timing -hold -hold_margin 4 -allow_setup_violations
+repair_timing -hold -hold_margin 6 -allow_setup_violations
 set_case_analysis 0 $test_pins
-elapsed repair_timing
+elapsed repairs
 
 # Only new and resized cells move while the placement is made legal.
 set changed {}

@@ -16,6 +16,30 @@ proc split_by_location {pins limit} {
     [split_by_location [lrange $sorted $half end] $limit]]
 }
 
+# A pin with the centre of its instance: {iterm x y}, for split_by_location.
+proc pin_at {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Moves a group of such pins onto net and places inst, which drives it, at
+# their centre.
+proc move_group {group net inst} {
+  set x 0
+  set y 0
+  foreach pin $group {
+    lassign $pin iterm pin_x pin_y
+    $iterm disconnect
+    $iterm connect $net
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x / [llength $group] - [$master getWidth] / 2}] \
+    [expr {$y / [llength $group] - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
 # Each level puts one buffer at the centre of every group of loads, and the
 # next level takes those buffers as its loads, until the driver sees no more
 # than fanout of them.
@@ -27,8 +51,7 @@ proc buffer_tree {root fanout} {
     set pins {}
     foreach iterm [$root getITerms] {
       if {[$iterm isInputSignal]} {
-        set box [[$iterm getInst] getBBox]
-        lappend pins [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        lappend pins [pin_at $iterm]
       }
     }
     if {[llength $pins] <= $fanout} {
@@ -41,20 +64,9 @@ proc buffer_tree {root fanout} {
       set name [$root getId]_${level}_$index
       set net [odb::dbNet_create $block fanout_net_$name]
       set buffer [odb::dbInst_create $block $master fanout_buffer_$name]
-      set x 0
-      set y 0
-      foreach pin $group {
-        lassign $pin iterm pin_x pin_y
-        $iterm disconnect
-        $iterm connect $net
-        incr x $pin_x
-        incr y $pin_y
-      }
       [$buffer findITerm A] connect $root
       [$buffer findITerm Y] connect $net
-      $buffer setLocation [expr {$x / [llength $group] - [$master getWidth] / 2}] \
-        [expr {$y / [llength $group] - [$master getHeight] / 2}]
-      $buffer setPlacementStatus PLACED
+      move_group $group $net $buffer
       incr index
     }
     incr level

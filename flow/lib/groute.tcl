@@ -18,21 +18,24 @@ estimate_parasitics -global_routing
 report_stage 7_groute_initial
 elapsed global_route
 
-# Repairs with the routed parasitics; every round of moved cells is routed
-# again incrementally.
+# Repairs with the routed parasitics. The global router follows every change
+# from -start_incremental on and routes the changed nets again at
+# -end_incremental; started after the repairs, it left the guides of the
+# nets they changed stale, and the resizer could not build those nets from
+# them later (RSZ-0074, run 004).
 set_placement_padding -global -left 1 -right 1
-repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 elapsed repair_design
 
-repair_timing -setup -setup_margin 5 -max_iterations 20
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin_ps(7_groute) -max_iterations 20
 unset_case_analysis $test_pins
 repair_timing -hold -hold_margin 8 -allow_setup_violations
 set_case_analysis 0 $test_pins
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental \
   -congestion_report_file $report_dir/7_groute.congestion_repaired.rpt

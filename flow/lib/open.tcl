@@ -1,5 +1,6 @@
 source flow/jmd/setup.tcl
 source $platform_dir/platform.tcl
+source flow/jmd/margins.tcl
 
 set_thread_count 4
 file mkdir $report_dir

@@ -35,19 +35,13 @@ if {$unconnected ne ""} {
 
 # ABC buffers its high-fanout nets as chains of BUFx2 before anything is
 # placed, which cost 550 ps on the search's merge selects. They are removed
-# here and the nets are buffered again from the placement. Buffers at ports
-# stay.
+# here and the nets are buffered again from the placement. Buffers that drive
+# an output port stay; input ports get their buffers after placement.
 set synthesis_buffers {}
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} continue
-  set at_port 0
-  foreach pin {A Y} {
-    set net [[$inst findITerm $pin] getNet]
-    if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
-      set at_port 1
-    }
-  }
-  if {!$at_port} {
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] == 0} {
     lappend synthesis_buffers [$inst getName]
   }
 }
@@ -123,6 +117,15 @@ close $handle
 puts [join $chains \n]
 elapsed scan_chains
 
+# Every input port that has loads drives one buffer, placed at the port. 27
+# inputs reached logic directly in run 004, where synthesis had left no
+# buffer. The test pins are free here, since buffer_ports passes over inputs
+# under case analysis; the clocks get their trees later.
+unset_case_analysis $test_pins
+buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_R
+set_case_analysis 0 $test_pins
+elapsed port_buffers
+
 # High-fanout nets get balanced trees split by location here, because
 # repair_design chains such a net for slew and estimates its parasitics again
 # for every buffer, which took minutes a net. Clock nets wait for the clock
@@ -167,7 +170,7 @@ elapsed repair_design
 # Thirty tries an endpoint took the worst slack from -370 to -10 ps and left
 # 73 of 920 failing endpoints. An unbounded run spent most of its time on
 # those last few.
-repair_timing -setup -setup_margin 10 -max_iterations 30
+repair_timing -setup -setup_margin $setup_margin_ps(5_place) -max_iterations 30
 global_connect
 elapsed repair_timing
 

@@ -143,6 +143,8 @@ def main():
 
     with open(os.path.join(out, "rc.tcl"), "w") as handle:
         handle.write(f"source {os.path.join(kit, 'setRC.tcl')}\n")
+        handle.write("\n# M2 to M7 as fitted to this block's sign-off extraction\n")
+        handle.write("source flow/jmd/rc_fit.tcl\n")
         handle.write("\n# M8 and M9 carry only the grid, and the kit gives them no resistance\n")
         handle.write("set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10\n")
         handle.write("set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10\n")

@@ -29,7 +29,11 @@ yosys rename -hide t:fakeram* %ci:+\[wd_in,addr_in,ce_in,we_in\] t:fakeram* %d
 
 # Adders take Sklansky carry trees, not ripple carry. On this design that
 # cleared the matched filter's paths for 5% more cells.
-synth -top $design -flatten -noabc -extra-map +/choices/sklansky.v
+#
+# State machines keep the RTL's encoding (-nofsm): re-encoded, their registers
+# have no partner in the RTL, and sign-off's register comparison with the RTL
+# failed on 3,682 registers behind five of them (run 004).
+synth -top $design -flatten -noabc -nofsm -extra-map +/choices/sklansky.v
 opt_clean -purge
 
 splitnets
