@@ -373,18 +373,21 @@ Clock gates need care. Synthesis leaves one ICG per enable, and some drive
 over a thousand flops. Built as they are, each large gate got a subtree of its
 own below the gate tree, and latencies at the flops spread from 145 to 620 ps
 at SS. The clock-tree stage therefore clones every gate until none drives more
-than 16 flops, places each clone at the centre of its group, and builds the
+than 12 flops, places each clone at the centre of its group, and builds the
 tree only on the two clock ports' nets. Each gate then sits at a leaf of the
-tree and drives its flops directly, one gate delay behind the ungated ones.
-The enables, which now reach every clone, get buffer trees by location. At
-M = 12 this gives 728 clones, and the latency at the flops spreads from 314 to
-360 ps between the 10th and 90th percentiles at SS.
+tree and drives its flops directly. The gates are ICGx5, since groups of 16 on
+ICGx3 broke the 60 ps clock slew limit at TT on 79 clock pins (run 004). The
+enables, which now reach every clone, get buffer trees by location. The
+ungated registers on each leaf get BUFx4 delay buffers of their own, in groups
+of 12, so that they too sit one cell below the leaf; without them they ran a
+gate delay ahead of the gated ones, and 33 port registers lay 39 to 59 ps
+ahead of the mean (run 004).
 
 The SRAM clock pins are taken off the net before the tree is built, because
 the tree builder would otherwise give them a macro tree of their own, clocked
-well ahead of the flops. Afterwards each SRAM takes the net that feeds the
-nearest ungated leaf buffer, so it is clocked one buffer delay ahead of the
-flops around it, which helps its 50 ps input hold. The ``axi_clk`` tree is
+well ahead of the flops. Afterwards each SRAM takes the output net of the
+nearest leaf buffer that carries ungated registers, so it is clocked one cell
+delay ahead of the flops around it, which helps its 50 ps input hold. The ``axi_clk`` tree is
 small, so a chain of buffers at its root brings its mean insertion to
 ``core_clk``'s, since the two domains are timed together (11 BUFx2 cells, about
 340 ps mean insertion in both).

@@ -251,13 +251,16 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Setup in the functional mode, then hold with the test pins free, so that
-# shift paths along the chains get their hold buffers too.
+# shift paths along the chains get their hold buffers too. Hold repair may
+# not make setup worse: allowed to, it put 100 ps hold buffers on input port
+# paths that had 8 ps of hold and 40 ps of setup to spare, and left them at
+# -62 ps of setup (run 005, first attempt).
 set test_pins [get_ports {scan_en test_mode}]
 set_case_analysis 0 $test_pins
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin_ps(6_cts) -max_iterations 30
 unset_case_analysis $test_pins
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+repair_timing -hold -hold_margin 10
 set_case_analysis 0 $test_pins
 elapsed repair_timing
 
