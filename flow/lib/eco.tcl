@@ -15,16 +15,22 @@ proc elapsed {step} {
   puts [format "elapsed %-18s %4d s" $step [expr {[clock seconds] - $::start}]]
 }
 
-# The global router follows every change from here on and routes the
-# changed nets at -end_incremental. The resizer estimates the nets that it
-# changes from the placement, not from the global router, whose guides need
-# not match a routed net any more (RSZ-0074, run 004). Every other net keeps
-# its extracted parasitics.
+# The guides are routed afresh for the netlist as it stands, and the global
+# router then follows every change and routes the changed nets again at
+# -end_incremental. The resizer estimates the nets that it changes from those
+# guides; with the guides left from before detailed routing it could not
+# build some of them (RSZ-0074, run 004). With placement estimates instead,
+# one round on run 004's database estimated +6.4 ps, and extraction after
+# routing read -26.4 ps. Every other net keeps its extracted parasitics.
+global_route
 global_route -start_incremental
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/8_droute.spef
+estimate_parasitics -global_routing
+proc read_extracted {} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::build_dir/8_droute.spef
+  }
 }
+read_extracted
 set test_pins [get_ports {scan_en test_mode}]
 set_case_analysis 0 $test_pins
 
@@ -40,12 +46,27 @@ set before [snapshot]
 puts "before repairs: setup WNS [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold WNS [sta::format_time [sta::worst_slack_cmd min] 1] ps"
 
 # Repairs on the extracted database: setup in the functional mode, then hold
-# with the test pins free.
-repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 5 -max_iterations 10
+# with the test pins free. The resizer takes the nets of every cell that it
+# changes, swaps of threshold voltage included, off the extraction and onto
+# its estimate, so each round reads the extraction again, which puts it back
+# on every net that the round kept, and the next round repairs what that
+# shows. On run 004's database one round estimated +6.3 ps, and +2.4 ps with
+# the extraction read again.
+proc setup_wns {} {
+  return [sta::format_time [sta::worst_slack_cmd max] 1]
+}
+for {set round 1} {$round <= 3} {incr round} {
+  repair_design -slew_margin 5 -cap_margin 5
+  repair_timing -setup -setup_margin 10 -max_iterations 10
+  read_extracted
+  puts "round $round: setup WNS [setup_wns] ps with the extraction read again"
+  if {[setup_wns] >= 5} break
+}
 unset_case_analysis $test_pins
-repair_timing -hold -hold_margin 6 -allow_setup_violations
+repair_timing -hold -hold_margin 6
 set_case_analysis 0 $test_pins
+read_extracted
+puts "after hold repair: setup WNS [setup_wns] ps, hold WNS [sta::format_time [sta::worst_slack_cmd min] 1] ps"
 elapsed repairs
 
 # Only new and resized cells move while the placement is made legal.
