@@ -28,7 +28,7 @@ $(BUILD)/9_eco.stamp: $(BUILD)/8_droute.odb FORCE
 
 $(BUILD)/9_eco.odb: $(BUILD)/9_eco.stamp
 	@mkdir -p $(LOGS)
-	$(ROUTE_OPENROAD) flow/lib/eco.tcl > $(LOGS)/9_eco.log 2>&1 || { tail -20 $(LOGS)/9_eco.log; exit 1; }
+	ECO_LOG=$(LOGS)/9_eco.log $(ROUTE_OPENROAD) flow/lib/eco.tcl > $(LOGS)/9_eco.log 2>&1 || { tail -20 $(LOGS)/9_eco.log; exit 1; }
 	@touch $@
 
 # The finished database is the ECO stage's: fill, supply connections and
