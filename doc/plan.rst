@@ -389,8 +389,8 @@ well ahead of the flops. Afterwards each SRAM takes the output net of the
 nearest leaf buffer that carries ungated registers, so it is clocked one cell
 delay ahead of the flops around it, which helps its 50 ps input hold. The ``axi_clk`` tree is
 small, so a chain of buffers at its root brings its mean insertion to
-``core_clk``'s, since the two domains are timed together (11 BUFx2 cells, about
-340 ps mean insertion in both).
+``core_clk``'s, since the two domains are timed together (10 BUFx2 cells, about
+331 ps mean insertion in both at SS, run 005).
 
 Clock gates are ASAP7 ICG cells behind ``jmd_clk_gate``, with the test enable
 driven by ``test_mode``. Every flip-flop except the synchronisers is on one of

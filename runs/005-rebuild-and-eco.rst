@@ -2,7 +2,7 @@ Run 005: rebuild from synthesis, ECO stage, sign-off
 ====================================================
 
 Every stage rebuilt from synthesis with the flow of commits ``13ead88`` to
-``@ECO_COMMIT@``, 4 threads up to global route, 14 in detailed route and the
+``ae806f2``, 4 threads up to global route, 14 in detailed route and the
 ECO stage. The changes against run 004, each with the report that asked for
 it:
 
@@ -112,9 +112,146 @@ the path take 94 and 76 ps each on long wires.
 ECO stage
 ---------
 
-@ECO@
+The stage took five attempts in this run, each a finding:
+
+1. Guides routed afresh by a second ``global_route`` on the routed
+   database: the router took them from the routed wires (9 s, with
+   "missing route to pin" warnings), and ``repair_design`` stopped on
+   net ``_001019_`` (RSZ-0074: route to 3 of 4 pins).
+2. The global-route stage's own guides, every net estimated from them:
+   the same stop on the same net, although all four pins lie inside its
+   guides.
+3. Every signal net routed again by the incremental global router first:
+   the same stop. The router's routes for that net do not reach one pin,
+   whatever its guides.
+4. Placement estimates first, the extraction read over them, and the
+   resizer estimating only the nets it changes from the router: the repairs
+   ran. Detailed route then stopped ten minutes in on a scan enable pin with
+   no access point (DRT-1231), on a net that the repairs had not touched,
+   and the stage lost its work.
+5. As 4, with every net on a cell within a micron of a changed cell routed
+   again (2,988 nets), and on DRT-1231 the nets of the named pin's
+   instance routed again and detailed route run once more.
+
+The repair rounds, each with the extraction read again afterwards:
+
+.. code-block:: text
+
+   before repairs: setup WNS -57.8 ps, hold WNS -1.5 ps
+   round 1: 174 endpoints, estimated +20.1 ps; -26.4 ps with the extraction read again
+   round 2:  97 endpoints, estimated +11.7 ps; -31.1 ps
+   round 3:  91 endpoints, estimated +10.9 ps; -24.0 ps
+   hold: 28 endpoints, 23 hold buffers; hold +2.7 ps
+   108 cells new or resized, 2988 nets to route again
+
+The rounds do not converge: after each, the estimated WNS read 35 to 47 ps
+better than the same netlist with the extraction read again, which puts the
+extracted parasitics back on every net that the round kept. The resizer
+estimates the nets of every cell that it changes, swaps of threshold
+voltage included, from the global router's routes, and those read far
+lighter than the extraction.
+
+In the fifth attempt detailed route stopped twice more on pins without an
+access point (a scan enable pin of ``u_search.sum_table[138]`` and the D pin
+of ``u_search.final_keys[166]``), each time after about six minutes, and on
+the fourth start it reached 13,337, 7,349, 13,599, 7,604, 7,434 and 7,230
+violations in its first six iterations and then stayed at 7,227 for 60
+more; it was stopped. The finished database of this run is therefore made
+from the detailed route (``FINAL_FROM=8_droute``), as in run 004, and
+``make eco`` runs the stage alone. What the stage needs next: keep the nets
+it did not change out of the detailed route's reach, or route the whole
+block again from the repaired placement (45 minutes here), and estimate the
+changed nets closer to the extraction.
+
 
 Sign-off
 --------
 
-@SIGNOFF@
+``signoff run signoff/jmd.toml -D final=build/jmd/pre/final`` ran in full
+(both modes, SS, TT and FF, 4 jobs, 64 minutes) on the finished database of
+this run, built from the detailed route by ``flow/lib/final.tcl`` with
+``FINAL_FROM=8_droute`` and streamed by ``flow/lib/stream.sh``, the same
+files that ``make gds`` now builds. It ran without ``--record``, so
+``runs/signoff.csv`` still holds run 004.
+
+The verdict was SIGNOFF FAIL, with 25 checks passing (lock, size,
+structure, placement, design, equiv, grid, lvs, coverage, crossings, bench,
+macros, parasitics, power, corners, routing, ir, gatesim, exceptions,
+constrained, sdc, drc, mutants, goals, record). Open, that is failing only
+under rows of the pending list:
+
+.. code-block:: text
+
+   OPEN electrical slew/func/SS, slew/shift/SS: 10 pins over; worst _097467_/C1 0.4082 ns (at most 0.32)
+                   port_buffers: 3 ports meet logic with no buffer or pad between:
+                   s_axil_bvalid, s_axil_rvalid, s_axis_smp_tready
+   OPEN slack      setup/func/SS: -0.057754 ns, final_merge/QN to merge_keys[81]/D;
+                   102 of 25044 endpoints miss, by 1.685 ns in all
+                   hold/func/FF, hold/shift/FF: -0.001503 ns, sort3_keys[272]/QN to list_keys[121]/D
+   OPEN rtl        registers: 4237 of 11699 registers' next states differ from the RTL
+                   macros: 30 of 982 macro inputs differ from the RTL
+   FAIL clocks     pending/slew/*: nothing fails under the pending row jmd:clocks:slew/*: remove the row
+
+Clock pin slew now passes (worst 55.5 ps at TT against 60), so its pending
+row is removed in the commit that records this run, and ``clocks`` has
+nothing else failing. The 27 input ports of run 004 all have buffers; three
+outputs whose register also feeds logic inside do not. Keeping the state
+encoding did not cure ``rtl``: 354 registers of the RTL have no partner in
+the netlist, ``u_search.sort1_keys[187]`` among them.
+
+Figures of the run: setup at SS -57.8 ps (func); hold -1.5 ps at FF; clock
+latency 328 ps, skew 68 ps, port skew 33.1 ps, clock slew 55.5 ps; power
+69.1 mW (macros 45.7 mW, clock 8.3 mW, leakage 1.1 mW); static drop 0.63% on
+VDD and 0.73% on VSS (5.1 mV), now fed at the 60 and 108 bump-pad points
+that ``scripts/power_sources.py`` writes into the configuration; mutants 26
+of 30 and 16 of 20. DRC ran the kit's deck on 72 of the die's 360 windows and
+found nothing beyond the 17 rules that stock blocks break too.
+
+Project checks
+--------------
+
+Run on the finished database, the tree's database and the sign-off run's
+parasitics and report:
+
+.. code-block:: text
+
+   PASS power_sources: signoff/jmd.toml holds the feed points (VDD 60 points, VSS 108 points)
+   PASS scan_chains, scan_domains, scan_coverage, scan_sync_ends, scan_shift
+   PASS reset_handshake
+   FAIL reset_x: scan_out[0] is x after core edge 19 (208 of 208 edges)
+   FAIL placed_instances: 78947 placed instances without taps, end caps, fill and decap (at most 55000)
+   PASS final_utilisation: 56.2% of the core in cells and macros (under 75%)
+   PASS slvt_share: 12.7% of counted instances are SLVT, 9991 of 78947 (at most 35%)
+   PASS port_register_skew: core_clk 0 of 228 port registers beyond 30 ps of the mean, worst -29.3 ps
+   PASS port_register_skew: axi_clk 0 of 61 port registers beyond 30 ps of the mean, worst +14.2 ps
+   PASS rc_fit: M2 to M7, every R and C within 1.6% of the fit (bar 5%)
+   FAIL groute_cap: 54.3% of 6375 nets over 20 um within 10% of extracted wire capacitance (at least 90%)
+   stage           WNS   margin  predicted  sign-off  difference
+   5_place       -26.3     30.0      -56.3     -57.8        -1.5
+   6_cts         -56.4     40.0      -96.4     -57.8       +38.6
+   7_groute      -12.4     25.0      -37.4     -57.8       -20.4
+   FAIL stage_margins (all three stages outside 0 to 30 ps)
+   FAIL model_equal_taps: 211 of 232 soft bits (unchanged)
+
+The delay buffers brought every port register within 30 ps of the mean
+(33 of 220 were beyond in run 004). The fitted RC now matches the
+extraction on every layer, yet global route read 45 ps better than the
+extraction where it had read 12 ps better with the kit's values, and the
+share of nets whose global-route capacitance lies within 10% did not move:
+the estimate's error lies in the global-route shapes, and with the kit's
+higher R the gap to the extraction had been smaller. ``reset_x`` is new: chain 0 now ends on
+``u_tap_in.input_beats[0]``, an ungated register with a synchronous reset,
+and its ``scan_out`` stays unknown; the cause is not yet found.
+
+Next
+----
+
+* hang the SRAM clock pins where they do not load a leaf that drives
+  registers, and leave the ungated registers of critical launch points
+  without a delay buffer;
+* keep hold buffers off nets shared by scan and data (``u_smp_in``);
+* a detailed route for the ECO stage that finishes, and estimates of the
+  changed nets closer to the extraction;
+* buffers at the three output ports; registers kept apart in synthesis for
+  the ``rtl`` check; the cause of ``reset_x``.
+

@@ -53,3 +53,12 @@ ideal clocks and estimated wire RC.
      - 0
      - 0 (router)
      - 78,569 instances, 55.8%
+   * - :doc:`005 <005-rebuild-and-eco>`
+     - ``ae806f2``
+     - rebuilt from synthesis, routed, filled, GDS, sign-off; ECO stage not finished
+     - -57.8 (extracted, sign-off)
+     - -1.69
+     - -1.5
+     - 0
+     - 0 (router)
+     - 78,947 instances, 56.2%

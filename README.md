@@ -10,45 +10,50 @@ clock, a 425 MHz AXI4-Lite register port and eight fakeram macros, and it is
 the first block of the program on ASAP7, so its flow is the one that later
 blocks start from.
 
-![Routed block: macros and cells](runs/img/004-final.png)
+![Routed block: macros and cells](runs/img/005-final.png)
 
-The routed block of run 004: 235 x 149 um, the three path-stack macros east
+The routed block of run 005: 235 x 149 um, the three path-stack macros east
 of centre and the sample, matched-filter and tap RAMs in the west.
 
-The block is **not signed off**. The first full pass (run 004) took it from
-the scan netlist to a routed database with no DRC violation in the router,
-fill and a GDS, and the sign-off command ran in full on that database
-(verdict below). Setup misses by 35 ps at SS in mode `func`, the ECO stage
-that should mend the last misses stops in the resizer, and the wire RC that
-the flow assumes is not yet fitted to this block's extraction. Every miss
-stands in `signoff/pending` with its figure and cause. The stages ran one
-at a time from the committed files; `make signoff` has not yet run from a
-clean checkout in one go.
+The block is **not signed off**. Run 005 rebuilt every stage from synthesis
+with the flow of this commit, routed the block with no violation in the
+router, filled and streamed it, and the sign-off command ran in full on that
+database (verdict below). Setup misses by 57.8 ps at SS in mode `func` and
+hold by 1.5 ps at FF. The ECO stage repairs the routed block on its
+extraction, but its detailed route does not yet finish, so the finished
+database is made from the detailed route. Every miss stands in
+`signoff/pending` with its figure and cause. The stages ran through make
+from synthesis to detailed route, and the finished database and GDS were
+built by the same scripts that `make gds` now runs from the detailed route;
+`make signoff` has not yet run from a clean checkout in one go.
 
 ## Targets
 
-Figures are from run 004 (commit `c3ac096` and the flow files of this
-commit) unless the row says otherwise. Sign-off figures are from
-`signoff run signoff/jmd.toml` on the routed database (`runs/signoff.csv`).
+Figures are from run 005 (the flow files of this commit) unless the row says
+otherwise. Sign-off figures are from `signoff run signoff/jmd.toml` on the
+finished database of run 005 (`runs/005-rebuild-and-eco.rst`);
+`runs/signoff.csv` holds the recorded run 004.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, mode `func`, SS | 1.176 ns met | WNS -35.0 ps, 45 endpoints, TNS -0.53 ns (sign-off, extracted) | run 004 |
-| hold, every mode and corner | met | -0.4 ps on one scan input path at FF, both modes | run 004 |
-| scan shift, mode `shift` | 10 ns met | setup met; hold as above | run 004 |
-| throughput | at most 1,021 cycles a burst | 996 cycles (`bench_cycles_per_burst`) | sign-off bench, run 004 |
-| function | bench bit-exact against the model | 12 of 12 runs pass; coverage 100% of lines and branches | sign-off bench and coverage, run 004 |
-| mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 16 of 20 | `signoff --only mutants`, `0706684` |
-| size | about 50,000 placed instances | 78,569 placed instances without taps and fill | `scripts/placement_figures.tcl`, run 004 |
-| SLVT share | at most 35% of instances | 11.5% | `scripts/placement_figures.tcl`, run 004 |
-| static IR | within 2% per rail | 0.56% (3.9 mV) at 67.8 mW, fed over every M9 pin shape, not yet the bump model; 0.96% VDD with the bump model at the floorplan (`make ir-floorplan`, `17add83`) | sign-off, run 004 |
-| utilisation and outline | 52% at the floorplan, about 1.6:1 | 52.0%, 235.44 x 149.04 um die (1.58:1); 55.8% after routing | check_floorplan, run 004 |
-| scan chains | 8, one clock each | 8 chains of 1,643 to 1,644 flops on `core_clk` and 59 on `axi_clk`; shift simulation passes | `scripts/scan_shift.py`, run 004 |
-| skew at port registers | within 30 ps of the mean | `core_clk`: 33 of 220 beyond 30 ps after the tree, worst -59.4 ps; `axi_clk` within 16 ps; sign-off port skew 52.7 ps routed | `scripts/port_clock_skew.tcl`, sign-off, run 004 |
-| M2 to M7 RC fit | within 5% of extraction | not met: M2 R +56%, M7 C -19% (all layers listed in run 004) | `scripts/rc_fit.py`, run 004 |
-| global-route capacitance | within 10% for 90% of nets over 20 um | not met: 54.4% of 6,434 nets within 10% | `scripts/groute_cap.py`, run 004 |
-| stage margins | 0 to 30 ps pessimistic | placement +8.8 ps; clock tree -18.4 ps and global route -36.5 ps (misses) | `scripts/stage_margins.py`, run 004 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; rtl, structure, slack, clocks and electrical fail (structure passes with the register port's unused bits listed in this commit) | run 004 |
+| core clock, mode `func`, SS | 1.176 ns met | WNS -57.8 ps, 102 endpoints, TNS -1.69 ns (sign-off, extracted) | run 005 |
+| hold, every mode and corner | met | -1.5 ps on one path at FF, both modes | run 005 |
+| scan shift, mode `shift` | 10 ns met | setup met; hold as above | run 005 |
+| throughput | at most 1,021 cycles a burst | 996 cycles (`bench_cycles_per_burst`) | sign-off bench, run 005 |
+| function | bench bit-exact against the model | bench passes (16 of 16 items); coverage 100% of lines and branches | sign-off bench and coverage, run 005 |
+| mutants | 26 of 30 and 14 of 20 caught | 26 of 30 (86.7%) and 16 of 20 (80%); the bars are 85% and 70% | sign-off, run 005 |
+| size | about 50,000 placed instances | 78,947 placed instances without taps and fill | `scripts/placement_figures.tcl`, run 005 |
+| SLVT share | at most 35% of instances | 12.7% | `scripts/placement_figures.tcl`, run 005 |
+| static IR | within 2% per rail | 0.63% VDD and 0.73% VSS (5.1 mV) at 69.1 mW, fed at the bump-pad points of the integration notes | sign-off, run 005 |
+| utilisation and outline | 52% at the floorplan, about 1.6:1 | 52.0%, 235.44 x 149.04 um die (1.58:1); 56.2% after routing | check_floorplan, `scripts/placement_figures.tcl`, run 005 |
+| scan chains | 8, one clock each | 8 chains of 1,642 to 1,643 flops on `core_clk` and 59 on `axi_clk`; shift simulation passes | `scripts/scan_shift.py`, run 005 |
+| reset | no control output unknown after reset | `scan_out[0]` unknown through the reset; every other output known | `scripts/reset_sim.py`, run 005 |
+| skew at port registers | within 30 ps of the mean | `core_clk` 0 of 228 beyond 30 ps after the tree, worst -29.3 ps; `axi_clk` within 14.2 ps | `scripts/port_clock_skew.tcl`, run 005 |
+| clock pin slew | at most 60 ps at TT | met (sign-off clocks check) | run 005 |
+| M2 to M7 RC fit | within 5% of extraction | met: every layer within 1.6% | `scripts/rc_fit.py`, run 005 |
+| global-route capacitance | within 10% for 90% of nets over 20 um | not met: 54.3% of 6,375 nets within 10% | `scripts/groute_cap.py`, run 005 |
+| stage margins | 0 to 30 ps pessimistic | not met: placement 1.5 ps optimistic, clock tree 38.6 ps pessimistic, global route 20.4 ps optimistic | `scripts/stage_margins.py`, run 005 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; slack, electrical and rtl are open (on the pending list); clocks fails only on a pending row that nothing fails under any more (clock slew now met), removed in this commit | run 005 |
 
 ## Using the repository
 
@@ -57,7 +62,7 @@ commit) unless the row says otherwise. Sign-off figures are from
 | `make ci` | the test command: lock, design, bench, coverage and mutant checks, the flow through global placement, the early sign-off run, and the project's own model and floorplan checks |
 | `make` | the whole flow to `build/jmd/final.gds` and the hand-off views in `build/views/` (LEF, Liberty for each corner, netlists, SPEF, SDC) |
 | `make platform synth scan floorplan pdn place cts groute droute final gds` | the flow stage by stage; each stage saves a database in `build/jmd/` and reruns only when the content of its inputs changes |
-| `make eco` | the ECO stage on the routed database (stops in the resizer at present, see run 004) |
+| `make eco` | the ECO stage on the routed database: repairs on its extraction, then detailed route of the changed nets (its detailed route does not yet finish, see run 005) |
 | `make signoff` | everything from a clean checkout to GDS and views, then the sign-off run and the project's own checks; it takes about three hours |
 | `make ir-floorplan` | static IR at the floorplan with the bump model of the integration notes |
 | `python3 model/gen_cases.py` | writes the test vectors in `tests/cases/` |
@@ -70,8 +75,10 @@ in Icarus), `scripts/reset_sim.py` (four-state reset simulation),
 `scripts/placement_figures.tcl` (placed instances, utilisation, SLVT share),
 `scripts/port_clock_skew.tcl` (insertion and skew at the port registers),
 `scripts/rc_fit.py` (M2 to M7 RC against sign-off extraction),
-`scripts/groute_cap.py` (global-route against extracted capacitance) and
-`scripts/stage_margins.py` (stage setup margins). A failure passes only where
+`scripts/groute_cap.py` (global-route against extracted capacitance),
+`scripts/stage_margins.py` (stage setup margins) and
+`scripts/power_sources.py --check` (the bump-pad feed points in the sign-off
+configuration match the floorplan's grid; the script also writes them). A failure passes only where
 `signoff/pending` lists its key.
 
 The RTL is frozen as of commit `78c5223`: the full pass asked for no RTL
