@@ -65,6 +65,7 @@ clean:
 # run, then the project's own checks on the same databases. A failing
 # sign-off run does not stop the own checks; make fails if either failed.
 SIGNOFF_OUT := build/signoff/jmd
+SIGNOFF_ARGS ?= --record
 OWN_CHECKS = \
 	"python3 model/check_model.py" \
 	"python3 scripts/power_sources.py --check --vsrc $(BUILD)" \
@@ -80,7 +81,7 @@ OWN_CHECKS = \
 .PHONY: signoff own-checks
 signoff: gds views ir-floorplan
 	@mkdir -p $(LOGS)
-	signoff run signoff/jmd.toml -j 8 --out $(SIGNOFF_OUT) > $(LOGS)/signoff.log 2>&1; status=$$?; \
+	signoff run signoff/jmd.toml -j 12 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(LOGS)/signoff.log 2>&1; status=$$?; \
 	  tail -3 $(LOGS)/signoff.log; \
 	  python3 scripts/own_checks.py $(OWN_CHECKS) || status=1; \
 	  exit $$status

@@ -385,9 +385,12 @@ ahead of the mean (run 004).
 
 The SRAM clock pins are taken off the net before the tree is built, because
 the tree builder would otherwise give them a macro tree of their own, clocked
-well ahead of the flops. Afterwards each SRAM takes the output net of the
-nearest leaf buffer that carries ungated registers, so it is clocked one cell
-delay ahead of the flops around it, which helps its 50 ps input hold. The ``axi_clk`` tree is
+well ahead of the flops. Afterwards each SRAM gets a BUFx8 of its own, fed
+from the input net of the nearest leaf buffer that carries ungated
+registers, so it is clocked one cell delay ahead of the flops around it,
+which helps its 50 ps input hold. Hung on the leaf's output instead, the
+SRAM's 38 fF clock pin slowed that leaf, and a register below it launched
+67 ps late on the worst path of run 005. The ``axi_clk`` tree is
 small, so a chain of buffers at its root brings its mean insertion to
 ``core_clk``'s, since the two domains are timed together (10 BUFx2 cells, about
 331 ps mean insertion in both at SS, run 005).
@@ -397,8 +400,14 @@ driven by ``test_mode``. Every flip-flop except the synchronisers is on one of
 8 scan chains, chains 0 to 6 on ``core_clk`` and chain 7 on ``axi_clk``.
 The chains are stitched by location after global placement. Chains 0 to 6
 each take a stripe of the die along x, run as a serpentine from the north
-edge where the scan pins are, and end on a flop with a synchronous reset, so
-that ``scan_out`` is known after a reset in functional operation.
+edge where the scan pins are, and end on a flop that the reset loads, so
+that ``scan_out`` is known after a reset in functional operation. The stitch
+finds those flops by holding both synchronisers' outputs in reset and
+keeping the flops whose D input is then constant. Synthesis names are no
+guide, since any load of a constant with priority (for example the tap
+ingest's beat counter, set to 1 on a record's first beat) is named as a
+synchronous reset; chain 0 ended on that counter in run 005, and
+``scan_out[0]`` stayed unknown after reset.
 
 
 RTL freeze

@@ -2,12 +2,12 @@
 # prediction of the sign-off WNS at SS in mode func, and is meant to be
 # pessimistic by 0 to 30 ps. Each stage's setup repair aims at its margin.
 #
-# Run 004 read -13.8 ps after placement, -6.6 after the tree and -23.5 after
-# global route, against -35.0 at sign-off: each stage read optimistic, by
-# 21, 28 and 12 ps. Placement times ideal clocks; the tree's estimate misses
-# the routed clock and signal detours; global route read its repaired nets
-# from stale guides (since fixed). Each margin below is that optimism plus
-# about 10 ps.
-set setup_margin_ps(5_place) 30
-set setup_margin_ps(6_cts) 40
-set setup_margin_ps(7_groute) 25
+# Run 005 read -26.3 ps after placement, -56.4 after the tree and -12.4
+# after global route, against -57.8 on the detailed route's extraction. So
+# placement read 31 ps optimistic, the tree 1 ps pessimistic (its hold
+# buffers cost setup that global route's repair took back), and global route
+# 45 ps optimistic, since its wires are shorter and less coupled than the
+# detailed route's. Each margin is that optimism plus about 15 ps.
+set setup_margin_ps(5_place) 45
+set setup_margin_ps(6_cts) 15
+set setup_margin_ps(7_groute) 60

@@ -28,18 +28,14 @@ $(BUILD)/9_eco.stamp: $(BUILD)/8_droute.odb FORCE
 
 $(BUILD)/9_eco.odb: $(BUILD)/9_eco.stamp
 	@mkdir -p $(LOGS)
-	ECO_LOG=$(LOGS)/9_eco.log $(ROUTE_OPENROAD) flow/lib/eco.tcl > $(LOGS)/9_eco.log 2>&1 || { tail -20 $(LOGS)/9_eco.log; exit 1; }
+	$(ROUTE_OPENROAD) flow/lib/eco.tcl > $(LOGS)/9_eco.log 2>&1 || { tail -20 $(LOGS)/9_eco.log; exit 1; }
 	@touch $@
 
-# The finished database is made from the detailed route. The ECO stage runs
-# its repairs, but its detailed route stopped on pins left without an access
-# point (DRT-1231) in run 005, so it runs alone as make eco until it routes
-# clean in one go.
-$(BUILD)/final.stamp: $(BUILD)/8_droute.odb FORCE
-	$(call stamp,$(BUILD)/8_droute.odb flow/lib/final.tcl $(OPEN_FILES),openroad -version)
+$(BUILD)/final.stamp: $(BUILD)/9_eco.odb FORCE
+	$(call stamp,$(BUILD)/9_eco.odb flow/lib/final.tcl $(OPEN_FILES),openroad -version)
 
 $(BUILD)/final.odb: $(BUILD)/final.stamp
-	FINAL_FROM=8_droute $(OPENROAD) flow/lib/final.tcl > $(LOGS)/final.log 2>&1 || { tail -20 $(LOGS)/final.log; exit 1; }
+	$(OPENROAD) flow/lib/final.tcl > $(LOGS)/final.log 2>&1 || { tail -20 $(LOGS)/final.log; exit 1; }
 	@touch $@
 
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/lib/stream.sh

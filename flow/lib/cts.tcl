@@ -137,10 +137,12 @@ puts "$delayed_registers ungated core_clk registers behind $delay_buffers delay 
 estimate_parasitics -placement
 elapsed ungated_delay
 
-# Each SRAM takes the output net of the core_clk leaf buffer nearest its
-# clock pin, one cell ahead of the flops around it, which hang below the
-# leaf's delay buffers or clock gates. That leaves the SRAM about a buffer
-# delay early, which its 50 ps input hold needs more than its reads do. Only
+# Each SRAM gets a clock buffer of its own, fed from the same net as the
+# core_clk leaf buffer nearest its clock pin, so it runs one cell ahead of the
+# flops around it, which hang below the leaf's delay buffers or clock gates.
+# Its 50 ps input hold needs that more than its reads do. Hung directly on
+# the leaf's output, its 38 fF pin slowed the leaf, and a register below it
+# launched 67 ps after its capture clock on the worst path (run 005). Only
 # leaves that carry ungated registers of the SRAM's own tree are taken.
 proc tree_root {net} {
   for {set depth 0} {$depth < 16} {incr depth} {
@@ -157,6 +159,8 @@ proc tree_root {net} {
   }
   return $net
 }
+set macro_clock_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set macro_buffers 0
 foreach {iterm net} $macro_clocks {
   set pin_box [$iterm getBBox]
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -183,11 +187,19 @@ foreach {iterm net} $macro_clocks {
   if {$nearest eq ""} {
     error "no leaf buffer of [$net getName] found for [[$iterm getInst] getName]"
   }
-  set feed [[$nearest findITerm Y] getNet]
-  $iterm connect $feed
-  puts [format "%s clk on %s, %.1f um from leaf %s" [[$iterm getInst] getName] [$feed getName] \
-    [expr {$best / double($dbu)}] [$nearest getName]]
+  set feed [[$nearest findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $macro_clock_master clkmacro_[incr macro_buffers]]
+  set macro_net [odb::dbNet_create $block clkmacro_net_$macro_buffers]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $macro_net
+  $iterm connect $macro_net
+  $buffer setLocation [expr {$x - round(3 * $dbu)}] [expr {$y - [[$buffer getMaster] getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  puts [format "%s clk on %s below %s, leaf %s %.1f um away" [[$iterm getInst] getName] [$buffer getName] \
+    [$feed getName] [$nearest getName] [expr {$best / double($dbu)}]]
 }
+global_connect
 estimate_parasitics -placement
 
 # The axi_clk tree is small and would run ahead of core_clk, while every

@@ -95,107 +95,43 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Every net on a cell that changed or moved loses its wires and is routed
-# again, and so does every net on a cell within a micron beside or a row
-# above or below it: a new cell next to an old pin can leave that pin with no
-# access point, and detailed routing then stopped (DRT-1231 on an untouched
-# scan enable pin, run 005).
+# Every signal net loses its wires and is routed again from fresh guides.
+# Routing again only the nets on and beside the changed cells stopped three
+# times on pins of untouched scan flops left without an access point
+# (DRT-1231), and then stalled at 7,227 violations (run 005); the detailed
+# route from guides had finished clean in 45 minutes.
 set after [snapshot]
-set touched {}
-proc touch_inst {inst} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set ::touched [$net getName] $net
-  }
-}
-set dbu [$block getDbUnitsPerMicron]
-set bucket [expr {5 * $dbu}]
-set buckets {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  for {set bx [expr {[$box xMin] / $bucket}]} {$bx <= [$box xMax] / $bucket} {incr bx} {
-    for {set by [expr {[$box yMin] / $bucket}]} {$by <= [$box yMax] / $bucket} {incr by} {
-      dict lappend buckets $bx,$by $inst
-    }
-  }
-}
-set halo_x [expr {$dbu}]
-set halo_y [expr {round(0.3 * $dbu)}]
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
-  incr moved
-  touch_inst $inst
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $halo_x}]
-  set x1 [expr {[$box xMax] + $halo_x}]
-  set y0 [expr {[$box yMin] - $halo_y}]
-  set y1 [expr {[$box yMax] + $halo_y}]
-  for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
-    for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
-      if {![dict exists $buckets $bx,$by]} continue
-      foreach other [dict get $buckets $bx,$by] {
-        set obox [$other getBBox]
-        if {[$obox xMin] < $x1 && [$obox xMax] > $x0 && [$obox yMin] < $y1 && [$obox yMax] > $y0} {
-          touch_inst $other
-        }
-      }
-    }
+  if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+    incr moved
   }
 }
-dict for {name net} $touched {
+global_route -end_incremental
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr rerouted
   }
 }
-puts "[llength $changed] cells new or resized, $moved changed or moved, [dict size $touched] nets to route again"
-global_route -end_incremental
+puts "[llength $changed] cells new or resized, $moved changed or moved, $rerouted nets routed again"
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $report_dir/9_eco.congestion.rpt
 global_connect
-
-# Should a pin still have no access point, its instance's nets lose their
-# wires too and routing runs again. The pin is named only in the log.
-proc route_eco {args} {
-  for {set tries 0} {$tries < 4} {incr tries} {
-    if {![catch {detailed_route {*}$args} message]} {
-      return
-    }
-    if {![string match *DRT-1231* $message] || ![info exists ::env(ECO_LOG)]} {
-      error $message
-    }
-    set handle [open $::env(ECO_LOG)]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
-    close $handle
-    set pin [lindex $pins end]
-    set inst [[ord::get_db_block] findInst [file dirname $pin]]
-    if {$inst eq "NULL"} {
-      error "DRT-1231 on $pin, whose instance was not found"
-    }
-    puts "no access point at $pin: its instance's nets are routed again"
-    set ::touched {}
-    touch_inst $inst
-    dict for {name net} $::touched {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-  }
-  error "detailed route still finds pins without access points"
-}
+elapsed eco_global_route
 
 set route_args [list -verbose 1 \
-  -output_drc $report_dir/9_eco.drc.rpt]
-if {[dict size $touched] > 0} {
-  route_eco {*}$route_args
-  set rounds 0
-  while {[check_antennas -report_file $report_dir/9_eco.antenna.rpt] > 0 && $rounds < 3} {
-    repair_antennas -jumper_only
-    route_eco {*}$route_args
-    incr rounds
-  }
+  -output_drc $report_dir/9_eco.drc.rpt -drc_report_iter_step 10]
+detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas -report_file $report_dir/9_eco.antenna.rpt] > 0 && $rounds < 3} {
+  repair_antennas -jumper_only
+  detailed_route {*}$route_args
+  incr rounds
 }
 elapsed eco_route
 

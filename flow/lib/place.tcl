@@ -124,6 +124,36 @@ elapsed scan_chains
 unset_case_analysis $test_pins
 buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_R
 set_case_analysis 0 $test_pins
+
+# An output port whose driver also feeds logic inside gets a buffer of its
+# own at the port. Three registers drove their ports and logic in run 005.
+set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set output_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  set net [$bterm getNet]
+  set driver ""
+  set shared 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[$iterm getInst] getMaster]
+    } elseif {[$iterm isInputSignal]} {
+      set shared 1
+    }
+  }
+  if {!$shared || $driver eq "" || [string match TIE* [$driver getName]]} continue
+  set port [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $port_buffer_master output_buffer_$port]
+  set port_net [odb::dbNet_create $block output_net_$port]
+  [$buffer findITerm A] connect $net
+  $bterm connect $port_net
+  [$buffer findITerm Y] connect $port_net
+  set pin_box [$bterm getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  incr output_buffers
+}
+puts "$output_buffers output ports buffered"
 elapsed port_buffers
 
 # High-fanout nets get balanced trees split by location here, because

@@ -61,6 +61,29 @@ proc serpentine {flops band} {
   return $flat
 }
 
+# Names of the scan flops whose D pin is constant while both resets are
+# asserted. A Yosys _SDFF name is no guide: it marks any load of a constant
+# that takes priority, such as u_tap_in.input_beats[0] set to 1 on a
+# record's first beat, which no reset reaches. The resets are asserted as a
+# case on the last synchroniser stages. test_mode must already be under case
+# analysis at 0; if it is not, no D pin is constant and the stitch stops.
+proc reset_loaded_flops {scan_flops} {
+  set reset_pins [get_pins {u_core_rst_sync.stage?1?$_DFF_P_/QN u_axi_rst_sync.stage?1?$_DFF_P_/QN}]
+  if {[llength $reset_pins] != 2} {
+    error "expected the QN pins of both reset synchronisers, found [llength $reset_pins]"
+  }
+  set_case_analysis 1 $reset_pins
+  set loaded [dict create]
+  foreach inst $scan_flops {
+    set value [sta::pin_sim_logic_value [sta::find_pin "[$inst getName]/D"]]
+    if {$value eq "0" || $value eq "1"} {
+      dict set loaded [$inst getName] $value
+    }
+  }
+  unset_case_analysis $reset_pins
+  return $loaded
+}
+
 # Flops of one clock are cut into chains of equal length along x, so each
 # chain covers a vertical stripe of the die.
 proc stitch_chains {scan_flops core_chains axi_chain} {
@@ -90,18 +113,19 @@ proc stitch_chains {scan_flops core_chains axi_chain} {
   }
   lappend chains $axi_chain $axi
 
+  set reset_flops [reset_loaded_flops $scan_flops]
+
   set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
   set band [expr {round(5.4 * $dbu)}]
   set report {}
   foreach {index flops} $chains {
     set order [serpentine $flops $band]
 
-    # The chain ends on the last flop in its order that has a synchronous
-    # reset (Yosys names them _SDFF), so that scan_out is known after a reset
-    # in functional operation.
+    # The chain ends on the last flop in its order that its domain's reset
+    # loads, so that scan_out is known after a reset in functional operation.
     set last ""
     for {set position [expr {[llength $order] - 1}]} {$position >= 0} {incr position -1} {
-      if {[string match *_SDFF* [[lindex $order $position] getName]]} {
+      if {[dict exists $reset_flops [[lindex $order $position] getName]]} {
         set last $position
         break
       }

@@ -27,13 +27,52 @@ delete t:\$check
 yosys setattr -set jmd_register 1 t:\$*dff* %co:+\[Q\] t:\$*dff* %d
 yosys rename -hide t:fakeram* %ci:+\[wd_in,addr_in,ce_in,we_in\] t:fakeram* %d
 
-# Adders take Sklansky carry trees, not ripple carry. On this design that
-# cleared the matched filter's paths for 5% more cells.
+# Yosys's synth script, written out so that every RTL register bit keeps one
+# flop of its own: sign-off pairs the netlist's registers with the RTL's by name.
+# -keepdc stops opt_merge from merging equal flops and opt_dff from replacing a
+# flop with a constant D by that constant, since their start state is unknown.
+# wreduce, which ignores both, does not see flops, and memory read ports take no
+# flops (-nordff), whose copies memory_map left without a name.
 #
-# State machines keep the RTL's encoding (-nofsm): re-encoded, their registers
+# State machines keep the RTL's encoding (no fsm): re-encoded, their registers
 # have no partner in the RTL, and sign-off's register comparison with the RTL
 # failed on 3,682 registers behind five of them (run 004).
-synth -top $design -flatten -noabc -nofsm -extra-map +/choices/sklansky.v
+yosys proc
+check
+flatten
+opt_expr -keepdc
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+opt -keepdc
+wreduce t:\$*dff* %n
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap -nordff
+opt_clean
+
+opt -fast -full -keepdc
+memory_map
+
+# memory words, which have a net of their own only from here on
+yosys setattr -set jmd_register 1 t:\$*dff* n:\$memory* %i %co:+\[Q\] t:\$*dff* %d
+opt -full -keepdc
+
+# Adders take Sklansky carry trees, not ripple carry. On this design that
+# cleared the matched filter's paths for 5% more cells.
+techmap -map +/techmap.v -map +/choices/sklansky.v
+opt -fast -keepdc
+
+hierarchy -check
+stat
+check
+
+# A flat net that aliases a register under another name, such as a clock gate's
+# enable pin, would otherwise name the flop; ports keep their names.
+yosys rename -hide a:jmd_register %a a:jmd_register %d x:* %d
 opt_clean -purge
 
 splitnets
