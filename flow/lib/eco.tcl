@@ -95,11 +95,14 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Every signal net loses its wires and is routed again from fresh guides.
-# Routing again only the nets on and beside the changed cells stopped three
-# times on pins of untouched scan flops left without an access point
-# (DRT-1231), and then stalled at 7,227 violations (run 005); the detailed
-# route from guides had finished clean in 45 minutes.
+# Every signal net loses its wires and is routed again along its guides,
+# which the global router has renewed only for the nets that the repairs
+# changed. Routing again only the nets on and beside the changed cells
+# stopped three times on pins of untouched scan flops left without an access
+# point (DRT-1231), and then stalled at 7,227 violations (run 005). Fresh
+# guides for every net routed clean, but the new routes took back the
+# repairs: setup -57.8 to -48.4 ps and hold -1.5 to -9.5 ps on run 005's
+# database.
 set after [snapshot]
 set moved 0
 foreach inst [$block getInsts] {
@@ -119,10 +122,8 @@ foreach net [$block getNets] {
   }
 }
 puts "[llength $changed] cells new or resized, $moved changed or moved, $rerouted nets routed again"
-global_route -congestion_iterations 50 -verbose \
-  -congestion_report_file $report_dir/9_eco.congestion.rpt
 global_connect
-elapsed eco_global_route
+elapsed eco_wires
 
 set route_args [list -verbose 1 \
   -output_drc $report_dir/9_eco.drc.rpt -drc_report_iter_step 10]
