@@ -69,12 +69,73 @@ for {set round 1} {$round <= 3} {incr round} {
   puts "round $round: setup WNS [setup_wns] ps with the extraction read again"
   if {[setup_wns] >= 5} break
 }
+# Hold repair keeps 40 ps of estimated setup slack on each path that it
+# delays: a hold buffer that it put on the input path of m_axis_llr_tready
+# drove a 30 um net and read 37 ps worse once routed than the estimate on
+# which it was inserted (setup -2.4 ps predicted, -39.2 ps extracted, -65.8 ps
+# at sign-off; run 006).
 unset_case_analysis $test_pins
-try_repair repair_timing -hold -hold_margin 6
+try_repair repair_timing -hold -hold_margin 6 -setup_margin 40
 set_case_analysis 0 $test_pins
 read_extracted
 puts "after hold repair: setup WNS [setup_wns] ps, hold WNS [sta::format_time [sta::worst_slack_cmd min] 1] ps"
 elapsed repairs
+
+# Output ports, after the last reading of the extraction, whose net names
+# they change. The placement stage's port buffers left the port's name on
+# the driver's net, which the netlist writers then take for the port itself:
+# the buffer's input and output met at the port (sign-off's structure check:
+# 14 loops and 14 nets with two drivers, run 006). Each port's net takes the
+# port's name here, and the driver's net another. A port that a logic gate
+# drives gets a buffer at the port as well (port_buffers: s_axil_bvalid and
+# s_axil_rvalid, run 006); a register or buffer alone on the port needs none.
+set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set ports_renamed 0
+set ports_buffered 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  set port [$bterm getName]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set tag [string map {[ _ ] {}} $port]
+  if {[$net getName] ne $port} {
+    set holder [$block findNet $port]
+    if {$holder ne "NULL"} {
+      $holder rename output_drive_$tag
+    }
+    $net rename $port
+    incr ports_renamed
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} continue
+  set master [[[$driver getInst] getMaster] getName]
+  foreach pattern {BUF* INV* DFF* SDF* TIE*} {
+    if {[string match $pattern $master]} {
+      set master ""
+    }
+  }
+  if {$master eq ""} continue
+  set drive_net [odb::dbNet_create $block output_drive_$tag]
+  set moved_iterms [$net getITerms]
+  foreach iterm $moved_iterms {
+    $iterm disconnect
+    $iterm connect $drive_net
+  }
+  set buffer [odb::dbInst_create $block $port_buffer_master output_buffer_$tag]
+  [$buffer findITerm A] connect $drive_net
+  [$buffer findITerm Y] connect $net
+  set pin_box [$bterm getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  puts "output port $port: buffer after $master"
+  incr ports_buffered
+}
+puts "$ports_renamed output port nets renamed, $ports_buffered output ports buffered"
 
 # Only new and resized cells move while the placement is made legal.
 set changed {}
