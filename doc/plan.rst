@@ -290,8 +290,9 @@ Data flows west to east, and the floorplan follows it. The script
 ``flow/jmd/floorplan.tcl`` sizes the core from the scan netlist at 52%
 starting utilisation, counted as standard-cell area plus macro area over core
 area, with a 1.6:1 rectangle whose long side runs east-west. At M = 12 the
-scan netlist has 8,822 um2 of cells and the macros 8,578 um2, which gives a
-core of 231.12 x 144.72 um.
+scan netlist has 9,165 um2 of cells, with every RTL register kept, and the
+macros 8,578 um2, which gives a core of 233.28 x 146.88 um and a die of
+237.60 x 151.20 um (35,925 um2, 1.57:1; run 006).
 
 .. list-table::
    :header-rows: 1
@@ -420,3 +421,6 @@ unknown ``scan_out`` after reset by the chain order. From here on an RTL
 change goes in as an ECO, with its patch in ``eco/`` and its own sign-off
 configuration, while the frozen RTL and scripts keep rebuilding the frozen
 database. Coverage runs in CI from this point (100% of lines and branches).
+At the freeze the 52% starting utilisation gives a die of 237.60 x
+151.20 um, 35,925 um2, with a core of 34,264 um2 (run 006); routed and
+filled, cells and macros cover 55.9% of the core.

@@ -62,3 +62,21 @@ ideal clocks and estimated wire RC.
      - 0
      - 0 (router)
      - 78,947 instances, 56.2%
+   * - :doc:`006 <006-clean-rebuild>`
+     - ``fc2f5e4``
+     - ``make signoff`` from a clean clone: routed, ECO stage, filled, GDS, views, sign-off
+     - -65.8 (extracted, sign-off)
+     - -1.49
+     - +4.7
+     - 0
+     - 0 (router)
+     - 82,005 instances, 55.9%
+   * - :doc:`007 <007-eco-ports>`
+     - ``e547e14``
+     - ECO stage again on run 006's detailed route, finished, GDS, views, sign-off
+     - -53.3 (extracted, sign-off)
+     - -0.77
+     - +5.0
+     - 0
+     - 0 (router)
+     - 82,008 instances, 55.9%

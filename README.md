@@ -10,50 +10,52 @@ clock, a 425 MHz AXI4-Lite register port and eight fakeram macros, and it is
 the first block of the program on ASAP7, so its flow is the one that later
 blocks start from.
 
-![Routed block: macros and cells](runs/img/005-final.png)
+![Routed block: macros and cells](runs/img/007-final.png)
 
-The routed block of run 005: 235 x 149 um, the three path-stack macros east
-of centre and the sample, matched-filter and tap RAMs in the west.
+The finished block of run 007: 237.6 x 151.2 um, the three path-stack
+macros east of centre and the sample, matched-filter and tap RAMs in the
+west.
 
-The block is **not signed off**. Run 005 rebuilt every stage from synthesis
-with the flow of this commit, routed the block with no violation in the
-router, filled and streamed it, and the sign-off command ran in full on that
-database (verdict below). Setup misses by 57.8 ps at SS in mode `func` and
-hold by 1.5 ps at FF. The ECO stage repairs the routed block on its
-extraction, but its detailed route does not yet finish, so the finished
-database is made from the detailed route. Every miss stands in
-`signoff/pending` with its figure and cause. The stages ran through make
-from synthesis to detailed route, and the finished database and GDS were
-built by the same scripts that `make gds` now runs from the detailed route;
-`make signoff` has not yet run from a clean checkout in one go.
+The block is **not signed off**. Run 006 rebuilt every stage from a clean
+checkout with `make signoff` in one go, to a routed, filled and streamed
+block with its views, and ran the sign-off command and the project's own
+checks on it. Run 007 ran the ECO stage again on run 006's detailed route,
+with the fixes that run 006's sign-off asked for, and everything after it.
+The sign-off command's verdict is SIGNOFF FAIL on one item: setup in mode
+`func` at SS misses by 53.3 ps on 24 endpoints, 21 of them behind the input
+port `m_axis_llr_tready`, where the ECO stage's hold repair put a delay cell
+on a 30 um net. Hold, slew, the gate-level simulation, equivalence, the RTL
+comparison, IR drop, DRC and LVS pass. Every miss stands in
+`signoff/pending` with its figure and cause.
 
 ## Targets
 
-Figures are from run 005 (the flow files of this commit) unless the row says
-otherwise. Sign-off figures are from `signoff run signoff/jmd.toml` on the
-finished database of run 005 (`runs/005-rebuild-and-eco.rst`);
-`runs/signoff.csv` holds the recorded run 004.
+Figures are from run 007 (`runs/007-eco-ports.rst`; the flow of commit
+`e547e14`, stages up to detailed route from run 006, `runs/006-clean-rebuild.rst`)
+unless the row says otherwise. Sign-off figures are from
+`signoff run signoff/jmd.toml` on run 007's finished database;
+`runs/signoff.csv` holds that run's recorded figures.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, mode `func`, SS | 1.176 ns met | WNS -57.8 ps, 102 endpoints, TNS -1.69 ns (sign-off, extracted) | run 005 |
-| hold, every mode and corner | met | -1.5 ps on one path at FF, both modes | run 005 |
-| scan shift, mode `shift` | 10 ns met | setup met; hold as above | run 005 |
-| throughput | at most 1,021 cycles a burst | 996 cycles (`bench_cycles_per_burst`) | sign-off bench, run 005 |
-| function | bench bit-exact against the model | bench passes (16 of 16 items); coverage 100% of lines and branches | sign-off bench and coverage, run 005 |
-| mutants | 26 of 30 and 14 of 20 caught | 26 of 30 (86.7%) and 16 of 20 (80%); the bars are 85% and 70% | sign-off, run 005 |
-| size | about 50,000 placed instances | 78,947 placed instances without taps and fill | `scripts/placement_figures.tcl`, run 005 |
-| SLVT share | at most 35% of instances | 12.7% | `scripts/placement_figures.tcl`, run 005 |
-| static IR | within 2% per rail | 0.63% VDD and 0.73% VSS (5.1 mV) at 69.1 mW, fed at the bump-pad points of the integration notes | sign-off, run 005 |
-| utilisation and outline | 52% at the floorplan, about 1.6:1 | 52.0%, 235.44 x 149.04 um die (1.58:1); 56.2% after routing | check_floorplan, `scripts/placement_figures.tcl`, run 005 |
-| scan chains | 8, one clock each | 8 chains of 1,642 to 1,643 flops on `core_clk` and 59 on `axi_clk`; shift simulation passes | `scripts/scan_shift.py`, run 005 |
-| reset | no control output unknown after reset | `scan_out[0]` unknown through the reset; every other output known | `scripts/reset_sim.py`, run 005 |
-| skew at port registers | within 30 ps of the mean | `core_clk` 0 of 228 beyond 30 ps after the tree, worst -29.3 ps; `axi_clk` within 14.2 ps | `scripts/port_clock_skew.tcl`, run 005 |
-| clock pin slew | at most 60 ps at TT | met (sign-off clocks check) | run 005 |
-| M2 to M7 RC fit | within 5% of extraction | met: every layer within 1.6% | `scripts/rc_fit.py`, run 005 |
-| global-route capacitance | within 10% for 90% of nets over 20 um | not met: 54.3% of 6,375 nets within 10% | `scripts/groute_cap.py`, run 005 |
-| stage margins | 0 to 30 ps pessimistic | not met: placement 1.5 ps optimistic, clock tree 38.6 ps pessimistic, global route 20.4 ps optimistic | `scripts/stage_margins.py`, run 005 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; slack, electrical and rtl are open (on the pending list); clocks fails only on a pending row that nothing fails under any more (clock slew now met), removed in this commit | run 005 |
+| core clock, mode `func`, SS | 1.176 ns met | WNS -53.3 ps, 24 endpoints, TNS -0.77 ns (sign-off, extracted); met at TT (+76.4 ps) and FF | run 007 |
+| hold, every mode and corner | met | met: +5.0 ps at FF, both modes | run 007 |
+| scan shift, mode `shift` | 10 ns met | met: setup +3.15 ns at SS, hold as above | run 007 |
+| throughput | at most 1,021 cycles a burst | 996 cycles (`bench_cycles_per_burst`) | sign-off bench, run 007 |
+| function | bench bit-exact against the model | bench passes (16 of 16 items), gate-level simulation of the finished netlist 24 of 24; coverage 100% of lines and branches | sign-off, run 007 |
+| mutants | 26 of 30 and 14 of 20 caught | 26 of 30 (86.7%) and 16 of 20 (80%); the bars are 85% and 70% | sign-off, run 007 |
+| size | about 50,000 placed instances | 82,008 placed instances without taps and fill (70,836 cells from synthesis) | `scripts/placement_figures.tcl`, run 007 |
+| SLVT share | at most 35% of instances | 11.6% | `scripts/placement_figures.tcl`, run 007 |
+| static IR | within 2% per rail | 0.70% (4.9 mV) at 70.1 mW, fed at run 005's points | sign-off, run 007; the points of the current grid are in the configuration from `90127bd` |
+| utilisation and outline | 52% at the floorplan, about 1.6:1 | 51.8%, 237.60 x 151.20 um die (1.57:1, 35,925 um2); 55.9% after routing | check_floorplan, `scripts/placement_figures.tcl`, run 007 |
+| scan chains | 8, one clock each | 8 chains of 1,698 to 1,699 flops on `core_clk` and 59 on `axi_clk`; shift simulation passes | `scripts/scan_shift.py`, run 007 |
+| reset | no control output unknown after reset | met: all 21 control output bits known at every edge after the release | `scripts/reset_sim.py`, run 007 |
+| skew at port registers | within 30 ps of the mean | `core_clk` 1 of 230 beyond, -30.3 ps at `u_tap_in.ev_length_error`; `axi_clk` within 1.4 ps; sign-off's port skew item passes (port skew 31.4 ps) | `scripts/port_clock_skew.tcl`, runs 006 and 007 |
+| clock pin slew | at most 60 ps at TT | met: 44.0 ps | sign-off, run 007 |
+| M2 to M7 RC fit | within 5% of extraction | M2 to M6 within 3.7%; M7 capacitance -6.6% | `scripts/rc_fit.py`, run 007 |
+| global-route capacitance | within 10% for 90% of nets over 20 um | not met: 53.5% of 6,636 nets within 10% | `scripts/groute_cap.py`, run 007 |
+| stage margins | 0 to 30 ps pessimistic | placement met (+22.9 ps); clock tree 26.7 ps and global route 15.6 ps optimistic | `scripts/stage_margins.py`, run 007 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: setup at SS in mode `func` (pending); see run 007 for the second run with the current pending list | run 007 |
 
 ## Using the repository
 
@@ -62,7 +64,7 @@ finished database of run 005 (`runs/005-rebuild-and-eco.rst`);
 | `make ci` | the test command: lock, design, bench, coverage and mutant checks, the flow through global placement, the early sign-off run, and the project's own model and floorplan checks |
 | `make` | the whole flow to `build/jmd/final.gds` and the hand-off views in `build/views/` (LEF, Liberty for each corner, netlists, SPEF, SDC) |
 | `make platform synth scan floorplan pdn place cts groute droute final gds` | the flow stage by stage; each stage saves a database in `build/jmd/` and reruns only when the content of its inputs changes |
-| `make eco` | the ECO stage on the routed database: repairs on its extraction, then detailed route of the changed nets (its detailed route does not yet finish, see run 005) |
+| `make eco` | the ECO stage on the routed database: repairs on its extraction, output port nets and buffers, then every net routed again along the kept global-route guides (routes clean; its hold repair still costs setup at one input port, see run 007) |
 | `make signoff` | everything from a clean checkout to GDS and views, then the sign-off run and the project's own checks; it takes about three hours |
 | `make ir-floorplan` | static IR at the floorplan with the bump model of the integration notes |
 | `python3 model/gen_cases.py` | writes the test vectors in `tests/cases/` |
@@ -83,7 +85,9 @@ configuration match the floorplan's grid; the script also writes them). A failur
 
 The RTL is frozen as of commit `78c5223`: the full pass asked for no RTL
 change (the two port and scan findings were fixed in the floorplan and the
-chain order), and a later change goes in as an ECO.
+chain order), and a later change goes in as an ECO. At the freeze the 52% starting
+utilisation gives a die of 237.60 x 151.20 um (35,925 um2) and a core of
+233.28 x 146.88 um (run 006).
 
 The project needs these installed tools: `signoff` (the project's sign-off
 command, configured in `signoff/jmd.toml`; only its SIGNOFF PASS counts as
