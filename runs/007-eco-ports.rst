@@ -78,7 +78,8 @@ hold repair and take back the cells that broke it.
 Sign-off
 --------
 
-The first sign-off run (commit ``e547e14``, 20 minutes, ``-j 12``) gave
+The first sign-off run (commit ``e547e14``, 20 minutes, ``-j 12``, the
+pending list of run 005) gave
 SIGNOFF FAIL with 24 checks passing. Every check that run 006 had failed on
 the netlist now passes: structure, equiv, gatesim (24 of 24), power and ir.
 ``rtl`` matches every output, register and macro input of the RTL, so its
@@ -100,13 +101,23 @@ Setup is met at TT (+76.4 ps) and FF, and in mode ``shift`` at every corner
 Figures of the run (``runs/signoff.csv``): hold +5.0 ps at FF; clock
 latency 334.5 ps, skew 78.2 ps, port skew 31.4 ps, clock pin slew 44.0 ps;
 power 70.1 mW (macros 45.6, clock 8.7, leakage 1.1 mW); static drop 0.70%
-(4.9 mV) with the run 005 feed points; 82,000 placed cells, 56.2% of the
+(4.9 mV) at run 005's feed points; 82,000 placed cells, 56.2% of the
 core; wire 541,070 um, 865,554 vias, no router violation; mutants 26 of 30
 and 16 of 20. DRC ran the kit's deck on 77 of the die's 384 windows and
 found nothing beyond the 17 rules that stock blocks break too.
 
-The second sign-off run, with the pending list and feed points of
-``90127bd``: see below.
+The second sign-off run, on the same databases with the pending list and
+feed points of ``90127bd`` (``--record``, 22 minutes beside a CI run), gave
+
+.. code-block:: text
+
+   OPEN  slack  setup/func/SS: -0.053314 ns, m_axis_llr_tready to m_axis_llr_tdata[26]$_DFFE_PP_/D;
+                24 of 25759 endpoints miss, by 0.7714 ns in all [open: ...]
+   SIGNOFF OPEN jmd (not signed off): 26 passed; open: slack
+
+so every miss now stands on the pending list. Fed at the 135 VDD and 48
+VSS points of the current grid, the static drop is 0.88% (6.2 mV) at
+70.1 mW. ``runs/signoff.csv`` holds this run's figures.
 
 Project checks
 --------------
@@ -136,7 +147,11 @@ held run 005's feed points, and the core had grown by 2.16 x 2.16 um since;
 the points follow the floorplan's grid. ``90127bd`` writes the new ones.
 ``port_register_skew`` and ``rc_fit`` are new misses, both on the pending
 list now: the first reads the tree's database of run 006, the second the
-flow's fit of run 004 against this run's extraction.
+flow's fit of run 004 against this run's extraction. Run again after the
+second sign-off run, with the configuration and pending list of
+``90127bd``, the own checks ended ``checks: 64 passed, 0 failed``:
+``power_sources`` passes, the other figures are as above, and every check
+that fails stands on the pending list.
 
 Before and after
 ----------------

@@ -1,15 +1,15 @@
 name,figure,value
 jmd,bench_cycles_per_burst,996
-jmd,cell_area_um2,10077.4
-jmd,core_area_um2,33447.7
-jmd,die_area_um2,35090
+jmd,cell_area_um2,10573.5
+jmd,core_area_um2,34264.2
+jmd,die_area_um2,35925.1
 jmd,excepted_endpoints,8
 jmd,exceptions,5
-jmd,hold_slack_ns,-0.000364
+jmd,hold_slack_ns,0.004964
 jmd,max_delays_ns,11.176
 jmd,period_ns,1.176
-jmd,power_mw,67.8478
-jmd,setup_slack_ns,-0.035029
-jmd,synth_cells,67976
-jmd,timed_endpoints,50733
-jmd,wire_length_um,510929
+jmd,power_mw,70.1474
+jmd,setup_slack_ns,-0.053314
+jmd,synth_cells,70836
+jmd,timed_endpoints,52861
+jmd,wire_length_um,541070

@@ -21,7 +21,7 @@ checkout with `make signoff` in one go, to a routed, filled and streamed
 block with its views, and ran the sign-off command and the project's own
 checks on it. Run 007 ran the ECO stage again on run 006's detailed route,
 with the fixes that run 006's sign-off asked for, and everything after it.
-The sign-off command's verdict is SIGNOFF FAIL on one item: setup in mode
+The sign-off command's verdict is SIGNOFF OPEN on one item: setup in mode
 `func` at SS misses by 53.3 ps on 24 endpoints, 21 of them behind the input
 port `m_axis_llr_tready`, where the ECO stage's hold repair put a delay cell
 on a 30 um net. Hold, slew, the gate-level simulation, equivalence, the RTL
@@ -46,7 +46,7 @@ unless the row says otherwise. Sign-off figures are from
 | mutants | 26 of 30 and 14 of 20 caught | 26 of 30 (86.7%) and 16 of 20 (80%); the bars are 85% and 70% | sign-off, run 007 |
 | size | about 50,000 placed instances | 82,008 placed instances without taps and fill (70,836 cells from synthesis) | `scripts/placement_figures.tcl`, run 007 |
 | SLVT share | at most 35% of instances | 11.6% | `scripts/placement_figures.tcl`, run 007 |
-| static IR | within 2% per rail | 0.70% (4.9 mV) at 70.1 mW, fed at run 005's points | sign-off, run 007; the points of the current grid are in the configuration from `90127bd` |
+| static IR | within 2% per rail | 0.88% (6.2 mV) at 70.1 mW, fed at the bump-pad points of the current grid | sign-off, run 007 (second run) |
 | utilisation and outline | 52% at the floorplan, about 1.6:1 | 51.8%, 237.60 x 151.20 um die (1.57:1, 35,925 um2); 55.9% after routing | check_floorplan, `scripts/placement_figures.tcl`, run 007 |
 | scan chains | 8, one clock each | 8 chains of 1,698 to 1,699 flops on `core_clk` and 59 on `axi_clk`; shift simulation passes | `scripts/scan_shift.py`, run 007 |
 | reset | no control output unknown after reset | met: all 21 control output bits known at every edge after the release | `scripts/reset_sim.py`, run 007 |
@@ -55,7 +55,7 @@ unless the row says otherwise. Sign-off figures are from
 | M2 to M7 RC fit | within 5% of extraction | M2 to M6 within 3.7%; M7 capacitance -6.6% | `scripts/rc_fit.py`, run 007 |
 | global-route capacitance | within 10% for 90% of nets over 20 um | not met: 53.5% of 6,636 nets within 10% | `scripts/groute_cap.py`, run 007 |
 | stage margins | 0 to 30 ps pessimistic | placement met (+22.9 ps); clock tree 26.7 ps and global route 15.6 ps optimistic | `scripts/stage_margins.py`, run 007 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: setup at SS in mode `func` (pending); see run 007 for the second run with the current pending list | run 007 |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; slack is open, on setup at SS in mode `func`, the one miss, listed in `signoff/pending` | run 007 (second run) |
 
 ## Using the repository
 
