@@ -81,3 +81,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_cycles_per_burst"
 max = 1021
+
+# outline at RTL freeze: 237.60 x 151.20 um, from 52% starting utilisation
+[[goal]]
+figure = "die_area_um2"
+max = 35926
