@@ -9,16 +9,24 @@ import numpy as np
 
 import gen_cases as generator
 import jmd_model as model
+import mlse
 
 LEFT, RIGHT = model.HALVES
 SURVIVORS = model.package_m()
 OUTWARD = {LEFT: 0, RIGHT: 2}
 BACK = {LEFT: 1, RIGHT: 3}
 
-# SNR in dB, bursts, BER limit
-# The limits are about twice the rates of a 400-burst run per point on other seeds
-# (5.0e-2, 5.6e-3, 2.9e-4). That run had no error at 12 dB, so 2e-4 there allows 4 errors.
-BER_POINTS = ((0.0, 60, 0.1), (4.0, 60, 0.012), (8.0, 60, 6e-4), (12.0, 100, 2e-4))
+# JMD may need at most BER_LOSS_DB more SNR than the joint Viterbi detector to reach BER_TARGET.
+# The points bracket the target for both detectors, and every point runs the same bursts.
+BER_TARGET = 1e-2
+BER_LOSS_DB = 1.0
+BER_SNRS = (1.0, 3.0, 5.0)
+BER_BURSTS = 80
+PROFILES = (("decaying", generator.PROFILE), ("equal", generator.EQUAL_PROFILE))
+
+# user delays and power orders of the random channel sets
+DELAYS = (0, 1, 2, -1, -2)
+WEAKER_DB = (0.0, 6.0, -6.0)
 
 
 # independent arithmetic
@@ -86,6 +94,22 @@ def float_cost(burst, symbols, gain):
     return 0.5 * distance * gain / 65536
 
 
+def decided_cost(burst, symbols, last, gain):
+    """Half the squared distance of samples 0 .. last in floating point, in the units of z."""
+    h = complex_taps(burst)
+    y = complex_samples(burst)
+    distance = 0.0
+    for a in range(2):
+        estimate = sum(np.convolve(symbols[u], h[a, u])[:last + 1] for u in range(2))
+        distance += np.sum(np.abs(y[a, :last + 1] - estimate) ** 2)
+    return 0.5 * distance * gain / 65536
+
+
+# integer terms of a forward key that one changed position can touch: z, tails, the two
+# cross terms and the pairs with eight partners through r and six through the tail correlations
+KEY_TERMS_PER_POSITION = 2 + 8 + 1 + 4 + 8 * 4 + 6 * 4
+
+
 def changed_terms(first, second, half):
     """Number of cost terms whose sign differs between two sequences."""
     unknown = unknown_mask(half)
@@ -107,6 +131,17 @@ def changed_terms(first, second, half):
 def detect(burst, registers=model.Registers()):
     samples, taps = burst.words(0)
     return model.detect(samples, taps, registers, SURVIVORS)
+
+
+def step_symbols(burst, result, index):
+    """Full symbol sequences of the survivors after step `index` of a pass, transmitted elsewhere."""
+    count = len(result.steps[index].metric)
+    sequences = np.repeat(burst.symbols[None], count, axis=0)
+    slots = np.arange(count)
+    for step in reversed(result.steps[:index + 1]):
+        sequences[:, :, step.position] = model.PAIR_SYMBOLS[step.code[slots]]
+        slots = step.parent[slots]
+    return sequences
 
 
 def candidate_symbols(burst, result, half):
@@ -136,6 +171,8 @@ def check_pass_metrics():
     clamped = 0
     mismatches = 0
     worst_ratio = 0.0
+    keys = 0
+    worst_key = 0.0
     for snr, delay in settings:
         burst = generator.make_burst(rng, snr, delay=delay)
         detection = detect(burst, registers)
@@ -166,9 +203,23 @@ def check_pass_metrics():
                     worst_ratio = max(worst_ratio, deviation / bound)
                 elif deviation > 1e-6:
                     worst_ratio = float("inf")
-    ok = mismatches == 0 and worst_ratio < 1.0 and compared > 0
+
+            # a forward pass ranks on the cost of the samples up to its position
+            if result.spec.direction < 0:
+                continue
+            for index, step in enumerate(result.steps[:-1]):
+                sequences = step_symbols(burst, result, index)
+                costs = np.array([decided_cost(burst, sequence, step.position, registers.gain)
+                                  for sequence in sequences])
+                for slot in np.flatnonzero(step.metric < model.METRIC_CEILING)[1:]:
+                    keys += 1
+                    changed = int(np.sum(np.any(sequences[slot] != sequences[0], axis=0)))
+                    deviation = abs(int(step.metric[slot]) - (costs[slot] - costs[0]))
+                    worst_key = max(worst_key, deviation / (2 * KEY_TERMS_PER_POSITION * changed))
+    ok = mismatches == 0 and worst_ratio < 1.0 and compared > 0 and worst_key < 1.0 and keys > 0
     figure = (f"{len(settings)} bursts (user delays -2 to 2), {compared} survivors: {mismatches} differ from the "
-              f"integer cost, float differences within {worst_ratio:.2f} of the rounding bound, {clamped} clamped skipped")
+              f"integer cost, float differences within {worst_ratio:.2f} of the rounding bound, {clamped} clamped skipped; "
+              f"{keys} forward-pass keys within {worst_key:.2f} of their bound")
     return ok, figure
 
 
@@ -244,25 +295,86 @@ def check_outward_loss():
     return False, "no burst found in which the outward pass loses the transmitted sequence"
 
 
+def target_snr(snrs, rates):
+    """SNR at which the rate falls to BER_TARGET, interpolated in log BER; None unless bracketed."""
+    for (low, high), (above, below) in zip(zip(snrs, snrs[1:]), zip(rates, rates[1:])):
+        if above >= BER_TARGET > below:
+            if below == 0:
+                return high
+            slope = (np.log10(below) - np.log10(above)) / (high - low)
+            return low + (np.log10(BER_TARGET) - np.log10(above)) / slope
+    return None
+
+
 def check_bit_error_rate():
-    rng = np.random.default_rng(3004)
     positions = [p for half in model.HALVES for p in half]
+    bits = BER_BURSTS * 2 * len(positions)
     ok = True
     parts = []
-    for snr, bursts, limit in BER_POINTS:
-        errors = 0
-        for i in range(bursts):
-            burst = generator.make_burst(rng, snr, delay=i % 3)
-            detection = detect(burst)
-            decided = (detection.soft[:, positions] < 0).astype(int)
-            errors += int(np.sum(decided != burst.bits[:, positions]))
-        rate = errors / (bursts * 2 * len(positions))
-        ok &= rate < limit
-        parts.append(f"{snr:g} dB {rate:.2e} (limit {limit:g})")
-    return ok, "BER " + ", ".join(parts)
+    for index, (name, profile) in enumerate(PROFILES):
+        errors = np.zeros((2, len(BER_SNRS)), dtype=np.int64)
+        for i in range(BER_BURSTS):
+            for j, snr in enumerate(BER_SNRS):
+                # the same seed gives the same taps, bits and noise shape at every SNR
+                rng = np.random.default_rng([3004, index, i])
+                burst = generator.make_burst(rng, snr, delay=DELAYS[i % len(DELAYS)], profile=profile)
+                detection = detect(burst)
+                decided = (detection.soft[:, positions] < 0).astype(int)
+                errors[0, j] += int(np.sum(decided != burst.bits[:, positions]))
+                reference = mlse.detect(burst.sample_i, burst.sample_q, burst.tap_i, burst.tap_q, burst.training)
+                errors[1, j] += int(np.sum(reference[:, positions] != burst.bits[:, positions]))
+        rates = errors / bits
+        jmd_snr, mlse_snr = target_snr(BER_SNRS, rates[0]), target_snr(BER_SNRS, rates[1])
+        listed = " ".join(f"{jmd:.2e}/{best:.2e}" for jmd, best in zip(rates[0], rates[1]))
+        if jmd_snr is None or mlse_snr is None:
+            ok = False
+            parts.append(f"{name}: BER {BER_TARGET:g} not bracketed ({listed})")
+            continue
+        loss = jmd_snr - mlse_snr
+        ok &= loss <= BER_LOSS_DB
+        parts.append(f"{name}: {BER_TARGET:g} at {jmd_snr:.2f} dB against {mlse_snr:.2f} dB for Viterbi, "
+                     f"loss {loss:.2f} dB (limit {BER_LOSS_DB:g}; JMD/Viterbi {listed})")
+    snrs = ", ".join(f"{snr:g}" for snr in BER_SNRS)
+    return ok, f"{BER_BURSTS} bursts at {snrs} dB, " + "; ".join(parts)
 
 
-def check_equal_taps():
+NOISE_FREE_ROUNDS = 4
+
+
+def noise_free_bursts():
+    """Every combination of delay, power order and profile NOISE_FREE_ROUNDS times, without noise."""
+    rng = np.random.default_rng(3006)
+    bursts = []
+    for _ in range(NOISE_FREE_ROUNDS):
+        for name, profile in PROFILES:
+            for weaker in WEAKER_DB:
+                for delay in DELAYS:
+                    bursts.append(generator.make_burst(rng, float("inf"), delay=delay, profile=profile,
+                                                       weaker_db=weaker))
+    return bursts
+
+
+def wrong_signs(burst, soft):
+    positions = [p for half in model.HALVES for p in half]
+    soft = soft[:, positions]
+    return int(np.sum(np.where(burst.bits[:, positions] == 0, soft <= 0, soft >= 0)))
+
+
+def check_noise_free():
+    # SHIFT 0 keeps every metric bit, because a weak user's true margin can fall below the 64 that SHIFT 6 rounds to 0
+    registers = model.Registers(0x40, 0, 127)
+    bursts = noise_free_bursts()
+    wrong = [wrong_signs(burst, detect(burst, registers).soft) for burst in bursts]
+    failing = [f"{i} ({count})" for i, count in enumerate(wrong) if count]
+    figure = (f"{len(bursts)} random bursts (delays -2 to 2, either user 6 dB weaker or neither, decaying and "
+              f"equal profiles, SHIFT 0): {sum(wrong)} soft bits without the transmitted sign at M = {SURVIVORS}")
+    if failing:
+        figure += ", in bursts " + " ".join(failing)
+    return not failing, figure
+
+
+def equal_taps_burst():
+    """No noise, user 0 only on antenna 0 and user 1 only on antenna 1, each through five equal taps."""
     scale = 400
     tap_i = np.zeros((2, 2, model.TAPS), dtype=np.int64)
     tap_q = np.zeros((2, 2, model.TAPS), dtype=np.int64)
@@ -283,7 +395,12 @@ def check_equal_taps():
 
     silence = np.zeros((2, model.SAMPLES))
     sample_i, sample_q = generator.received(tap_i, tap_q, symbols, silence, silence)
-    burst = generator.Burst(bits, symbols, training, tap_i, tap_q, sample_i, sample_q, float("inf"), 0)
+    return generator.Burst(bits, symbols, training, tap_i, tap_q, sample_i, sample_q, float("inf"), 0)
+
+
+def check_equal_taps():
+    burst = equal_taps_burst()
+    bits = burst.bits
     detection = detect(burst)
 
     positions = [p for half in model.HALVES for p in half]
@@ -303,6 +420,7 @@ CHECKS = (
     ("model_outward_loss", check_outward_loss),
     ("model_bit_error_rate", check_bit_error_rate),
     ("model_equal_taps", check_equal_taps),
+    ("model_noise_free", check_noise_free),
 )
 
 
@@ -336,12 +454,23 @@ def fault_users():
     model.bits_of = lambda codes, user: (codes >> (1 - user)) & 1
 
 
+def fault_deferred():
+    model.deferred_cost = lambda position, mf, tables: lambda state: np.zeros(len(state), dtype=np.int64)
+
+
+def fault_survivors():
+    global SURVIVORS
+    SURVIVORS = 4
+
+
 FAULTS = {
     "tables": fault_tables,
     "mask": fault_mask,
     "offset": fault_offset,
     "outward": fault_outward,
     "users": fault_users,
+    "deferred": fault_deferred,
+    "survivors": fault_survivors,
 }
 
 

@@ -218,36 +218,67 @@ def known_symbols(training):
 class MatchedFilter:
     z: np.ndarray
     r: np.ndarray
+    tails: np.ndarray
+    tail_r: np.ndarray
     saturations: int
 
 
+def tail_correlations():
+    """(d, u, v, l) of the 28 tail correlations that the forward passes use."""
+    used = []
+    for d in range(4):
+        used.append((d, 0, 1, 0))
+        used += [(d, u, v, l) for l in range(1, 4 - d) for u in range(2) for v in range(2)]
+    return used
+
+
 def matched_filter(samples, taps, gain):
-    """z[u, n] and r[u, v, l]; r holds only the 17 correlations the search uses."""
+    """z[u, n] and r[u, v, l], and the forward tails t[d, u, n] and q[d, u, v, l].
+
+    r holds only the 17 correlations the search uses and q only the 28 of tail_correlations().
+    """
     sample_i, sample_q = samples
     tap_i, tap_q = taps
 
-    accumulated = np.zeros((2, SYMBOLS), dtype=np.int64)
+    def scale(total):
+        value = (total * gain) >> 16
+        limited = sat16(value)
+        return limited, int(np.count_nonzero(limited != value))
+
+    # products of tap k with sample n + k, summed over antennas
+    products = np.zeros((TAPS, 2, SYMBOLS), dtype=np.int64)
     for antenna in range(2):
         for user in range(2):
             for k in range(TAPS):
-                accumulated[user] += tap_i[antenna, user, k] * sample_i[antenna, k:k + SYMBOLS]
-                accumulated[user] += tap_q[antenna, user, k] * sample_q[antenna, k:k + SYMBOLS]
-    scaled = (accumulated * gain) >> 16
-    z = sat16(scaled)
-    saturations = int(np.count_nonzero(scaled != z))
+                products[k, user] += tap_i[antenna, user, k] * sample_i[antenna, k:k + SYMBOLS]
+                products[k, user] += tap_q[antenna, user, k] * sample_q[antenna, k:k + SYMBOLS]
+    z, saturations = scale(products.sum(axis=0))
+
+    # t[d] sums taps d+1 .. 4, the part of z from samples after n + d
+    tails = np.zeros((4, 2, SYMBOLS), dtype=np.int64)
+    for d in range(4):
+        tails[d], count = scale(products[d + 1:].sum(axis=0))
+        saturations += count
+
+    def correlation(u, v, l, first):
+        total = 0
+        for antenna in range(2):
+            for k in range(first, TAPS - l):
+                total += int(tap_i[antenna, u, k] * tap_i[antenna, v, k + l])
+                total += int(tap_q[antenna, u, k] * tap_q[antenna, v, k + l])
+        return scale(total)
 
     used = [(0, 1, 0)] + [(u, v, l) for l in range(1, 5) for u in range(2) for v in range(2)]
     r = np.zeros((2, 2, 5), dtype=np.int64)
     for u, v, l in used:
-        total = 0
-        for antenna in range(2):
-            for k in range(TAPS - l):
-                total += int(tap_i[antenna, u, k] * tap_i[antenna, v, k + l])
-                total += int(tap_q[antenna, u, k] * tap_q[antenna, v, k + l])
-        value = (total * gain) >> 16
-        r[u, v, l] = max(-32768, min(32767, value))
-        saturations += int(r[u, v, l] != value)
-    return MatchedFilter(z, r, saturations)
+        r[u, v, l], count = correlation(u, v, l, 0)
+        saturations += count
+
+    tail_r = np.zeros((4, 2, 2, 4), dtype=np.int64)
+    for d, u, v, l in tail_correlations():
+        tail_r[d, u, v, l], count = correlation(u, v, l, d + 1)
+        saturations += count
+    return MatchedFilter(z, r, tails, tail_r, saturations)
 
 
 # search
@@ -277,12 +308,53 @@ def lag_mask(spec, position):
     return inside & (UNKNOWN[position] | UNKNOWN[clipped])
 
 
+def pair_tables(tail_r):
+    """Tail correlation tables [d, l, code at d, code at d + l] of the forward deferred cost."""
+    symbols = PAIR_SYMBOLS
+    tables = np.zeros((4, 4, 4, 4), dtype=np.int64)
+    for d in range(3):
+        for l in range(1, 4 - d):
+            for u in range(2):
+                for v in range(2):
+                    tables[d, l] += np.outer(symbols[:, u], symbols[:, v]) * tail_r[d, u, v, l]
+    return tables
+
+
+def deferred_cost(position, mf, tables):
+    """Deferred cost of a forward step as a function of the child states (codes at d = 0 .. 3).
+
+    It holds the terms of the last four pairs that the Ungerboeck metric has
+    counted but that come from samples after the position, so that a child's
+    key is its cost over the samples it has decided.
+    """
+    symbols = PAIR_SYMBOLS
+    places = position - np.arange(4)
+    inside = (places >= 0) & (places < SYMBOLS)
+    unknown = inside & UNKNOWN[np.clip(places, 0, SYMBOLS - 1)]
+
+    single = np.zeros((4, 4), dtype=np.int64)
+    for d in np.flatnonzero(unknown):
+        n = places[d]
+        single[d] = (-symbols[:, 0] * mf.tails[d, 0, n] - symbols[:, 1] * mf.tails[d, 1, n]
+                     + symbols[:, 0] * symbols[:, 1] * mf.tail_r[d, 0, 1, 0])
+    pairs = [(d, d + l) for d in range(3) for l in range(1, 4 - d)
+             if inside[d + l] and (unknown[d] or unknown[d + l])]
+
+    def cost(state):
+        total = single[np.arange(4), state].sum(axis=1)
+        for d, e in pairs:
+            total += tables[d, e - d, state[:, d], state[:, e]]
+        return total
+    return cost
+
+
 @dataclass
 class Step:
     position: int
     parent: np.ndarray
     code: np.ndarray
     metric: np.ndarray
+    deferred: np.ndarray
     offset: int
     increment_clamps: int
     metric_clamps: int
@@ -311,7 +383,8 @@ class PassResult:
         return codes
 
 
-def run_pass(spec, z, r, known, m):
+def run_pass(spec, mf, known, m):
+    z, r = mf.z, mf.r
     forward, backward = interference_tables(r)
     table = forward if spec.direction > 0 else backward
     cross = r[0, 1, 0]
@@ -322,6 +395,8 @@ def run_pass(spec, z, r, known, m):
         if 0 <= partner < SYMBOLS:
             state[0, l] = pair_code(known[0, partner], known[1, partner])
     metric = np.zeros(1, dtype=np.int64)
+    deferred = np.zeros(1, dtype=np.int64)
+    tables = pair_tables(mf.tail_r) if spec.direction > 0 else None
     offset = 0
     steps = []
 
@@ -344,11 +419,19 @@ def run_pass(spec, z, r, known, m):
             code = pair_code(known[0, position], known[1, position])
             codes = np.full((len(metric), 1), code)
             increment = (PAIR_SYMBOLS[code, 0] * interference[0] + PAIR_SYMBOLS[code, 1] * interference[1])[:, None]
-        clamped = np.clip(increment, INCREMENT_LOW, INCREMENT_HIGH)
-        child = metric[:, None] + clamped
         parents = np.repeat(np.arange(len(metric)), codes.shape[1])
         codes = codes.ravel()
-        child = child.ravel()
+        increment = increment.ravel()
+        children = np.concatenate([codes[:, None], state[parents, :3]], axis=1)
+
+        # forward passes carry the deferred cost from parent to child, and none after their last step
+        child_deferred = np.zeros(len(codes), dtype=np.int64)
+        if spec.direction > 0 and position != spec.positions[-1]:
+            child_deferred = deferred_cost(position, mf, tables)(children)
+        increment = increment + deferred[parents] - child_deferred
+
+        clamped = np.clip(increment, INCREMENT_LOW, INCREMENT_HIGH)
+        child = metric[parents] + clamped
 
         # selection by (metric, 4 * slot + code)
         order = np.lexsort((4 * parents + codes, child))[:m]
@@ -357,8 +440,9 @@ def run_pass(spec, z, r, known, m):
         assert -(1 << (OFFSET_BITS - 1)) <= offset < (1 << (OFFSET_BITS - 1))
         behind = child[order] - best
         metric = np.minimum(behind, METRIC_CEILING)
-        state = np.concatenate([codes[order, None], state[parents[order], :3]], axis=1)
-        steps.append(Step(position, parents[order], codes[order], metric, offset,
+        deferred = child_deferred[order]
+        state = children[order]
+        steps.append(Step(position, parents[order], codes[order], metric, deferred, offset,
                           int(np.count_nonzero(clamped != increment)),
                           int(np.count_nonzero(behind > METRIC_CEILING))))
     return PassResult(spec, steps)
@@ -438,7 +522,7 @@ def detect(sample_words, tap_words, registers=Registers(), m=DEFAULT_M):
     tap_i, tap_q, training = unpack_taps(tap_words)
     mf = matched_filter(samples, (tap_i, tap_q), registers.gain)
     known = known_symbols(training)
-    passes = [run_pass(spec, mf.z, mf.r, known, m) for spec in PASSES]
+    passes = [run_pass(spec, mf, known, m) for spec in PASSES]
     soft, clipped = soft_bits(passes, registers.shift, registers.clip)
     return Detection((tap_words[0] >> 48) & 0xFF, registers, mf, known, passes,
                      soft, clipped, output_beats(soft))
@@ -520,15 +604,20 @@ def dump(detection, folder):
         mf[name + "_lag1to4"] = [int(r[u, v, l]) for l in range(1, 5)]
     mf["z0"] = detection.mf.z[0].tolist()
     mf["z1"] = detection.mf.z[1].tolist()
+    for d in range(4):
+        mf[f"t0_{d}"] = detection.mf.tails[d, 0].tolist()
+        mf[f"t1_{d}"] = detection.mf.tails[d, 1].tolist()
+    mf["tail_correlations"] = [[d, u, v, l, int(detection.mf.tail_r[d, u, v, l])]
+                               for d, u, v, l in tail_correlations()]
 
     search = []
     for result in detection.passes:
         index = result.spec.index
         search.append({"pass": index, "name": result.spec.name,
-                       "survivor_fields": ["slot", "parent", "code", "metric"]})
+                       "survivor_fields": ["slot", "parent", "code", "metric", "deferred"]})
         for t, step in enumerate(result.steps):
-            survivors = [[slot, int(step.parent[slot]), int(step.code[slot]), int(step.metric[slot])]
-                         for slot in range(len(step.metric))]
+            survivors = [[slot, int(step.parent[slot]), int(step.code[slot]), int(step.metric[slot]),
+                          int(step.deferred[slot])] for slot in range(len(step.metric))]
             search.append({"pass": index, "step": t, "position": step.position, "offset": step.offset,
                            "survivors": survivors})
 
