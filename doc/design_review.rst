@@ -121,12 +121,15 @@ after the search was time-multiplexed.
        user, no noise and ``++++----`` beside the midamble, the sent path
        ranks 19th at the fourth step and M = 16 drops it.
      - high
-     - Not fixed yet. The model check reproduces the drop (213 of 232 soft
-       bits right at M = 16, 220 at M = 32), and the case stays open in the
-       pending list. The fix to study is a rank cost that removes the
-       interference of symbols not yet visited, either from tentative
-       decisions or with a distance metric on the samples.
-     - model check ``model_equal_taps`` (fails, listed)
+     - Forward passes rank children on their cost over the samples they have
+       decided. The matched filter also gives the tails of z and of the
+       correlations, and a deferred cost holds back the terms of later
+       samples until the pass reaches them. Three rankings were tried, and
+       this one gives 232 of 232 at M = 12 and 16 and stays within 0.4 dB of
+       a joint Viterbi detector. The model and the vectors have it, and the
+       matched filter and the search still have to follow.
+     - model checks ``model_equal_taps``, ``model_noise_free`` and
+       ``model_bit_error_rate``; bench runs once the RTL follows
    * - 16
      - A shift SDC that holds ``test_mode`` at 1 leaves every register behind
        a clock gate without a clock in sign-off's shift run, so a hold miss on

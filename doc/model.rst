@@ -19,10 +19,15 @@ Running
      - time
    * - ``python3 model/gen_cases.py``
      - writes every set under ``tests/cases``
-     - 3 s
+     - 4 s
    * - ``python3 model/check_model.py``
-     - checks the model against the mathematics, exits non-zero on a failure
-     - 25 s
+     - checks the model against the mathematics and a joint Viterbi
+       detector, exits non-zero on a failure
+     - 90 s
+   * - ``python3 model/rank_study.py``
+     - compares the rankings tried against the equal-taps miss (section
+       "Ranking children")
+     - 2 min on 4 cores
    * - ``python3 model/jmd_model.py tests/cases/nominal 0 build/model/dump``
      - dumps burst 0 of a set into the folder given
      - under 1 s
@@ -36,14 +41,21 @@ Scripts that need the model can import ``model/jmd_model.py``. The main
 entry points are:
 
 * ``detect(sample_words, tap_words, registers, m)``, which runs a whole burst
-  from its two records and returns z, r, the four passes, the soft bits, the
-  58 output beats and the ``SATURATIONS`` and ``CLIPPED`` counts;
+  from its two records and returns z, r, the tails, the four passes, the soft
+  bits, the 58 output beats and the ``SATURATIONS`` and ``CLIPPED`` counts;
 * ``frame_stream(beats, length)`` and ``pair_records(bursts, records)``,
   which turn the beats of a stream into records and pair them by tag;
 * ``matched_filter``, ``run_pass``, ``soft_bits`` and ``output_beats``, one
   for each stage;
 * ``load_case(folder)``, which returns the registers and the paired records
   of a test case folder.
+
+``model/mlse.py`` holds the joint Viterbi detector that the bit error rate is
+measured against. ``mlse.detect(sample_i, sample_q, tap_i, tap_q, training)``
+returns the maximum-likelihood bits of a burst. It works in floating point
+on the samples and taps as sent, with 256 states (both users' symbols at the
+last four positions), which covers the whole memory of five taps, so nothing
+is truncated. A burst takes about 70 ms.
 
 A beat without a start marker that arrives while no record is open is
 discarded, as *JMD interface* (section "Record framing") requires.
@@ -60,19 +72,21 @@ The dump writes three JSON files, one per unit.
      - content
    * - ``mf.json``
      - tag, ``GAIN``, the saturation count, ``r01[0]``, ``r00``, ``r01``,
-       ``r10`` and ``r11`` at lags 1 to 4, and ``z0`` and ``z1`` for
-       ``n = 0 .. 147``
+       ``r10`` and ``r11`` at lags 1 to 4, ``z0`` and ``z1`` for
+       ``n = 0 .. 147``, the tails ``t0_d`` and ``t1_d`` for ``d = 0 .. 3``, and
+       the tail correlations as ``[d, u, v, l, value]``
    * - ``search.json``
      - for each pass a header line, then one line per step with the step
        number ``t``, the position, the pass's offset after the step and the
-       survivors as ``[slot, parent, code, metric]``
+       survivors as ``[slot, parent, code, metric, deferred]``
    * - ``soft.json``
      - ``SHIFT``, ``CLIP``, the ``CLIPPED`` count, the soft bits of both users
        at the 116 unknown positions, and the 58 output beats in hex
 
 Step ``t`` of pass ``p`` is the one that the search writes to path-stack word
 ``4t + p``. Only valid survivors are listed, so the first steps of a pass
-have fewer than M.
+have fewer than M. ``deferred`` is the survivor's deferred cost, always 0 in
+the backward passes and on a pass's last step.
 
 Test vectors
 ------------
@@ -170,16 +184,16 @@ two length errors at one clock edge, one for the record it cuts and one for
 itself. Both bursts are detected from zero-filled records and have 89 and 117
 wrong hard decisions.
 
-In burst 1 of the delay set (tag 0xB6) both passes of the left half lose the
-transmitted sequence, the left-out pass at position 16 and the left-back pass
-at position 43. The soft bit of user 1 at position 43 has the wrong sign
-(-17), and the other 115 left-half soft bits have the transmitted sign.
+In burst 1 of the delay set (tag 0xB6) the left-out pass loses the
+transmitted sequence at position 16. The left-back pass keeps it, and all 116
+left-half soft bits have the transmitted sign, taken from that pass.
 
-In the strong set the samples saturate heavily, so bursts 1 to 3 have 22, 38
-and 56 wrong hard decisions. With ``SHIFT`` 0 the fine set keeps every metric
+In the strong set the samples saturate heavily, so bursts 1 to 3 have 20, 42
+and 58 wrong hard decisions. With ``SHIFT`` 0 the fine set keeps every metric
 bit in the soft bits, and z stays within 158 in magnitude. The high_gain set
-spreads the survivors of a pass up to 18,874 behind the best one (7,510 in
-the nominal set), and z peaks at 7,040, still far from saturation. These
+spreads the survivors of a pass up to 18,874 behind the best one (8,076 in
+the nominal set), and z and the tails peak at 7,040, still far from
+saturation. These
 vectors test the arithmetic at its limits, not detection quality.
 
 .. list-table::
@@ -192,42 +206,45 @@ vectors test the arithmetic at its limits, not detection quality.
      - increments clamped
    * - ``nominal``
      - 0
-     - 2,436
+     - 2,467
      - 0
      - 0
    * - ``nominal_alt``
      - 0
-     - 2,435
+     - 2,467
      - 0
      - 0
    * - ``strong``
-     - 1, 98, 185, 187
-     - 849
-     - 4, 50, 358, 442
-     - 0, 0, 66, 181
+     - 1, 129, 410, 515
+     - 831
+     - 0, 49, 288, 370
+     - 0, 0, 326, 417
    * - ``length``
      - 0
-     - 1,100
+     - 1,097
      - 0
      - 0
    * - ``delay``
      - 0
-     - 805
+     - 825
      - 0
      - 0
    * - ``fine``
      - 0
-     - 1,232
+     - 1,252
      - 0
      - 0
    * - ``high_gain``
      - 0
-     - 1,557
+     - 1,608
      - 0
      - 0
 
-The saturations of the strong set are all values of z except two
-correlations in its last burst.
+The saturations of the strong set are values of z (1, 98, 185 and 185) and
+of the tails (0, 31, 225 and 326), with two correlations and two tail
+correlations in its last burst. The forward passes clamp more increments
+there than the Ungerboeck metric alone would, because the deferred costs of
+parent and child are added before the clamp.
 
 Burst generation
 ----------------
@@ -243,13 +260,18 @@ saturated to 12 bits.
 
 With two users the samples have an rms of about 600 per component, so 2,047
 is about 3.4 standard deviations and 16 of the 7,296 sample values of the
-nominal set saturate. z then peaks at 3,578 at ``GAIN`` 0x40, far from
-saturation. A larger amplitude would clip many more samples.
+nominal set saturate. z then peaks at 3,578 at ``GAIN`` 0x40 and the tails
+at 2,665, far from saturation. A larger amplitude would clip many more
+samples.
 
-About 87% of the soft bits of the nominal set are at ``+CLIP`` or ``-CLIP``.
+The tap profile of the bit error rate and noise-free checks can also be
+equal, 0.2 on each of the five taps, and either user can be made weaker by a
+given number of dB.
+
+About 89% of the soft bits of the nominal set are at ``+CLIP`` or ``-CLIP``.
 These are almost all positions where every one of the 2M candidates has the
 same bit, because the survivors of a pass share their older history. The
-other soft bits have a median magnitude of 14 and a largest magnitude of 40
+other soft bits have a median magnitude of 14 and a largest magnitude of 79
 at the default registers, so they use only part of the 8-bit range. Note
 that a wrong decision at such a position also leaves at full scale.
 
@@ -265,65 +287,97 @@ the floating-point cost of two sequences can then differ by less than 2 for
 each term whose sign differs, because each z or r is rounded down by less
 than 1.
 
+A forward pass ranks on the cost of the samples up to its position, so the
+check also takes the floating-point distance of those samples for every
+survivor of every forward step but the last. Two survivors' metrics must
+differ by the same amount within 2 for each integer term that the positions
+where they differ can touch, which is 71 terms a position (2 of z, 8 tails, the
+two cross terms of the position, and its pairs with 8 partners through r and
+6 through the tail correlations).
+
 .. list-table::
    :header-rows: 1
 
    * - check
      - result
-   * - final survivors of every pass against the integer and floating-point
-       cost of their traced sequence, 6 bursts with the users 0, 1 or 2 taps
-       apart in either order
-     - pass: 384 of 384 equal to the integer cost, floating-point differences
-       within 0.35 of the rounding bound
-   * - equal restored metrics for a sequence in both lists of a half, 12 bursts
-       at 3 to 14 dB
-     - pass: 129 common sequences (108 of them not best in both lists), none
+   * - ``model_brute_force``: final survivors of every pass against the
+       integer and floating-point cost of their traced sequence, and the
+       survivors of every forward step against the distance of the samples
+       up to the step, 6 bursts with the users 0, 1 or 2 taps apart in
+       either order
+     - pass: 288 of 288 final survivors equal to the integer cost,
+       floating-point differences within 0.34 of the rounding bound; 7,890
+       forward-step survivors within 0.08 of their bound
+   * - ``model_restored_equal``: equal restored metrics for a sequence in both
+       lists of a half, 12 bursts at 3 to 14 dB
+     - pass: 50 common sequences (27 of them not best in both lists), none
        unequal
-   * - a burst whose outward pass loses the transmitted sequence
+   * - ``model_outward_loss``: a burst whose outward pass loses the
+       transmitted sequence
      - pass: delay set burst 1, 116 of 116 left-half soft bits with the
        transmitted sign, each taken from a back-pass candidate
-   * - bit error rate of the hard decisions
-     - pass: see the table below
-   * - no noise, user 0 only on antenna 0 and user 1 only on antenna 1, each
-       through five equal taps, ++++---- next to the midamble and next to the
-       tail
-     - fail: 213 of 232 soft bits have the transmitted sign at M = 16
+   * - ``model_bit_error_rate``: SNR at which the bit error rate of the hard
+       decisions reaches 1e-2, against the joint Viterbi detector on the same
+       bursts, decaying and equal profile
+     - pass: 0.10 dB and 0.38 dB behind, see the table below
+   * - ``model_equal_taps``: no noise, user 0 only on antenna 0 and user 1
+       only on antenna 1, each through five equal taps, ++++---- next to the
+       midamble and next to the tail
+     - pass: 232 of 232 soft bits have the transmitted sign at M = 12
+   * - ``model_noise_free``: no noise, 120 random bursts, users 0 to 2 taps
+       apart in either order, either user 6 dB weaker or neither, decaying
+       and equal profile, ``SHIFT`` 0
+     - pass: 27,840 of 27,840 soft bits have the transmitted sign at M = 12
+
+The bit error rate check runs 80 bursts a profile, with the user delays 0, 1,
+2, -1 and -2 in turn. Each burst is drawn from its own seed, so at every SNR
+it has the same taps, bits and noise shape, and only the noise power changes.
+The 1e-2 point is interpolated in log BER between the two SNRs around it, and
+a detector that does not cross 1e-2 between 1 and 5 dB fails the check.
 
 .. list-table::
    :header-rows: 1
 
-   * - SNR
-     - bursts
-     - BER
-     - limit
-   * - 0 dB
-     - 60
-     - 5.5e-2
-     - 0.1
-   * - 4 dB
-     - 60
-     - 6.0e-3
-     - 1.2e-2
-   * - 8 dB
-     - 60
-     - 0
-     - 6e-4
-   * - 12 dB
-     - 100
-     - 0
-     - 2e-4
+   * - profile
+     - detector
+     - 1 dB
+     - 3 dB
+     - 5 dB
+     - 1e-2 at
+   * - decaying
+     - JMD, M = 12
+     - 3.36e-2
+     - 9.59e-3
+     - 2.91e-3
+     - 2.93 dB
+   * - decaying
+     - Viterbi
+     - 3.07e-2
+     - 9.05e-3
+     - 2.05e-3
+     - 2.84 dB
+   * - equal
+     - JMD, M = 12
+     - 2.95e-2
+     - 8.35e-3
+     - 1.29e-3
+     - 2.71 dB
+   * - equal
+     - Viterbi
+     - 2.54e-2
+     - 6.30e-3
+     - 8.08e-4
+     - 2.34 dB
 
-The limits are about twice the rates that 400 bursts a point gave with other
-seeds (5.0e-2, 5.6e-3 and 2.9e-4). At 12 dB that run had no error in 92,800
-bits, and the limit allows 4 errors in the check's 23,200 bits.
+The former limits were twice the design's own rates at 0, 4, 8 and 12 dB, so
+they caught a change for the worse but said nothing of the design itself.
+Against the Viterbi detector the check measures what the reduced search
+costs.
 
-The equal-taps check fails because every pass loses the transmitted sequence
-in both halves, although that sequence costs less than every final survivor.
-The Ungerboeck increment at a position uses z, which still holds the energy
-of the symbols that the pass has not reached yet. When the channel spreads
-its energy evenly over five taps, the transmitted path falls behind early
-and is dropped. Rayleigh channels with a decaying profile do not show this
-at the SNRs above.
+The noise-free bursts are decoded at ``SHIFT`` 0. At ``SHIFT`` 6 five soft
+bits of one burst, with user 0 6 dB weaker and a weak channel draw, come out
+as 0: the search holds the transmitted sequence, and the best candidate with
+the other bit lies 56 to 62 behind it, which the shift rounds to 0.
 
 To see that each check can fail, ``--fault`` breaks the model on purpose.
 
@@ -335,16 +389,107 @@ To see that each check can fail, ``--fault`` breaks the model on purpose.
      - checks that fail
    * - ``tables``
      - backward passes use the forward tables
-     - all five
+     - all but equal taps
    * - ``mask``
      - pairs of two known symbols are counted too
-     - all five
+     - brute force, restored equal, outward loss and noise free
    * - ``offset``
      - restored metrics leave out the offset
-     - all five
+     - all but restored equal
    * - ``outward``
      - soft bits come from the outward pass alone
-     - outward loss and equal taps
+     - outward loss, bit error rate, equal taps and noise free
    * - ``users``
      - the two bits of a pair code are swapped in the soft unit
-     - outward loss, bit error rate and equal taps
+     - outward loss, bit error rate, equal taps and noise free
+   * - ``deferred``
+     - forward passes leave out the deferred cost, as the former ranking did
+     - brute force (forward steps 29 times their bound), equal taps (211 of
+       232) and noise free (2 soft bits in one burst)
+   * - ``survivors``
+     - the search keeps 4 survivors
+     - bit error rate (1.17 dB behind on the equal profile)
+
+Ranking children
+----------------
+
+A noise-free burst with five equal taps per user used to come out with 211 of
+232 soft bits right at M = 12, 213 at M = 16 and 220 at M = 32. The search
+ranked children on the Ungerboeck cost of their path, and z at a position
+still holds the samples of the four symbols after it. Until the pass reaches
+those symbols their interference is counted on the decided ones, with
+nothing to cancel it, and with equal taps it outweighs the distance between
+paths. Every pass dropped the transmitted sequence in both halves although
+the sequence costs less than every final survivor.
+
+Three rankings were tried against it. The hardware sets the rules for each.
+The four passes run interleaved at one step every 4 cycles, so a pass cannot
+use what another pass of the same burst decides. The recursion must stay
+table adds, the sort and the clamp, and any new table must come from z, r or
+the matched filter's own arithmetic with small additions.
+
+(a) Look-ahead. A child's key adds the cross terms between its last four
+pairs and guessed pairs for the next four positions, built from the
+interference tables and kept out of the stored metric. The only guess at
+hand before the search is the sign of z, with the known symbols where they
+are known. With five equal taps r falls only by a fifth a lag, so the
+interference in z outweighs the symbol itself, the guesses are often wrong,
+and a wrong guess doubles the error instead of removing it.
+
+(b) Decided samples on every pass. Each child is ranked on its cost over the
+samples whose symbols it has all decided, as section "Forward ranking" of
+*JMD plan* describes for forward passes. A backward pass takes the part of
+z from the samples before ``n + 4`` (the sums over the first taps) instead of
+the tails. Without noise the transmitted sequence is then the cheapest path
+at every step. A backward pass, however, sees its newest symbol in a decided
+sample only through the last tap, so its ranking carries little of each new
+symbol, and 12 survivors hold too few of the alternatives.
+
+(c) Decided samples on forward passes only. Forward passes rank as in (b),
+backward passes on the Ungerboeck cost as before. Each half has one forward
+pass, which keeps the transmitted sequence in a clean burst, and the backward
+pass adds the candidates that it always found.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ranking
+     - equal taps, M = 12 and 16
+     - noise-free set, soft bits without the transmitted sign
+     - BER at 0, 4, 8 and 12 dB
+     - 1e-2 behind Viterbi, decaying and equal
+   * - Ungerboeck (former)
+     - 211, 213
+     - 2, in 1 of 120 bursts
+     - 5.43e-2, 5.96e-3, 1.44e-4, 0
+     - 0.14, 0.18 dB
+   * - (a) look-ahead on sign(z)
+     - 208, 211
+     - 12, in 3 bursts
+     - 5.39e-2, 7.33e-3, 3.59e-4, 3.88e-4
+     - 0.10, 0.12 dB
+   * - (b) decided samples, every pass
+     - 232, 232
+     - 0
+     - 6.89e-2, 8.05e-3, 0, 0
+     - 0.65, 0.53 dB
+   * - (c) decided samples, forward passes
+     - 232, 232
+     - 0
+     - 5.63e-2, 5.96e-3, 0, 0
+     - 0.10, 0.38 dB
+
+The figures are from ``rank_study.py`` at M = 12 unless the column says
+otherwise. The noise-free set is the 120 bursts of ``model_noise_free``. The
+BER columns at 0 to 12 dB are the bursts of the former bit error rate check
+(60, 60, 60 and 100 bursts, decaying profile, seed 3004), and the last column
+is the measure of ``model_bit_error_rate``. The study's own pass code gives
+the model's soft bits exactly for (c), which it asserts before it starts.
+
+(c) meets both acceptance rules of *JMD plan* (section "Detection quality"),
+keeps the BER of the former ranking at 0 and 4 dB, and removes its error at
+8 dB, so it is the model's ranking. (b) meets them too, but loses 0.5 dB more
+on the decaying profile. (a) is worse than the former ranking without noise
+and leaves an error floor at 12 dB. On Rayleigh channels the former ranking
+stays within 0.2 dB of the Viterbi detector, so its defect shows only in
+clean bursts, which is what the two noise-free checks test.

@@ -54,8 +54,23 @@ For complex ``a`` and ``b``, ``re(a, b) = aI*bI + aQ*bQ`` is the real part of
 * ``r_uv[l] = sat16((B_uv[l] * GAIN) >>> 16)``.
 
 The search needs ``r01[0]`` and ``r00, r01, r10, r11`` at lags 1 to 4, so 17
-correlations a burst. ``SATURATIONS`` counts every one of the 296 values of
-``z`` and the 17 correlations that saturates.
+correlations a burst.
+
+The forward passes also need the tails of these sums, the part that comes
+from later samples (section "Forward ranking" below explains why). For
+``d = 0 .. 3``:
+
+* ``C_u^d[n] = sum over a and k = d+1 .. 4 of re(h[a][u][k], y_a[n+k])``,
+  the part of ``A_u[n]`` from samples after ``n + d``.
+* ``t_u^d[n] = sat16((C_u^d[n] * GAIN) >>> 16)``.
+* ``D_uv^d[l] = sum over a and k = d+1 .. 4-l of re(h[a][u][k], h[a][v][k+l])``.
+* ``q_uv^d[l] = sat16((D_uv^d[l] * GAIN) >>> 16)`` for ``l + d <= 3``, at lag 0
+  only for ``uv = 01``.
+
+That is 1,184 tails and 28 tail correlations a burst. Each is scaled on its
+own, so ``t_u^0[n]`` need not equal ``z_u[n]`` minus the scaled product of
+tap 0. ``SATURATIONS`` counts every one of the 296 values of ``z``, the 1,184
+tails and the 45 correlations that saturates.
 
 Metric
 ~~~~~~
@@ -132,6 +147,56 @@ state is the four known pairs before its first step (a position outside
      - 145 .. 148
      - 144 down to 83 (62 steps, the last 4 forced)
 
+Forward ranking
+~~~~~~~~~~~~~~~
+
+The Ungerboeck cost of a partial path is a poor guide to which paths to keep.
+``z_u[n]`` sums samples ``n .. n+4``, and the later of these still hold the
+symbols that the pass has not reached. The cross terms that cancel them are
+only added when the pass gets there. Until then the cost of each path is off
+by an amount that depends on its last four pairs, and when the channel spreads
+its energy evenly over the taps this error is larger than the distance
+between paths. A pass then drops the transmitted sequence even without noise
+(*Design review*, row 15).
+
+A forward pass therefore ranks a child on its cost over the samples whose
+symbols it has all decided, that is samples up to its position. Without noise
+the transmitted sequence has the smallest such cost at every step, so it is
+never dropped. We get this cost from the Ungerboeck metric by taking out the
+terms of the last four pairs that come from samples after the position and
+giving them back one step later. For a child on position ``n`` whose state
+holds the pair ``(s0_d, s1_d)`` at position ``n - d`` (``d = 0`` the new pair),
+the deferred cost is the sum of
+
+* ``-s0_d*t_0^d[n-d] - s1_d*t_1^d[n-d] + s0_d*s1_d*q_01^d[0]`` for each ``d``
+  whose position is unknown, and
+* ``sum over u, v of s_u,d * s_v,e * q_uv^d[e-d]`` for each ``d < e <= 3``
+  whose positions both lie within 0 .. 147 and are not both known.
+
+A child's metric is then ``parent + clamp(inc + psi_parent - psi)``, where
+``psi`` is the child's deferred cost and ``psi_parent`` the one its parent was
+given when it was selected (0 for a pass's starting survivor). On a pass's
+last step ``psi`` is 0, so the final metrics are the Ungerboeck costs again and
+everything said above about restored metrics still holds. Backward passes
+keep ``psi`` at 0 throughout. A sample that a backward path has decided holds
+its newest symbol only through tap 4, which carries 4% of the power in our
+decaying profile. Ranking every pass on decided samples put the 1e-2 point
+0.65 dB behind the Viterbi detector of section "Detection quality", against
+0.10 dB with the forward passes alone (*JMD reference model*, section
+"Ranking children"). Each half has one forward
+pass, the left-back and the right-out pass, which is enough to keep the
+transmitted sequence of a clean burst among the half's candidates.
+
+The deferred cost is a sum of table entries, so the recursion keeps to table
+adds, the sort and the clamp. The four entries of each ``d`` are built per step
+from the tails, like the step's own increments from ``z``, and the pair entries
+are built per burst from the tail correlations and indexed by two pair codes,
+like the interference tables.
+
+The RTL of the freeze does not have the forward ranking yet. Its search ranks
+every pass on the Ungerboeck metric alone, so it no longer matches the test
+vectors until the matched filter and the search follow.
+
 Selection and normalisation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -169,6 +234,33 @@ with that bit at ``b``:
 ``CLIPPED`` counts the soft bits where ``|v| > CLIP`` or one side was empty.
 This is the list method of *K-best detection* (section "算法工作原理", how
 the algorithm works).
+
+Detection quality
+~~~~~~~~~~~~~~~~~
+
+Detection is accepted at the ``M`` of ``jmd_pkg`` when the model meets both
+of the following.
+
+1. Without noise every soft bit has the transmitted sign, in the equal-taps
+   burst of the model check ``model_equal_taps`` and in the 120 random
+   bursts of ``model_noise_free`` (users 0 to 2 taps apart in either order,
+   either user 6 dB weaker or neither, decaying and equal tap profiles, both
+   halves). A clean burst with bit errors is a defect at any SNR, and
+   equal-power paths spread over about four symbols are what GSM's equaliser
+   test channels look like.
+2. The bit error rate of the hard decisions reaches 1e-2 at most 1 dB of SNR
+   after that of a full-state joint Viterbi detector running on the same
+   bursts, on the decaying profile and on the equal profile (``model_bit_error_rate``,
+   80 bursts at 1, 3 and 5 dB for each). The Viterbi detector finds the
+   maximum-likelihood sequence of the burst, so the gap is what the reduced
+   search and the integer arithmetic cost. A raw bit error rate of 1e-2 lies
+   where the channel decoder still corrects, so a loss there is lost
+   sensitivity, and 1 dB is what we allow for holding 12 survivors instead of
+   the Viterbi detector's 256 states.
+
+The noise-free sets use ``SHIFT`` 0, because with ``SHIFT`` 6 a weak user's
+margin under 64 gives a soft bit of 0 although the search holds the right
+sequence.
 
 Architecture
 ------------
