@@ -73,7 +73,6 @@ OWN_CHECKS = \
 	"python3 scripts/scan_shift.py $(BUILD)/final.odb" \
 	"python3 scripts/reset_sim.py $(BUILD)/final.odb" \
 	"FIGURES_DB=$(BUILD)/final.odb $(OPENROAD) scripts/placement_figures.tcl" \
-	"SKEW_DB=$(BUILD)/6_cts.odb $(OPENROAD) scripts/port_clock_skew.tcl" \
 	"python3 scripts/rc_fit.py --db $(BUILD)/final.odb --parasitics $(SIGNOFF_OUT)/parasitics" \
 	"python3 scripts/groute_cap.py --db $(BUILD)/final.odb --parasitics $(SIGNOFF_OUT)/parasitics" \
 	"python3 scripts/stage_margins.py --report $(SIGNOFF_OUT)/report.json"

@@ -4,10 +4,13 @@ ROUTE_THREADS ?= 14
 ROUTE_OPENROAD := ROUTE_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -no_splash -threads $(ROUTE_THREADS)
 
 $(BUILD)/6_cts.stamp: $(BUILD)/5_place.odb FORCE
-	$(call stamp,$(BUILD)/5_place.odb flow/lib/cts.tcl flow/lib/fanout.tcl $(OPEN_FILES) $(SDC_FILES),openroad -version)
+	$(call stamp,$(BUILD)/5_place.odb flow/lib/cts.tcl flow/jmd/clock.tcl flow/lib/fanout.tcl $(OPEN_FILES) $(SDC_FILES),openroad -version)
 
 $(BUILD)/6_cts.odb: $(BUILD)/6_cts.stamp
 	$(call openroad_stage,6_cts,flow/lib/cts.tcl)
+	SKEW_DB=$@ SKEW_TABLE=$(BUILD)/reports/6_cts.port_skew.tsv $(OPENROAD) scripts/port_clock_skew.tcl \
+	  > $(BUILD)/reports/6_cts.port_skew.txt 2>&1 || { tail -20 $(BUILD)/reports/6_cts.port_skew.txt; exit 1; }
+	@grep -E 'port registers beyond|mean insertion less' $(BUILD)/reports/6_cts.port_skew.txt
 
 $(BUILD)/7_groute.stamp: $(BUILD)/6_cts.odb FORCE
 	$(call stamp,$(BUILD)/6_cts.odb flow/lib/groute.tcl $(OPEN_FILES) $(SDC_FILES),openroad -version)
@@ -24,7 +27,7 @@ $(BUILD)/8_droute.odb: $(BUILD)/8_droute.stamp
 	@touch $@
 
 $(BUILD)/9_eco.stamp: $(BUILD)/8_droute.odb FORCE
-	$(call stamp,$(BUILD)/8_droute.odb flow/lib/eco.tcl flow/lib/extract.tcl $(OPEN_FILES) $(SDC_FILES),openroad -version)
+	$(call stamp,$(BUILD)/8_droute.odb flow/lib/eco.tcl flow/lib/merge_spef.py flow/lib/extract.tcl $(OPEN_FILES) $(SDC_FILES),openroad -version)
 
 $(BUILD)/9_eco.odb: $(BUILD)/9_eco.stamp
 	@mkdir -p $(LOGS)

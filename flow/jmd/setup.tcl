@@ -18,3 +18,11 @@ set scan_enable_port scan_en
 set macro_instances 8
 
 set flow_sdc constraints/jmd_flow.sdc
+
+# clocks and the tree stage's own steps
+set clock_ports {core_clk axi_clk}
+set clock_file flow/jmd/clock.tcl
+
+# path groups of the placement report, and the activity of the power estimate
+set groups_file flow/jmd/groups.tcl
+set activity_file flow/jmd/activity.tcl

@@ -24,10 +24,46 @@ proc elapsed {step} {
 # the first estimate is the placement's, which the extraction then replaces.
 global_route -start_incremental
 estimate_parasitics -placement
-proc read_extracted {} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::build_dir/8_droute.spef
+
+# read_spef replaces every net's parasitics, and a net that a repair changed
+# keeps its extracted values for the pins that are left, or none at all: the
+# hold buffer of run 007 and the net that it drove read 0 fF of wire after
+# the extraction was read again, and its paths -2.4 ps where the estimate
+# gives -92 ps. So each reading takes the extraction for the nets whose pins
+# are as extracted, and the placement estimate for the rest.
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
   }
+  return $pins
+}
+set extracted_pins [net_pins]
+proc read_extracted {} {
+  set changed {}
+  dict for {name pins} [net_pins] {
+    if {![dict exists $::extracted_pins $name] || [dict get $::extracted_pins $name] ne $pins} {
+      lappend changed $name
+    }
+  }
+  set handle [open $::build_dir/9_eco.changed.txt w]
+  puts $handle [join $changed \n]
+  close $handle
+  estimate_parasitics -placement -spef_file $::build_dir/9_eco.estimate.spef
+  foreach corner {slow fast} {
+    exec python3 flow/lib/merge_spef.py $::build_dir/8_droute.spef $::build_dir/9_eco.estimate_$corner.spef \
+      $::build_dir/9_eco.changed.txt $::build_dir/9_eco.merged_$corner.spef
+    read_spef -corner $corner $::build_dir/9_eco.merged_$corner.spef
+  }
+  puts "[llength $changed] nets changed since the extraction, estimated"
 }
 read_extracted
 set test_pins [get_ports {scan_en test_mode}]
@@ -69,16 +105,64 @@ for {set round 1} {$round <= 3} {incr round} {
   puts "round $round: setup WNS [setup_wns] ps with the extraction read again"
   if {[setup_wns] >= 5} break
 }
-# Hold repair keeps 40 ps of estimated setup slack on each path that it
-# delays: a hold buffer that it put on the input path of m_axis_llr_tready
-# drove a 30 um net and read 37 ps worse once routed than the estimate on
-# which it was inserted (setup -2.4 ps predicted, -39.2 ps extracted, -65.8 ps
-# at sign-off; run 006).
-unset_case_analysis $test_pins
-try_repair repair_timing -hold -hold_margin 6 -setup_margin 40
-set_case_analysis 0 $test_pins
-read_extracted
-puts "after hold repair: setup WNS [setup_wns] ps, hold WNS [sta::format_time [sta::worst_slack_cmd min] 1] ps"
+# Hold repair, then setup with the new cells in. A hold buffer that breaks
+# setup is taken out again and the net that it was put on is closed to the
+# next round, which must then delay the paths nearer their registers: the
+# repair's own setup guard let a delay cell onto the fan-out of
+# m_axis_llr_tready (-53.3 ps at sign-off, run 007).
+proc new_cells {before} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+set closed_nets {}
+for {set round 1} {$round <= 3} {incr round} {
+  set before_hold [snapshot]
+  unset_case_analysis $test_pins
+  try_repair repair_timing -hold -hold_margin 6 -setup_margin 20
+  set_case_analysis 0 $test_pins
+  read_extracted
+  set breaking {}
+  foreach inst [new_cells $before_hold] {
+    set output [get_pins -quiet [$inst getName]/Y]
+    if {$output eq ""} continue
+    set slack [get_property $output slack_max]
+    if {[string is double -strict $slack] && $slack < 5} {
+      lappend breaking $inst
+    }
+  }
+  puts "hold round $round: setup WNS [setup_wns] ps, hold WNS [sta::format_time [sta::worst_slack_cmd min] 1] ps, [llength $breaking] hold cells below 5 ps of setup slack"
+  if {[llength $breaking] == 0} break
+  foreach inst $breaking {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    lappend closed_nets [$input getName]
+    odb::dbInst_destroy $inst
+    foreach iterm [$output getITerms] {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    foreach bterm [$output getBTerms] {
+      $bterm connect $input
+    }
+    odb::dbNet_destroy $output
+  }
+  foreach name $closed_nets {
+    set_dont_touch [get_nets $name]
+  }
+  read_extracted
+}
+foreach name $closed_nets {
+  set net [get_nets -quiet $name]
+  if {$net ne ""} {
+    unset_dont_touch $net
+  }
+}
+puts "after hold repair: setup WNS [setup_wns] ps, hold WNS [sta::format_time [sta::worst_slack_cmd min] 1] ps, [llength $closed_nets] nets closed to hold cells"
 elapsed repairs
 
 # Output ports, after the last reading of the extraction, whose net names

@@ -125,8 +125,12 @@ unset_case_analysis $test_pins
 buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_R
 set_case_analysis 0 $test_pins
 
-# An output port whose driver also feeds logic inside gets a buffer of its
-# own at the port. Three registers drove their ports and logic in run 005.
+# An output port whose driver also feeds logic inside, or whose driver is a
+# logic gate, gets a buffer of its own at the port. Three registers drove
+# their ports and logic in run 005, and two ports met a NOR2 in run 006. The
+# port's net keeps the port's name and the driver's net takes another: left
+# the other way round, the netlist writers took the driver's net for the port
+# and joined each buffer's input and output there (14 loops, run 006).
 set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set output_buffers 0
 foreach bterm [$block getBTerms] {
@@ -141,10 +145,19 @@ foreach bterm [$block getBTerms] {
       set shared 1
     }
   }
-  if {!$shared || $driver eq "" || [string match TIE* [$driver getName]]} continue
-  set port [string map {[ _ ] {}} [$bterm getName]]
-  set buffer [odb::dbInst_create $block $port_buffer_master output_buffer_$port]
-  set port_net [odb::dbNet_create $block output_net_$port]
+  if {$driver eq "" || [string match TIE* [$driver getName]]} continue
+  set gate 1
+  foreach pattern {BUF* INV* DFF* SDF*} {
+    if {[string match $pattern [$driver getName]]} {
+      set gate 0
+    }
+  }
+  if {!$shared && !$gate} continue
+  set port [$bterm getName]
+  set tag [string map {[ _ ] {}} $port]
+  $net rename output_drive_$tag
+  set port_net [odb::dbNet_create $block $port]
+  set buffer [odb::dbInst_create $block $port_buffer_master output_buffer_$tag]
   [$buffer findITerm A] connect $net
   $bterm connect $port_net
   [$buffer findITerm Y] connect $port_net
@@ -166,7 +179,7 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] <= 64} continue
   set clock 0
   foreach bterm [$net getBTerms] {
-    if {[$bterm getName] in {core_clk axi_clk}} {
+    if {[$bterm getName] in $clock_ports} {
       set clock 1
     }
   }
@@ -218,22 +231,7 @@ report_checks -path_delay max -group_path_count 50 -endpoint_path_count 1 -forma
 
 # worst path of each part of the design
 set macros [get_cells -filter "ref_name =~ fakeram*"]
-set sort_banks [get_cells {u_search.sort*_keys* u_search.list_keys*}]
-set merge_banks [get_cells {u_search.merge_keys* u_search.merged_keys* u_search.pair_hold* u_search.final*}]
-set other_search [get_cells -filter "ref_name =~ SDF*" u_search.*]
-foreach bank [concat $sort_banks $merge_banks] {
-  set other_search [lsearch -all -inline -not -exact $other_search $bank]
-}
-set groups [list \
-  "search merge" -to $merge_banks \
-  "search sort" -to $sort_banks \
-  "search other" -to $other_search \
-  "matched filter" -to [get_cells u_mf.*] \
-  "soft unit" -to [get_cells u_soft.*] \
-  "into SRAM" -to $macros \
-  "from SRAM" -from $macros \
-  "from ports" -from [all_inputs -no_clocks] \
-  "to ports" -to [all_outputs]]
+source $groups_file
 set handle [open $report_dir/5_place.groups.txt w]
 set paths_report {}
 foreach {name side objects} $groups {

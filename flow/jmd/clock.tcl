@@ -1,0 +1,155 @@
+# JMD clock steps on the built tree, sourced by the clock-tree stage
+# Registers that no clock gate drives sit on the leaf nets beside the gates,
+# so they ran a gate delay ahead of the gated ones: 33 of 220 core_clk port
+# registers lay 39 to 59 ps ahead of the mean insertion at SS (run 004). On
+# each core_clk leaf, the ungated registers get a delay buffer of their own,
+# for groups of at most 12 by location, so that they too sit one cell below
+# the leaf.
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set delay_buffers 0
+set delayed_registers 0
+foreach leaf [$block getInsts] {
+  if {![string match clkbuf_leaf_*_core_clk [$leaf getName]]} continue
+  set leaf_net [[$leaf findITerm Y] getNet]
+  set pins {}
+  foreach iterm [$leaf_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![string match SDF* $master] && ![string match DFF* $master]} continue
+    lappend pins [pin_at $iterm]
+  }
+  if {[llength $pins] == 0} continue
+  foreach group [split_by_location $pins $gate_group] {
+    set buffer [odb::dbInst_create $block $delay_master clkdelay_$delay_buffers]
+    set net [odb::dbNet_create $block clkdelay_net_$delay_buffers]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $leaf_net
+    [$buffer findITerm Y] connect $net
+    move_group $group $net $buffer
+    incr delayed_registers [llength $group]
+    incr delay_buffers
+  }
+}
+global_connect
+puts "$delayed_registers ungated core_clk registers behind $delay_buffers delay buffers"
+estimate_parasitics -placement
+elapsed ungated_delay
+
+# Each SRAM gets a clock buffer of its own, fed from the same net as the
+# core_clk leaf buffer nearest its clock pin, so it runs one cell ahead of the
+# flops around it, which hang below the leaf's delay buffers or clock gates.
+# Its 50 ps input hold needs that more than its reads do. Hung directly on
+# the leaf's output, its 38 fF pin slowed the leaf, and a register below it
+# launched 67 ps after its capture clock on the worst path (run 005). Only
+# leaves that carry ungated registers of the SRAM's own tree are taken.
+proc tree_root {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+set macro_clock_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set macro_buffers 0
+foreach {iterm net} $macro_clocks {
+  set pin_box [$iterm getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set nearest ""
+  set best 0
+  foreach leaf [$block getInsts] {
+    if {![string match clkbuf_leaf* [$leaf getName]]} continue
+    set leaf_box [$leaf getBBox]
+    set distance [expr {abs([$leaf_box xMin] - $x) + abs([$leaf_box yMin] - $y)}]
+    if {$nearest ne "" && $distance >= $best} continue
+    if {[tree_root [[$leaf findITerm A] getNet]] ne $net} continue
+    set drives_flops 0
+    foreach load [[[$leaf findITerm Y] getNet] getITerms] {
+      if {[string match clkdelay_* [[$load getInst] getName]]} {
+        set drives_flops 1
+        break
+      }
+    }
+    if {!$drives_flops} continue
+    set nearest $leaf
+    set best $distance
+  }
+  if {$nearest eq ""} {
+    error "no leaf buffer of [$net getName] found for [[$iterm getInst] getName]"
+  }
+  set feed [[$nearest findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $macro_clock_master clkmacro_[incr macro_buffers]]
+  set macro_net [odb::dbNet_create $block clkmacro_net_$macro_buffers]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $macro_net
+  $iterm connect $macro_net
+  $buffer setLocation [expr {$x - round(3 * $dbu)}] [expr {$y - [[$buffer getMaster] getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  puts [format "%s clk on %s below %s, leaf %s %.1f um away" [[$iterm getInst] getName] [$buffer getName] \
+    [$feed getName] [$nearest getName] [expr {$best / double($dbu)}]]
+}
+global_connect
+estimate_parasitics -placement
+
+# The axi_clk tree is small and would run ahead of core_clk, while every
+# register path between the two domains is timed. A chain of buffers at its
+# root, in a column north of the pin, brings its mean insertion to
+# core_clk's. A first chain measures the delay of a stage and the second is
+# sized from it.
+set axi_port [$block findBTerm axi_clk]
+set axi_root [$axi_port getNet]
+set pin_box [$axi_port getBBox]
+set chain_x [expr {[$pin_box xMin]}]
+set chain_y [expr {[$pin_box yMax] + round(2 * $dbu)}]
+set axi_loads {}
+foreach iterm [$axi_root getITerms] {
+  lappend axi_loads $iterm
+}
+proc axi_delay_chain {count} {
+  global block dbu axi_root axi_loads chain_x chain_y
+  foreach inst [$block getInsts] {
+    if {[string match axi_clk_delay_* [$inst getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
+  }
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set net $axi_root
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block $master axi_clk_delay_$index]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block axi_clk_delay_net_$index]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $chain_x [expr {$chain_y + $index * round(0.27 * $dbu)}]
+    $buffer setPlacementStatus PLACED
+  }
+  foreach iterm $axi_loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  estimate_parasitics -placement
+  return [mean_clock_arrival axi_clk slow]
+}
+set core_mean [mean_clock_arrival core_clk slow]
+set axi_mean [mean_clock_arrival axi_clk slow]
+set trial [expr {max(1, round(($core_mean - $axi_mean) / 20.0))}]
+set trial_mean [axi_delay_chain $trial]
+set stage [expr {($trial_mean - $axi_mean) / $trial}]
+if {$stage < 5} {
+  error "a delay buffer at the axi_clk root added only $stage ps"
+}
+set count [expr {max(0, round(($core_mean - $axi_mean) / $stage))}]
+set final_mean [axi_delay_chain $count]
+puts [format "axi_clk root: %d buffers of %.1f ps; mean insertion at SS core_clk %.1f ps, axi_clk %.1f ps before, %.1f ps after" \
+  $count $stage $core_mean $axi_mean $final_mean]
+elapsed tree_balance

@@ -1,0 +1,93 @@
+#!/usr/bin/env python3
+"""Extracted parasitics with the nets that a repair changed taken from an estimate."""
+
+import argparse
+import os
+import sys
+
+
+def read_names(path):
+    names = []
+    with open(path) as handle:
+        for line in handle:
+            line = line.strip()
+            if line:
+                names.append(line)
+    return set(names)
+
+
+def net_blocks(path):
+    """Yield (name, lines) for each *D_NET, and (None, lines) for the rest."""
+    name_map = {}
+    section = "head"
+    block = []
+    name = None
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("*NAME_MAP"):
+                section = "map"
+            elif line.startswith("*D_NET"):
+                if block:
+                    yield name, block
+                words = line.split()
+                if len(words) < 3:
+                    raise ValueError(f"{path}: unparsed line: {line.strip()}")
+                name = name_map.get(words[1], words[1]).replace("\\", "")
+                block = []
+                section = "nets"
+            elif section == "map" and line[:1] == "*" and line[1:2].isdigit():
+                words = line.split(None, 1)
+                if len(words) != 2:
+                    raise ValueError(f"{path}: unparsed line: {line.strip()}")
+                name_map[words[0]] = words[1].strip()
+            elif section == "map" and line[:1] == "*":
+                section = "head"
+            block.append(line)
+            if section == "nets" and line.startswith("*END"):
+                yield name, block
+                block = []
+                name = None
+        if block:
+            yield name, block
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("extracted")
+    parser.add_argument("estimate")
+    parser.add_argument("changed", help="file with one net name a line")
+    parser.add_argument("output")
+    args = parser.parse_args()
+
+    try:
+        changed = read_names(args.changed)
+        estimated = {}
+        for name, block in net_blocks(args.estimate):
+            if name in changed:
+                estimated[name] = block
+        dropped = 0
+        with open(args.output + ".tmp", "w") as out:
+            for name, block in net_blocks(args.extracted):
+                if name is not None and name in changed:
+                    dropped += 1
+                    continue
+                out.writelines(block)
+            out.write("\n")
+            for name in sorted(estimated):
+                out.writelines(estimated[name])
+    except (OSError, ValueError) as error:
+        print(f"merge_spef: {error}", file=sys.stderr)
+        return 1
+
+    # a changed net left without parasitics would time as a bare pin
+    missing = sorted(changed - set(estimated))
+    if missing:
+        print(f"merge_spef: {len(missing)} changed nets have no estimate, first {missing[:5]}", file=sys.stderr)
+        return 1
+    os.replace(args.output + ".tmp", args.output)
+    print(f"merge_spef: {len(changed)} changed nets estimated, {dropped} of them taken out of the extraction")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
