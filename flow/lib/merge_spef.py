@@ -12,7 +12,7 @@ def read_names(path):
         for line in handle:
             line = line.strip()
             if line:
-                names.append(line)
+                names.append(line.replace("\\", ""))
     return set(names)
 
 
