@@ -417,10 +417,12 @@ RTL freeze
 The RTL is frozen as of commit ``78c5223`` at M = 12. The first full pass to
 GDS (run 004) asked for no RTL change: the east port's reset path was fixed
 by moving the core reset pin to the east end of the south side, and the
-unknown ``scan_out`` after reset by the chain order. From here on an RTL
-change goes in as an ECO, with its patch in ``eco/`` and its own sign-off
-configuration, while the frozen RTL and scripts keep rebuilding the frozen
-database. Coverage runs in CI from this point (100% of lines and branches).
+unknown ``scan_out`` after reset by the chain order. An RTL change after
+the freeze needs a failing test or a design review finding as its reason,
+is listed below with that reason, and is rebuilt through the whole flow
+from synthesis; it is not an ECO. A change that the chip asks for as an ECO
+on the frozen database goes in as a script on that database instead, with
+any RTL patch in ``eco/`` and its own sign-off configuration. Coverage runs in CI from this point (100% of lines and branches).
 At the freeze the 52% starting utilisation gives a die of 237.60 x
 151.20 um, 35,925 um2, with a core of 34,264 um2 (run 006); routed and
 filled, cells and macros cover 55.9% of the core.

@@ -85,9 +85,11 @@ configuration match the floorplan's grid; the script also writes them). A failur
 
 The RTL is frozen as of commit `78c5223`: the full pass asked for no RTL
 change (the two port and scan findings were fixed in the floorplan and the
-chain order), and a later change goes in as an ECO. At the freeze the 52% starting
+chain order). An RTL change after the freeze, with a failing test or a
+design review finding as its reason, is rebuilt through the whole flow and
+recorded in the plan; it is not an ECO. At the freeze the 52% starting
 utilisation gives a die of 237.60 x 151.20 um (35,925 um2) and a core of
-233.28 x 146.88 um (run 006).
+233.28 x 146.88 um (run 006), and the die stays at that outline.
 
 The project needs these installed tools: `signoff` (the project's sign-off
 command, configured in `signoff/jmd.toml`; only its SIGNOFF PASS counts as
