@@ -144,5 +144,26 @@ foreach clock $clock_ports {
 close $handle
 puts [exec cat $report_dir/6_cts.summary.txt]
 
+# clock arrival at each gate's clones, the gated groups' spread
+set gate_arrivals {}
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set arrival [get_property [get_pins [$gate getName]/GCLK] arrival_max_rise]
+  if {![string is double -strict $arrival]} continue
+  regsub {_clone_[0-9]+$} [$gate getName] {} family
+  dict lappend gate_arrivals $family $arrival
+}
+set handle [open $report_dir/6_cts.gates.txt w]
+puts $handle "gate clones min_ps mean_ps max_ps (GCLK arrival at SS)"
+dict for {family arrivals} $gate_arrivals {
+  set total 0.0
+  foreach value $arrivals {
+    set total [expr {$total + $value}]
+  }
+  puts $handle [format "%s %d %.1f %.1f %.1f" $family [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] \
+    [expr {$total / [llength $arrivals]}] [tcl::mathfunc::max {*}$arrivals]]
+}
+close $handle
+
 save_stage 6_cts
 elapsed reports
