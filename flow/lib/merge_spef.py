@@ -16,6 +16,49 @@ def read_names(path):
     return set(names)
 
 
+SCALE = {"F": 1.0, "PF": 1e-12, "FF": 1e-15, "NF": 1e-9, "UF": 1e-6,
+         "OHM": 1.0, "KOHM": 1e3, "MOHM": 1e6}
+
+
+def read_units(path):
+    units = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("*D_NET"):
+                break
+            words = line.split()
+            if len(words) == 3 and words[0] in ("*C_UNIT", "*R_UNIT"):
+                if words[2].upper() not in SCALE:
+                    raise ValueError(f"{path}: unparsed line: {line.strip()}")
+                units[words[0]] = float(words[1]) * SCALE[words[2].upper()]
+    if set(units) != {"*C_UNIT", "*R_UNIT"}:
+        raise ValueError(f"{path}: no *C_UNIT or *R_UNIT")
+    return units
+
+
+def rescale(block, capacitance, resistance):
+    """A net's lines with capacitance and resistance values in other units."""
+    lines = []
+    section = None
+    for line in block:
+        words = line.split()
+        if line.startswith("*D_NET"):
+            words[2] = f"{float(words[2]) * capacitance:.6g}"
+            line = " ".join(words) + "\n"
+        elif line.startswith("*CAP"):
+            section = "cap"
+        elif line.startswith("*RES"):
+            section = "res"
+        elif line.startswith("*"):
+            section = None
+        elif section and len(words) >= 3:
+            factor = capacitance if section == "cap" else resistance
+            words[-1] = f"{float(words[-1]) * factor:.6g}"
+            line = " ".join(words) + "\n"
+        lines.append(line)
+    return lines
+
+
 def net_blocks(path):
     """Yield (name, lines) for each *D_NET, and (None, lines) for the rest."""
     name_map = {}
@@ -61,10 +104,14 @@ def main():
 
     try:
         changed = read_names(args.changed)
+        target = read_units(args.extracted)
+        source = read_units(args.estimate)
+        capacitance = source["*C_UNIT"] / target["*C_UNIT"]
+        resistance = source["*R_UNIT"] / target["*R_UNIT"]
         estimated = {}
         for name, block in net_blocks(args.estimate):
             if name in changed:
-                estimated[name] = block
+                estimated[name] = rescale(block, capacitance, resistance)
         dropped = 0
         with open(args.output + ".tmp", "w") as out:
             for name, block in net_blocks(args.extracted):
