@@ -263,10 +263,10 @@ best ``M``.
 
 ``M`` is a parameter of ``jmd_pkg``. The plan was 16, and 12 to 20 are
 accepted. The search maps to 41,735 cells at M = 16 and 33,730 at M = 12, and
-M = 12 brings the block nearest its size target, so M = 12. The search's
-RTL takes M from 5 to 16; values from 17 to 20 would need its group network
-widened, which has not been done. The path-stack
-word is then 12 x 22 + 28 = 292 bits, in three macros.
+M = 12 brings the block nearest its size target (section Size), so M = 12.
+The search's RTL takes M from 5 to 16; values from 17 to 20 would need its
+group network widened, which has not been done. The path-stack word is then
+12 x 22 + 28 = 292 bits, in three macros.
 
 Soft unit
 ~~~~~~~~~
@@ -282,6 +282,160 @@ which then wait in the buffer entry until they are sent. The buffer is 116
 positions x 18 bits, about 2 kbit, against the 4 kbit that storing every
 candidate's pair code would take. The burst leaves in natural order once the
 sweep ends, about 330 cycles after the hand-over.
+
+Size
+----
+
+We expect the block to place 82,000 instances at M = 12, give or take 4,000,
+counted without taps, end caps and fill and with the eight macros. We build the
+figure up from a synthesis by unit and from what the physical flow added in
+run 006 and in run 007's ECO stage, which placed 82,008.
+
+For the units, run 006's RTL and synthesis script were run with every unit of
+the top level kept as a module of its own, everything below it flattened into
+it, and the same cell mapping. That netlist has 73,214 cells against the
+70,836 of the flat synthesis. The flops (11,954) and clock gates (157) are the
+same in both, and each unit's flops match the flat netlist's registers by
+name. The 2,378 extra cells are logic that the flat netlist shares or removes
+across the unit boundaries. Most of them are buffers (1,120) and inverters
+(614) that ABC puts on each unit's own ports and fan-out. What the flow adds
+is counted by instance name in the stage databases of runs 006 and 007, and
+agrees with the counts that the repair steps log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - flops
+     - logic cells
+     - instances
+   * - sample ingest ``u_smp_in``
+     - 126
+     - 819
+     - 945
+   * - tap ingest ``u_tap_in``
+     - 133
+     - 1,072
+     - 1,205
+   * - matched filter ``u_mf``
+     - 1,913
+     - 12,175
+     - 14,088
+   * - search ``u_search``
+     - 5,368
+     - 33,883
+     - 39,251
+   * - soft unit ``u_soft``
+     - 4,039
+     - 11,459
+     - 15,498
+   * - output slice ``u_axis_out``
+     - 85
+     - 232
+     - 317
+   * - counters ``u_counters``
+     - 227
+     - 946
+     - 1,173
+   * - register file ``u_csr``
+     - 59
+     - 502
+     - 561
+   * - reset synchronisers ``u_core_rst_sync``, ``u_axi_rst_sync``
+     - 4
+     - 6
+     - 10
+   * - clock gates (15 in the matched filter, 18 in the search, 124 in the
+       soft unit)
+     -
+     - 157
+     - 157
+   * - top level (port buffers and a tie)
+     -
+     - 9
+     - 9
+   * - synthesis by unit
+     - 11,954
+     - 61,260
+     - 73,214
+   * - flat synthesis (run 006)
+     - 11,954
+     - 58,882
+     - 70,836
+   * - synthesis buffer chains, removed before placement
+     -
+     -
+     - -3,614
+   * - buffers of the placer's timing-driven repair
+     -
+     -
+     - +6,782
+   * - high-fanout buffer trees
+     -
+     -
+     - +802
+   * - tie cells, one per constant pin
+     -
+     -
+     - +286
+   * - port buffers (168 input, 16 output) and scan-in buffers (8)
+     -
+     -
+     - +192
+   * - electrical and setup repair (placement 66, clock tree 256, global
+       route 36, ECO 16)
+     -
+     -
+     - +374
+   * - clock gate clones
+     -
+     -
+     - +1,008
+   * - enable buffer trees to the clones
+     -
+     -
+     - +183
+   * - clock tree buffers (743) and dummy loads (435)
+     -
+     -
+     - +1,178
+   * - delay buffers (303 for ungated registers, 10 at the ``axi_clk`` root,
+       8 for the SRAM clocks)
+     -
+     -
+     - +321
+   * - hold buffers (clock tree 3,526, global route 90, ECO 36)
+     -
+     -
+     - +3,652
+   * - macros
+     -
+     -
+     - +8
+   * - placed (run 007)
+     -
+     -
+     - 82,008
+   * - estimate at M = 12
+     -
+     -
+     - 82,000 ± 4,000
+
+The count stood at 75,348 standard cells after placement, 81,820 after the
+clock tree stage, 81,946 after global route and 82,000 after the ECO stage.
+The spread covers what moves from run to run. Runs 004 and 005 placed 78,569
+and 78,947 from the same RTL, when synthesis still merged equal and constant
+registers (2,805 cells fewer). A mapping that shares less across the units
+adds up to the 2,378 cells above, and the clock tree stage's hold repair took
+3,882, 3,756 and 3,526 buffers in runs 004 to 006.
+
+The earlier figure of about 50,000, which run 001 already measured against,
+is low on both counts. The design's own logic is 70,836 cells at M = 12, of
+which the search takes 39,251 even with its datapath shared over the four
+cycles of a step. The flow then adds 11,164 cells that a count of logic leaves
+out, the hold buffers first, and 3,019 of run 007's 3,652 hold buffers drive a
+flop's scan input.
+
 
 Floorplan
 ---------
