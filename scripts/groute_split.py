@@ -12,26 +12,12 @@ import numpy as np
 from groute_cap import read_groute_caps, write_groute_caps
 from rc_fit import CheckError, clean_name, find_spef, open_text, read_flow_rc, read_spef
 
-ROUTED = ["M2", "M3", "M4", "M5", "M6", "M7"]
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow" / "lib"))
+from groute_density import ROUTED, DensityError, Guides, guide_use, read_table
+
 FANOUTS = [(1, 1), (2, 3), (4, 7), (8, 15), (16, 10**6)]
 # raster step along a track, dbu
 STEP = 9
-
-
-def read_table(path, header):
-    path = Path(path)
-    if not path.exists():
-        raise CheckError(f"no table {path}")
-    rows = []
-    with open(path) as handle:
-        if handle.readline().rstrip("\n").split("\t") != header:
-            raise CheckError(f"{path}: header is not {' '.join(header)}")
-        for line in handle:
-            words = line.rstrip("\n").split("\t")
-            if len(words) != len(header):
-                raise CheckError(f"{path}: unparsed line: {line.strip()}")
-            rows.append(words)
-    return rows
 
 
 def numbers(rows, columns, path):
@@ -55,29 +41,16 @@ class Geometry:
             if run.returncode != 0 or not (folder / "wires.tsv").exists():
                 raise CheckError(f"net geometry of {database} failed: {(run.stdout + run.stderr).strip()[-500:]}")
 
-        axes = {row[0]: row[1] for row in read_table(folder / "gcells.tsv", ["axis", "positions"])}
-        if set(axes) != {"x", "y"}:
-            raise CheckError(f"{folder / 'gcells.tsv'}: no gcell grid")
-        self.lines = {axis: np.array([int(v) for v in text.split(",")]) for axis, text in axes.items()}
-        steps = np.diff(self.lines["x"])
-        if len(steps) == 0 or np.any(steps != steps[0]) or np.any(np.diff(self.lines["y"]) != steps[0]):
-            raise CheckError(f"{folder / 'gcells.tsv'}: gcells are not square and even")
-        self.gcell = int(steps[0])
-        self.shape = (len(self.lines["x"]), len(self.lines["y"]))
-
-        self.tracks = {}
-        for layer, direction, count, extent in read_table(folder / "tracks.tsv", ["layer", "direction", "tracks", "extent"]):
-            self.tracks[layer] = (direction, self.gcell * int(count) / int(extent))
+        self.guides = Guides(folder)
+        self.gcell = self.guides.gcell
+        self.tracks = self.guides.tracks
+        self.guide_net = self.guides.net
+        self.guide_layer = self.guides.layer
+        self.guide_box = self.guides.box
 
         pins = read_table(folder / "pins.tsv", ["net", "type", "pins"])
         self.type = {row[0]: row[1] for row in pins}
         self.pins = {row[0]: row[2] for row in pins}
-
-        path = folder / "guides.tsv"
-        rows = read_table(path, ["net", "layer", "x_min", "y_min", "x_max", "y_max"])
-        self.guide_net = [row[0] for row in rows]
-        self.guide_layer = np.array([row[1] for row in rows])
-        self.guide_box = numbers(rows, [2, 3, 4, 5], path)
 
         path = folder / "wires.tsv"
         rows = read_table(path, ["net", "layer", "x1", "y1", "x2", "y2"])
@@ -91,43 +64,6 @@ class Geometry:
             found.setdefault(net, []).append((layer, *box))
         return {net: sorted(boxes) for net, boxes in found.items()}
 
-    def guide_paths(self):
-        """Each guide as the path between its end gcells' centres, as the estimate reads it."""
-        half = self.gcell // 2
-        box = self.guide_box
-        # the last gcell row and column are wider, so a guide there is no square
-        horizontal = box[:, 2] - box[:, 0] >= box[:, 3] - box[:, 1]
-        middle_y = (box[:, 1] + box[:, 3]) // 2
-        middle_x = (box[:, 0] + box[:, 2]) // 2
-        return np.stack([np.where(horizontal, box[:, 0] + half, middle_x),
-                         np.where(horizontal, middle_y, box[:, 1] + half),
-                         np.where(horizontal, box[:, 2] - half, middle_x),
-                         np.where(horizontal, middle_y, box[:, 3] - half)], axis=1)
-
-    def split(self, points):
-        """Pieces of horizontal and vertical segments per gcell: segment, x and y index, length in um."""
-        x1, y1, x2, y2 = (points[:, i] for i in range(4))
-        if np.any((x1 != x2) & (y1 != y2)):
-            raise CheckError("a wire segment is neither horizontal nor vertical")
-        low = np.where(y1 == y2, np.minimum(x1, x2), np.minimum(y1, y2))
-        high = np.where(y1 == y2, np.maximum(x1, x2), np.maximum(y1, y2))
-        across = np.where(y1 == y2, y1, x1)
-        horizontal = y1 == y2
-        limit = np.where(horizontal, self.shape[0], self.shape[1]) - 1
-        first = np.minimum(low // self.gcell, limit)
-        last = np.minimum(np.maximum(high - 1, low) // self.gcell, limit)
-        count = last - first + 1
-        segment = np.repeat(np.arange(len(points)), count)
-        cell = first[segment] + np.arange(count.sum()) - np.repeat(np.cumsum(count) - count, count)
-        start = np.maximum(low[segment], cell * self.gcell)
-        end = np.where(cell == limit[segment], high[segment], np.minimum(high[segment], (cell + 1) * self.gcell))
-        length = np.maximum(end - start, 0) / 1000.0
-        other = np.minimum(across[segment] // self.gcell,
-                           np.where(horizontal[segment], self.shape[1], self.shape[0]) - 1)
-        x_index = np.where(horizontal[segment], cell, other)
-        y_index = np.where(horizontal[segment], other, cell)
-        return segment, x_index, y_index, length
-
 
 def per_net_layer(names, layers, values, net_index):
     table = np.zeros((len(net_index), len(ROUTED)))
@@ -136,42 +72,6 @@ def per_net_layer(names, layers, values, net_index):
         if layer in columns and name in net_index:
             table[net_index[name], columns[layer]] += value
     return table
-
-
-def occupancy(geometry, names, layers, points, net_index):
-    """Length-weighted use of the other nets' wire in the same gcell, same layer and the layers next to it."""
-    segment, x_index, y_index, length = geometry.split(points)
-    piece_layer = layers[segment]
-    owner = np.array([net_index.get(names[i], -1) for i in range(len(names))])[segment]
-    grids = {}
-    for layer in ROUTED:
-        chosen = piece_layer == layer
-        grid = np.zeros(geometry.shape)
-        np.add.at(grid, (x_index[chosen], y_index[chosen]), length[chosen])
-        grids[layer] = grid / (geometry.tracks[layer][1] * geometry.gcell / 1000.0)
-
-    # a net's own wire in a gcell is no neighbour of it
-    key = ((owner * 16 + np.searchsorted(ROUTED, piece_layer)) * geometry.shape[0] + x_index) * geometry.shape[1] + y_index
-    _, inverse = np.unique(key, return_inverse=True)
-    own = np.bincount(inverse, weights=length)[inverse]
-
-    same = np.zeros(len(length))
-    beside = np.zeros(len(length))
-    for position, layer in enumerate(ROUTED):
-        chosen = piece_layer == layer
-        scale = geometry.tracks[layer][1] * geometry.gcell / 1000.0
-        same[chosen] = grids[layer][x_index[chosen], y_index[chosen]] - own[chosen] / scale
-        others = [ROUTED[j] for j in (position - 1, position + 1) if 0 <= j < len(ROUTED)]
-        beside[chosen] = np.mean([grids[other][x_index[chosen], y_index[chosen]] for other in others], axis=0)
-    lengths = np.zeros((len(net_index), len(ROUTED)))
-    same_sum = np.zeros_like(lengths)
-    beside_sum = np.zeros_like(lengths)
-    column = np.searchsorted(ROUTED, piece_layer)
-    valid = (owner >= 0) & np.isin(piece_layer, ROUTED)
-    np.add.at(lengths, (owner[valid], column[valid]), length[valid])
-    np.add.at(same_sum, (owner[valid], column[valid]), (length * same)[valid])
-    np.add.at(beside_sum, (owner[valid], column[valid]), (length * beside)[valid])
-    return lengths, same_sum, beside_sum
 
 
 def track_neighbours(geometry, net_index):
@@ -268,30 +168,41 @@ def main():
         routed = Geometry(args.db, args.geometry or work / Path(args.db).stem)
         design_flow = spef_flow(spef)
         extracted = read_spef(spef)
-    except (CheckError, OSError, ValueError, KeyError) as error:
+    except (CheckError, DensityError, OSError, ValueError, KeyError) as error:
         print(f"FAIL groute_split: {error}")
         return 1
     try:
         report(args, spef, design_flow, layer_cap, caps_path, estimated, extracted, planned, routed)
-    except (CheckError, KeyError, ValueError) as error:
+    except (CheckError, DensityError, KeyError, ValueError) as error:
         print(f"FAIL groute_split: {error}")
         return 1
     return 0
 
 
-def report(args, spef, design_flow, layer_cap, caps_path, estimated, extracted, planned, routed):
-    # nets compared by the check
-    routed_all = {}
-    for layer, points, name in zip(routed.wire_layer, routed.wire_points, routed.wire_net):
-        routed_all[name] = routed_all.get(name, 0.0) + (abs(points[2] - points[0]) + abs(points[3] - points[1])) / 1000.0
-    long_nets = [name for name, length in routed_all.items()
-                 if length > args.min_length and routed.type.get(name) not in ("POWER", "GROUND")]
-    compared = [name for name in long_nets if clean_name(name) in estimated and clean_name(name) in extracted]
+def routed_lengths(routed):
+    lengths = {}
+    for points, name in zip(routed.wire_points, routed.wire_net):
+        lengths[name] = lengths.get(name, 0.0) + (abs(points[2] - points[0]) + abs(points[3] - points[1])) / 1000.0
+    return lengths
+
+
+def unchanged_nets(planned, routed, known, min_length):
+    """Signal and clock nets over min_length um routed and known on both sides, and of those the ones whose
+    pins or guides changed after global route, which are set aside."""
+    long_nets = [name for name, length in routed_lengths(routed).items()
+                 if length > min_length and routed.type.get(name) not in ("POWER", "GROUND")]
+    compared = [name for name in long_nets if known(clean_name(name))]
     guides_then = planned.guide_signatures()
     guides_now = routed.guide_signatures()
     changed = {name for name in compared
                if planned.pins.get(name) != routed.pins.get(name) or guides_then.get(name) != guides_now.get(name)}
-    names = [name for name in compared if name not in changed]
+    return long_nets, compared, [name for name in compared if name not in changed]
+
+
+def report(args, spef, design_flow, layer_cap, caps_path, estimated, extracted, planned, routed):
+    long_nets, compared, names = unchanged_nets(planned, routed, lambda key: key in estimated and key in extracted,
+                                                args.min_length)
+    changed = set(compared) - set(names)
     index = {name: i for i, name in enumerate(names)}
 
     estimate = np.array([estimated[clean_name(name)]["wire"] for name in names])
@@ -367,16 +278,12 @@ def report(args, spef, design_flow, layer_cap, caps_path, estimated, extracted, 
               f"{within(cap_term[chosen], 1, tolerance):6.1f}% {within(error[chosen], 1, tolerance):6.1f}%")
 
     # neighbours
-    paths = planned.guide_paths()
-    spans = (paths[:, 2] >= paths[:, 0]) & (paths[:, 3] >= paths[:, 1]) & ((paths[:, 2] > paths[:, 0]) | (paths[:, 3] > paths[:, 1]))
-    keep_guides = spans & np.isin(planned.guide_layer, ROUTED)
-    guide_names = [name for name, kept in zip(planned.guide_net, keep_guides) if kept]
-    every = {name: i for i, name in enumerate(sorted(set(planned.guide_net) | set(routed.wire_net)))}
-    guide_lengths, guide_same, guide_beside = occupancy(planned, guide_names, planned.guide_layer[keep_guides],
-                                                           paths[keep_guides], every)
-    rows = np.array([every[name] for name in names])
-    guide_lengths, guide_same, guide_beside = guide_lengths[rows], guide_same[rows], guide_beside[rows]
-    sides = track_neighbours(routed, every)[rows]
+    used_names, use = guide_use(planned.guides)
+    used = {name: i for i, name in enumerate(used_names)}
+    rows = np.array([used.get(name, -1) for name in names])
+    guide_lengths, guide_same, guide_beside = (np.where(rows[:, None] >= 0, use[part][rows], 0.0) for part in range(3))
+    every = {name: i for i, name in enumerate(sorted(set(routed.wire_net)))}
+    sides = track_neighbours(routed, every)[np.array([every[name] for name in names])]
 
     print("\nCapacitance per um against neighbours")
     side_share = sides.sum(1) / (2 * wire.sum(1))
