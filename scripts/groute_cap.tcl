@@ -16,7 +16,7 @@ apply_layers
 set block [ord::get_db_block]
 
 # The router's own result is not kept, only its guides, from which the
-# estimate is made again.
+# estimate is made again as the global-route stage makes it.
 set guided 0
 foreach net [$block getNets] {
   if {[llength [$net getGuides]] > 0} {
@@ -27,9 +27,10 @@ if {$guided == 0} {
   puts "FAIL groute_cap: $database holds no routing guides"
   exit 1
 }
-estimate_parasitics -global_routing
-
 file mkdir [file dirname $output]
+source flow/lib/groute_density.tcl
+estimate_from_guides [file rootname $output].estimate slow
+
 set handle [open $output.tmp w]
 puts $handle [join {net type guides wire_ff pin_ff} \t]
 set scene [sta::cmd_scene]

@@ -40,7 +40,8 @@ detailed_placement
 global_route -end_incremental \
   -congestion_report_file $report_dir/7_groute.congestion_repaired.rpt
 check_placement -verbose
-estimate_parasitics -global_routing
+source flow/lib/groute_density.tcl
+estimate_from_guides $build_dir/7_groute.estimate {slow fast}
 global_connect
 elapsed repair_timing
 

@@ -81,7 +81,11 @@ in Icarus), `scripts/reset_sim.py` (four-state reset simulation),
 `scripts/stage_margins.py` (stage setup margins) and
 `scripts/power_sources.py --check` (the bump-pad feed points in the sign-off
 configuration match the floorplan's grid; the script also writes them). A failure passes only where
-`signoff/pending` lists its key.
+`signoff/pending` lists its key. `scripts/groute_split.py` splits the
+global-route capacitance error into its length, capacitance per um and
+fan-out terms, and `scripts/density_fit.py` fits the global-route stage's
+capacitance per um and gcell use (`flow/jmd/groute_density.tsv`) to a routed
+run's extraction.
 
 The RTL is frozen as of commit `78c5223`: the full pass asked for no RTL
 change (the two port and scan findings were fixed in the floorplan and the
