@@ -1,4 +1,5 @@
 source flow/lib/open.tcl
+source flow/lib/groute_density.tcl
 set ::clock_tree_built 1
 open_stage 6_cts {slow fast}
 set_propagated_clock [all_clocks]
@@ -40,7 +41,6 @@ detailed_placement
 global_route -end_incremental \
   -congestion_report_file $report_dir/7_groute.congestion_repaired.rpt
 check_placement -verbose
-source flow/lib/groute_density.tcl
 estimate_from_guides $build_dir/7_groute.estimate {slow fast}
 global_connect
 elapsed repair_timing
