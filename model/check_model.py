@@ -128,9 +128,9 @@ def changed_terms(first, second, half):
 
 # bursts and candidates
 
-def detect(burst, registers=model.Registers()):
+def detect(burst, registers=model.Registers(), forward_ranking=False):
     samples, taps = burst.words(0)
-    return model.detect(samples, taps, registers, SURVIVORS)
+    return model.detect(samples, taps, registers, SURVIVORS, forward_ranking)
 
 
 def step_symbols(burst, result, index):
@@ -163,7 +163,7 @@ def half_of(index):
 
 # checks
 
-def check_pass_metrics():
+def check_pass_metrics(forward_ranking=False):
     rng = np.random.default_rng(3001)
     settings = ((4.0, 0), (8.0, 1), (12.0, 2), (6.0, -1), (10.0, -2), (20.0, 0))
     registers = model.Registers()
@@ -175,7 +175,7 @@ def check_pass_metrics():
     worst_key = 0.0
     for snr, delay in settings:
         burst = generator.make_burst(rng, snr, delay=delay)
-        detection = detect(burst, registers)
+        detection = detect(burst, registers, forward_ranking)
         z, r, saturated = reference_filter(burst, registers.gain)
         if saturated or detection.increment_clamps():
             raise RuntimeError("a burst of this check saturates or clamps an increment")
@@ -204,8 +204,8 @@ def check_pass_metrics():
                 elif deviation > 1e-6:
                     worst_ratio = float("inf")
 
-            # a forward pass ranks on the cost of the samples up to its position
-            if result.spec.direction < 0:
+            # with forward ranking a forward pass ranks on the cost of the samples up to its position
+            if not forward_ranking or result.spec.direction < 0:
                 continue
             for index, step in enumerate(result.steps[:-1]):
                 sequences = step_symbols(burst, result, index)
@@ -216,10 +216,12 @@ def check_pass_metrics():
                     changed = int(np.sum(np.any(sequences[slot] != sequences[0], axis=0)))
                     deviation = abs(int(step.metric[slot]) - (costs[slot] - costs[0]))
                     worst_key = max(worst_key, deviation / (2 * KEY_TERMS_PER_POSITION * changed))
-    ok = mismatches == 0 and worst_ratio < 1.0 and compared > 0 and worst_key < 1.0 and keys > 0
+    ok = mismatches == 0 and worst_ratio < 1.0 and compared > 0
     figure = (f"{len(settings)} bursts (user delays -2 to 2), {compared} survivors: {mismatches} differ from the "
-              f"integer cost, float differences within {worst_ratio:.2f} of the rounding bound, {clamped} clamped skipped; "
-              f"{keys} forward-pass keys within {worst_key:.2f} of their bound")
+              f"integer cost, float differences within {worst_ratio:.2f} of the rounding bound, {clamped} clamped skipped")
+    if forward_ranking:
+        ok &= worst_key < 1.0 and keys > 0
+        figure += f"; {keys} forward-pass keys within {worst_key:.2f} of their bound"
     return ok, figure
 
 
@@ -306,23 +308,39 @@ def target_snr(snrs, rates):
     return None
 
 
-def check_bit_error_rate():
+def ber_bursts(index, profile):
+    for i in range(BER_BURSTS):
+        for j, snr in enumerate(BER_SNRS):
+            # the same seed gives the same taps, bits and noise shape at every SNR
+            rng = np.random.default_rng([3004, index, i])
+            yield j, generator.make_burst(rng, snr, delay=DELAYS[i % len(DELAYS)], profile=profile)
+
+
+# Viterbi errors per profile, kept for the second run on the forward ranking
+VITERBI_ERRORS = {}
+
+
+def viterbi_errors(index, profile, positions):
+    if index not in VITERBI_ERRORS:
+        errors = np.zeros(len(BER_SNRS), dtype=np.int64)
+        for j, burst in ber_bursts(index, profile):
+            reference = mlse.detect(burst.sample_i, burst.sample_q, burst.tap_i, burst.tap_q, burst.training)
+            errors[j] += int(np.sum(reference[:, positions] != burst.bits[:, positions]))
+        VITERBI_ERRORS[index] = errors
+    return VITERBI_ERRORS[index]
+
+
+def check_bit_error_rate(forward_ranking=False):
     positions = [p for half in model.HALVES for p in half]
     bits = BER_BURSTS * 2 * len(positions)
     ok = True
     parts = []
     for index, (name, profile) in enumerate(PROFILES):
         errors = np.zeros((2, len(BER_SNRS)), dtype=np.int64)
-        for i in range(BER_BURSTS):
-            for j, snr in enumerate(BER_SNRS):
-                # the same seed gives the same taps, bits and noise shape at every SNR
-                rng = np.random.default_rng([3004, index, i])
-                burst = generator.make_burst(rng, snr, delay=DELAYS[i % len(DELAYS)], profile=profile)
-                detection = detect(burst)
-                decided = (detection.soft[:, positions] < 0).astype(int)
-                errors[0, j] += int(np.sum(decided != burst.bits[:, positions]))
-                reference = mlse.detect(burst.sample_i, burst.sample_q, burst.tap_i, burst.tap_q, burst.training)
-                errors[1, j] += int(np.sum(reference[:, positions] != burst.bits[:, positions]))
+        for j, burst in ber_bursts(index, profile):
+            decided = (detect(burst, forward_ranking=forward_ranking).soft[:, positions] < 0).astype(int)
+            errors[0, j] += int(np.sum(decided != burst.bits[:, positions]))
+        errors[1] = viterbi_errors(index, profile, positions)
         rates = errors / bits
         jmd_snr, mlse_snr = target_snr(BER_SNRS, rates[0]), target_snr(BER_SNRS, rates[1])
         listed = " ".join(f"{jmd:.2e}/{best:.2e}" for jmd, best in zip(rates[0], rates[1]))
@@ -360,11 +378,11 @@ def wrong_signs(burst, soft):
     return int(np.sum(np.where(burst.bits[:, positions] == 0, soft <= 0, soft >= 0)))
 
 
-def check_noise_free():
+def check_noise_free(forward_ranking=False):
     # SHIFT 0 keeps every metric bit, because a weak user's true margin can fall below the 64 that SHIFT 6 rounds to 0
     registers = model.Registers(0x40, 0, 127)
     bursts = noise_free_bursts()
-    wrong = [wrong_signs(burst, detect(burst, registers).soft) for burst in bursts]
+    wrong = [wrong_signs(burst, detect(burst, registers, forward_ranking).soft) for burst in bursts]
     failing = [f"{i} ({count})" for i, count in enumerate(wrong) if count]
     figure = (f"{len(bursts)} random bursts (delays -2 to 2, either user 6 dB weaker or neither, decaying and "
               f"equal profiles, SHIFT 0): {sum(wrong)} soft bits without the transmitted sign at M = {SURVIVORS}")
@@ -398,10 +416,10 @@ def equal_taps_burst():
     return generator.Burst(bits, symbols, training, tap_i, tap_q, sample_i, sample_q, float("inf"), 0)
 
 
-def check_equal_taps():
+def check_equal_taps(forward_ranking=False):
     burst = equal_taps_burst()
     bits = burst.bits
-    detection = detect(burst)
+    detection = detect(burst, forward_ranking=forward_ranking)
 
     positions = [p for half in model.HALVES for p in half]
     soft = detection.soft[:, positions]
@@ -414,6 +432,19 @@ def check_equal_taps():
     return right == soft.size, figure
 
 
+def check_forward_ranking():
+    parts = (("brute force", check_pass_metrics), ("equal taps", check_equal_taps),
+             ("noise free", check_noise_free), ("bit error rate", check_bit_error_rate))
+    lines = []
+    for name, check in parts:
+        passed, figure = check(forward_ranking=True)
+        lines.append((passed, f"{'pass' if passed else 'fail'} {name}: {figure}"))
+    count = sum(passed for passed, _ in lines)
+    head = f"{count} of {len(parts)} parts pass with forward ranking"
+    return count == len(parts), "\n".join([head] + [line for _, line in lines])
+
+
+# the design's algorithm, which the RTL and tests/cases follow
 CHECKS = (
     ("model_brute_force", check_pass_metrics),
     ("model_restored_equal", check_restored_equal),
@@ -421,6 +452,11 @@ CHECKS = (
     ("model_bit_error_rate", check_bit_error_rate),
     ("model_equal_taps", check_equal_taps),
     ("model_noise_free", check_noise_free),
+)
+
+# accepted in the plan, not in the RTL yet
+OPTION_CHECKS = (
+    ("model_forward_ranking", check_forward_ranking),
 )
 
 
@@ -484,16 +520,21 @@ def main():
 
     passed = 0
     failed = 0
-    for name, check in CHECKS:
-        start = time.perf_counter()
-        try:
-            ok, figure = check()
-        except Exception as error:
-            ok, figure = False, f"could not run: {error!r}"
-        seconds = time.perf_counter() - start
-        print(f"{'PASS' if ok else 'FAIL'}  {name}: {figure} [{seconds:.1f} s]", flush=True)
-        passed += int(ok)
-        failed += int(not ok)
+    for heading, checks in (("design", CHECKS), ("forward ranking option, accepted, not in the RTL yet", OPTION_CHECKS)):
+        print(f"{heading}:")
+        for name, check in checks:
+            start = time.perf_counter()
+            try:
+                ok, figure = check()
+            except Exception as error:
+                ok, figure = False, f"could not run: {error!r}"
+            seconds = time.perf_counter() - start
+            first, *rest = figure.split("\n")
+            print(f"{'PASS' if ok else 'FAIL'}  {name}: {first} [{seconds:.1f} s]", flush=True)
+            for line in rest:
+                print(f"      {line}", flush=True)
+            passed += int(ok)
+            failed += int(not ok)
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 

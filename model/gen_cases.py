@@ -164,7 +164,7 @@ def write_hex(path, values, digits):
     path.write_text(HEADER + "".join(f"{value:0{digits}x}\n" for value in values))
 
 
-def build_set(bursts, registers, tag_seed, m=model.DEFAULT_M):
+def build_set(bursts, registers, tag_seed, m=model.DEFAULT_M, forward_ranking=False):
     first_tag = int(np.random.default_rng(tag_seed).integers(0, 256))
     sample_lines = []
     tap_lines = []
@@ -180,12 +180,12 @@ def build_set(bursts, registers, tag_seed, m=model.DEFAULT_M):
     pairs, drops = model.pair_records(model.frame_stream(sample_beats, model.SAMPLES),
                                       model.frame_stream(tap_beats, model.TAP_BEATS))
     assert drops == 0 and len(pairs) == len(bursts)
-    detections = [model.detect(burst.words, record.words, registers, m) for burst, record in pairs]
+    detections = [model.detect(burst.words, record.words, registers, m, forward_ranking) for burst, record in pairs]
     return sample_lines, tap_lines, frames, detections
 
 
-def write_set(folder, bursts, registers, tag_seed, m):
-    sample_lines, tap_lines, frames, detections = build_set(bursts, registers, tag_seed, m)
+def write_set(folder, bursts, registers, tag_seed, m, forward_ranking=False):
+    sample_lines, tap_lines, frames, detections = build_set(bursts, registers, tag_seed, m, forward_ranking)
     folder.mkdir(parents=True, exist_ok=True)
     write_hex(folder / "smp.hex", sample_lines, 16)
     write_hex(folder / "tap.hex", tap_lines, 16)
@@ -203,12 +203,14 @@ def main():
     root = pathlib.Path(__file__).resolve().parent.parent
     parser.add_argument("--out", default=root / "tests" / "cases", type=pathlib.Path)
     parser.add_argument("--m", type=int, help="survivors per pass, by default M of the RTL package")
+    parser.add_argument("--forward-ranking", action="store_true",
+                        help="rank the forward passes' children on decided samples; the bench does not take these vectors")
     arguments = parser.parse_args()
     m = arguments.m or model.package_m()
-    print(f"M = {m}")
+    print(f"M = {m}" + (", forward ranking" if arguments.forward_ranking else ""))
 
     for name, make, registers, tag_seed in SETS:
-        detections = write_set(arguments.out / name, make(), registers, tag_seed, m)
+        detections = write_set(arguments.out / name, make(), registers, tag_seed, m, arguments.forward_ranking)
         saturations = sum(detection.saturations for detection in detections)
         clipped = sum(detection.clipped for detection in detections)
         metric_clamps = sum(detection.metric_clamps() for detection in detections)

@@ -218,8 +218,8 @@ def known_symbols(training):
 class MatchedFilter:
     z: np.ndarray
     r: np.ndarray
-    tails: np.ndarray
-    tail_r: np.ndarray
+    tails: np.ndarray | None
+    tail_r: np.ndarray | None
     saturations: int
 
 
@@ -232,8 +232,8 @@ def tail_correlations():
     return used
 
 
-def matched_filter(samples, taps, gain):
-    """z[u, n] and r[u, v, l], and the forward tails t[d, u, n] and q[d, u, v, l].
+def matched_filter(samples, taps, gain, forward_ranking=False):
+    """z[u, n] and r[u, v, l], and with forward ranking the tails t[d, u, n] and q[d, u, v, l].
 
     r holds only the 17 correlations the search uses and q only the 28 of tail_correlations().
     """
@@ -254,12 +254,6 @@ def matched_filter(samples, taps, gain):
                 products[k, user] += tap_q[antenna, user, k] * sample_q[antenna, k:k + SYMBOLS]
     z, saturations = scale(products.sum(axis=0))
 
-    # t[d] sums taps d+1 .. 4, the part of z from samples after n + d
-    tails = np.zeros((4, 2, SYMBOLS), dtype=np.int64)
-    for d in range(4):
-        tails[d], count = scale(products[d + 1:].sum(axis=0))
-        saturations += count
-
     def correlation(u, v, l, first):
         total = 0
         for antenna in range(2):
@@ -272,6 +266,14 @@ def matched_filter(samples, taps, gain):
     r = np.zeros((2, 2, 5), dtype=np.int64)
     for u, v, l in used:
         r[u, v, l], count = correlation(u, v, l, 0)
+        saturations += count
+    if not forward_ranking:
+        return MatchedFilter(z, r, None, None, saturations)
+
+    # t[d] sums taps d+1 .. 4, the part of z from samples after n + d
+    tails = np.zeros((4, 2, SYMBOLS), dtype=np.int64)
+    for d in range(4):
+        tails[d], count = scale(products[d + 1:].sum(axis=0))
         saturations += count
 
     tail_r = np.zeros((4, 2, 2, 4), dtype=np.int64)
@@ -383,11 +385,12 @@ class PassResult:
         return codes
 
 
-def run_pass(spec, mf, known, m):
+def run_pass(spec, mf, known, m, forward_ranking=False):
     z, r = mf.z, mf.r
     forward, backward = interference_tables(r)
     table = forward if spec.direction > 0 else backward
     cross = r[0, 1, 0]
+    deferring = forward_ranking and spec.direction > 0
 
     first = spec.positions[0]
     state = np.zeros((1, 4), dtype=np.int64)
@@ -396,7 +399,7 @@ def run_pass(spec, mf, known, m):
             state[0, l] = pair_code(known[0, partner], known[1, partner])
     metric = np.zeros(1, dtype=np.int64)
     deferred = np.zeros(1, dtype=np.int64)
-    tables = pair_tables(mf.tail_r) if spec.direction > 0 else None
+    tables = pair_tables(mf.tail_r) if deferring else None
     offset = 0
     steps = []
 
@@ -424,9 +427,9 @@ def run_pass(spec, mf, known, m):
         increment = increment.ravel()
         children = np.concatenate([codes[:, None], state[parents, :3]], axis=1)
 
-        # forward passes carry the deferred cost from parent to child, and none after their last step
+        # forward ranking carries the deferred cost from parent to child, and none after a pass's last step
         child_deferred = np.zeros(len(codes), dtype=np.int64)
-        if spec.direction > 0 and position != spec.positions[-1]:
+        if deferring and position != spec.positions[-1]:
             child_deferred = deferred_cost(position, mf, tables)(children)
         increment = increment + deferred[parents] - child_deferred
 
@@ -499,6 +502,7 @@ def output_beats(soft):
 class Detection:
     tag: int
     registers: Registers
+    forward_ranking: bool
     mf: MatchedFilter
     known: np.ndarray
     passes: list
@@ -517,14 +521,14 @@ class Detection:
         return sum(step.increment_clamps for result in self.passes for step in result.steps)
 
 
-def detect(sample_words, tap_words, registers=Registers(), m=DEFAULT_M):
+def detect(sample_words, tap_words, registers=Registers(), m=DEFAULT_M, forward_ranking=False):
     samples = unpack_samples(sample_words)
     tap_i, tap_q, training = unpack_taps(tap_words)
-    mf = matched_filter(samples, (tap_i, tap_q), registers.gain)
+    mf = matched_filter(samples, (tap_i, tap_q), registers.gain, forward_ranking)
     known = known_symbols(training)
-    passes = [run_pass(spec, mf, known, m) for spec in PASSES]
+    passes = [run_pass(spec, mf, known, m, forward_ranking) for spec in PASSES]
     soft, clipped = soft_bits(passes, registers.shift, registers.clip)
-    return Detection((tap_words[0] >> 48) & 0xFF, registers, mf, known, passes,
+    return Detection((tap_words[0] >> 48) & 0xFF, registers, forward_ranking, mf, known, passes,
                      soft, clipped, output_beats(soft))
 
 
@@ -604,20 +608,22 @@ def dump(detection, folder):
         mf[name + "_lag1to4"] = [int(r[u, v, l]) for l in range(1, 5)]
     mf["z0"] = detection.mf.z[0].tolist()
     mf["z1"] = detection.mf.z[1].tolist()
-    for d in range(4):
-        mf[f"t0_{d}"] = detection.mf.tails[d, 0].tolist()
-        mf[f"t1_{d}"] = detection.mf.tails[d, 1].tolist()
-    mf["tail_correlations"] = [[d, u, v, l, int(detection.mf.tail_r[d, u, v, l])]
-                               for d, u, v, l in tail_correlations()]
+    fields = ["slot", "parent", "code", "metric"]
+    if detection.forward_ranking:
+        for d in range(4):
+            mf[f"t0_{d}"] = detection.mf.tails[d, 0].tolist()
+            mf[f"t1_{d}"] = detection.mf.tails[d, 1].tolist()
+        mf["tail_correlations"] = [[d, u, v, l, int(detection.mf.tail_r[d, u, v, l])]
+                                   for d, u, v, l in tail_correlations()]
+        fields.append("deferred")
 
     search = []
     for result in detection.passes:
         index = result.spec.index
-        search.append({"pass": index, "name": result.spec.name,
-                       "survivor_fields": ["slot", "parent", "code", "metric", "deferred"]})
+        search.append({"pass": index, "name": result.spec.name, "survivor_fields": fields})
         for t, step in enumerate(result.steps):
-            survivors = [[slot, int(step.parent[slot]), int(step.code[slot]), int(step.metric[slot]),
-                          int(step.deferred[slot])] for slot in range(len(step.metric))]
+            columns = (step.parent, step.code, step.metric, step.deferred)[:len(fields) - 1]
+            survivors = [[slot] + [int(column[slot]) for column in columns] for slot in range(len(step.metric))]
             search.append({"pass": index, "step": t, "position": step.position, "offset": step.offset,
                            "survivors": survivors})
 
@@ -642,12 +648,14 @@ def main():
     parser.add_argument("burst", type=int, help="burst index within the set")
     parser.add_argument("out", help="folder for mf.json, search.json and soft.json")
     parser.add_argument("--m", type=int, help="survivors per pass, by default M of the RTL package")
+    parser.add_argument("--forward-ranking", action="store_true",
+                        help="rank the forward passes' children on decided samples, which the RTL does not do yet")
     arguments = parser.parse_args()
 
     m = arguments.m or package_m()
     registers, pairs = load_case(arguments.case)
     burst, record = pairs[arguments.burst]
-    detection = detect(burst.words, record.words, registers, m)
+    detection = detect(burst.words, record.words, registers, m, arguments.forward_ranking)
     dump(detection, arguments.out)
     print(f"tag {detection.tag:#04x}: saturations {detection.saturations}, clipped {detection.clipped}, "
           f"written to {arguments.out}")

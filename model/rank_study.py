@@ -12,10 +12,10 @@ import jmd_model as model
 import mlse
 
 RANKINGS = {
-    "former": "Ungerboeck step cost on every pass",
+    "ungerboeck": "Ungerboeck step cost on every pass (the RTL, the model's default)",
     "lookahead": "(a) step cost plus the cross terms with sign(z) for the next four pairs",
     "deferred_all": "(b) cost over decided samples on every pass",
-    "deferred_forward": "(c) cost over decided samples on forward passes (the model)",
+    "deferred_forward": "(c) cost over decided samples on forward passes (the model's forward ranking)",
 }
 
 # SNR, bursts of the former bit error rate check, drawn in this order from one seed
@@ -147,7 +147,7 @@ def run_pass(spec, mf, known, m, ranking, extra):
 def detect(burst, ranking, m, registers=model.Registers()):
     samples, taps = burst.words(0)
     tap_i, tap_q, training = model.unpack_taps(taps)
-    mf = model.matched_filter(model.unpack_samples(samples), (tap_i, tap_q), registers.gain)
+    mf = model.matched_filter(model.unpack_samples(samples), (tap_i, tap_q), registers.gain, forward_ranking=True)
     known = model.known_symbols(training)
     extra = None
     if ranking == "deferred_all":
@@ -209,15 +209,16 @@ def target_item(arguments):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--rankings", default=",".join(RANKINGS))
     arguments = parser.parse_args()
     rankings = arguments.rankings.split(",")
 
-    # the model's own ranking must come out of this script's pass unchanged
+    # the model's two rankings must come out of this script's pass unchanged
     burst = checks.equal_taps_burst()
     samples, taps = burst.words(0)
-    assert np.array_equal(detect(burst, "deferred_forward", 12), model.detect(samples, taps, m=12).soft)
+    assert np.array_equal(detect(burst, "ungerboeck", 12), model.detect(samples, taps, m=12).soft)
+    assert np.array_equal(detect(burst, "deferred_forward", 12), model.detect(samples, taps, m=12, forward_ranking=True).soft)
 
     bits = checks.BER_BURSTS * 2 * len(POSITIONS)
     with multiprocessing.Pool(arguments.jobs) as pool:
