@@ -121,15 +121,17 @@ after the search was time-multiplexed.
        user, no noise and ``++++----`` beside the midamble, the sent path
        ranks 19th at the fourth step and M = 16 drops it.
      - high
-     - Forward passes rank children on their cost over the samples they have
-       decided. The matched filter also gives the tails of z and of the
-       correlations, and a deferred cost holds back the terms of later
-       samples until the pass reaches them. Three rankings were tried, and
-       this one gives 232 of 232 at M = 12 and 16 and stays within 0.4 dB of
-       a joint Viterbi detector. The model and the vectors have it, and the
-       matched filter and the search still have to follow.
-     - model checks ``model_equal_taps``, ``model_noise_free`` and
-       ``model_bit_error_rate``; bench runs once the RTL follows
+     - Open in the RTL. The accepted fix is forward ranking (*JMD plan*,
+       section "Forward ranking"), in which forward passes rank children on
+       their cost over the samples they have decided, from the tails of z
+       and of the correlations. Of three rankings tried it is the one that gives
+       232 of 232 at M = 12 and 16 and stays within 0.4 dB of a joint
+       Viterbi detector. The model has it as an option, and its default and
+       the vectors keep the RTL's ranking (211 of 232) until the matched
+       filter and the search take the change.
+     - model checks ``model_equal_taps`` and ``model_noise_free`` (fail on
+       the design, listed in the pending list), ``model_forward_ranking``
+       (passes on the fix); bench runs once the RTL and the vectors have it
    * - 16
      - A shift SDC that holds ``test_mode`` at 1 leaves every register behind
        a clock gate without a clock in sign-off's shift run, so a hold miss on

@@ -23,11 +23,11 @@ Running
    * - ``python3 model/check_model.py``
      - checks the model against the mathematics and a joint Viterbi
        detector, exits non-zero on a failure
-     - 90 s
+     - 2 min
    * - ``python3 model/rank_study.py``
      - compares the rankings tried against the equal-taps miss (section
        "Ranking children")
-     - 2 min on 4 cores
+     - 3 min on 3 cores
    * - ``python3 model/jmd_model.py tests/cases/nominal 0 build/model/dump``
      - dumps burst 0 of a set into the folder given
      - under 1 s
@@ -37,12 +37,22 @@ is given. The vectors must be written again whenever M or the model changes,
 and never edited by hand. The generator uses fixed seeds, so running it
 twice gives identical files.
 
+The model has two rankings of the search's children. By default it ranks
+every pass on the Ungerboeck metric, as the RTL does, and the vectors in
+``tests/cases`` are written that way. With ``forward_ranking`` set, forward
+passes rank on the cost over decided samples instead (*JMD plan*, section
+"Forward ranking"). That ranking is accepted but not yet in the RTL.
+``gen_cases.py`` and the dump take it with ``--forward-ranking``, and vectors
+written so must go to another folder with ``--out`` until the RTL follows,
+because the bench does not match them.
+
 Scripts that need the model can import ``model/jmd_model.py``. The main
 entry points are:
 
-* ``detect(sample_words, tap_words, registers, m)``, which runs a whole burst
-  from its two records and returns z, r, the tails, the four passes, the soft
-  bits, the 58 output beats and the ``SATURATIONS`` and ``CLIPPED`` counts;
+* ``detect(sample_words, tap_words, registers, m, forward_ranking)``, which
+  runs a whole burst from its two records and returns z, r, the tails (with
+  forward ranking only), the four passes, the soft bits, the 58 output beats
+  and the ``SATURATIONS`` and ``CLIPPED`` counts;
 * ``frame_stream(beats, length)`` and ``pair_records(bursts, records)``,
   which turn the beats of a stream into records and pair them by tag;
 * ``matched_filter``, ``run_pass``, ``soft_bits`` and ``output_beats``, one
@@ -73,12 +83,14 @@ The dump writes three JSON files, one per unit.
    * - ``mf.json``
      - tag, ``GAIN``, the saturation count, ``r01[0]``, ``r00``, ``r01``,
        ``r10`` and ``r11`` at lags 1 to 4, ``z0`` and ``z1`` for
-       ``n = 0 .. 147``, the tails ``t0_d`` and ``t1_d`` for ``d = 0 .. 3``, and
-       the tail correlations as ``[d, u, v, l, value]``
+       ``n = 0 .. 147``, and with forward ranking the tails ``t0_d`` and
+       ``t1_d`` for ``d = 0 .. 3`` and the tail correlations as
+       ``[d, u, v, l, value]``
    * - ``search.json``
      - for each pass a header line, then one line per step with the step
        number ``t``, the position, the pass's offset after the step and the
-       survivors as ``[slot, parent, code, metric, deferred]``
+       survivors as ``[slot, parent, code, metric]``, with ``deferred`` added
+       under forward ranking
    * - ``soft.json``
      - ``SHIFT``, ``CLIP``, the ``CLIPPED`` count, the soft bits of both users
        at the 116 unknown positions, and the 58 output beats in hex
@@ -184,16 +196,16 @@ two length errors at one clock edge, one for the record it cuts and one for
 itself. Both bursts are detected from zero-filled records and have 89 and 117
 wrong hard decisions.
 
-In burst 1 of the delay set (tag 0xB6) the left-out pass loses the
-transmitted sequence at position 16. The left-back pass keeps it, and all 116
-left-half soft bits have the transmitted sign, taken from that pass.
+In burst 1 of the delay set (tag 0xB6) both passes of the left half lose the
+transmitted sequence, the left-out pass at position 16 and the left-back pass
+at position 43. The soft bit of user 1 at position 43 has the wrong sign
+(-17), and the other 115 left-half soft bits have the transmitted sign.
 
-In the strong set the samples saturate heavily, so bursts 1 to 3 have 20, 42
-and 58 wrong hard decisions. With ``SHIFT`` 0 the fine set keeps every metric
+In the strong set the samples saturate heavily, so bursts 1 to 3 have 22, 38
+and 56 wrong hard decisions. With ``SHIFT`` 0 the fine set keeps every metric
 bit in the soft bits, and z stays within 158 in magnitude. The high_gain set
-spreads the survivors of a pass up to 18,874 behind the best one (8,076 in
-the nominal set), and z and the tails peak at 7,040, still far from
-saturation. These
+spreads the survivors of a pass up to 18,874 behind the best one (7,510 in
+the nominal set), and z peaks at 7,040, still far from saturation. These
 vectors test the arithmetic at its limits, not detection quality.
 
 .. list-table::
@@ -206,45 +218,51 @@ vectors test the arithmetic at its limits, not detection quality.
      - increments clamped
    * - ``nominal``
      - 0
-     - 2,467
+     - 2,436
      - 0
      - 0
    * - ``nominal_alt``
      - 0
-     - 2,467
+     - 2,435
      - 0
      - 0
    * - ``strong``
-     - 1, 129, 410, 515
-     - 831
-     - 0, 49, 288, 370
-     - 0, 0, 326, 417
+     - 1, 98, 185, 187
+     - 849
+     - 4, 50, 358, 442
+     - 0, 0, 66, 181
    * - ``length``
      - 0
-     - 1,097
+     - 1,100
      - 0
      - 0
    * - ``delay``
      - 0
-     - 825
+     - 805
      - 0
      - 0
    * - ``fine``
      - 0
-     - 1,252
+     - 1,232
      - 0
      - 0
    * - ``high_gain``
      - 0
-     - 1,608
+     - 1,557
      - 0
      - 0
 
-The saturations of the strong set are values of z (1, 98, 185 and 185) and
-of the tails (0, 31, 225 and 326), with two correlations and two tail
-correlations in its last burst. The forward passes clamp more increments
-there than the Ungerboeck metric alone would, because the deferred costs of
-parent and child are added before the clamp.
+The saturations of the strong set are all values of z except two
+correlations in its last burst.
+
+With ``--forward-ranking`` the generator gives other soft bits and counts.
+Burst 1 of the delay set then keeps the transmitted sequence in the
+left-back pass, and all 116 left-half soft bits have the transmitted sign.
+``SATURATIONS`` of the strong set rise to 1, 129, 410 and 515, because the
+tails saturate too (0, 31, 225 and 326 values), and the forward passes clamp
+more increments there (0, 0, 326 and 417), since the deferred costs of parent
+and child are added before the clamp. ``CLIPPED`` of the nominal set is 2,467
+instead of 2,436.
 
 Burst generation
 ----------------
@@ -260,18 +278,17 @@ saturated to 12 bits.
 
 With two users the samples have an rms of about 600 per component, so 2,047
 is about 3.4 standard deviations and 16 of the 7,296 sample values of the
-nominal set saturate. z then peaks at 3,578 at ``GAIN`` 0x40 and the tails
-at 2,665, far from saturation. A larger amplitude would clip many more
-samples.
+nominal set saturate. z then peaks at 3,578 at ``GAIN`` 0x40, far from
+saturation. A larger amplitude would clip many more samples.
 
 The tap profile of the bit error rate and noise-free checks can also be
 equal, 0.2 on each of the five taps, and either user can be made weaker by a
 given number of dB.
 
-About 89% of the soft bits of the nominal set are at ``+CLIP`` or ``-CLIP``.
+About 87% of the soft bits of the nominal set are at ``+CLIP`` or ``-CLIP``.
 These are almost all positions where every one of the 2M candidates has the
 same bit, because the survivors of a pass share their older history. The
-other soft bits have a median magnitude of 14 and a largest magnitude of 79
+other soft bits have a median magnitude of 14 and a largest magnitude of 40
 at the default registers, so they use only part of the 8-bit range. Note
 that a wrong decision at such a position also leaves at full scale.
 
@@ -287,13 +304,14 @@ the floating-point cost of two sequences can then differ by less than 2 for
 each term whose sign differs, because each z or r is rounded down by less
 than 1.
 
-A forward pass ranks on the cost of the samples up to its position, so the
-check also takes the floating-point distance of those samples for every
-survivor of every forward step but the last. Two survivors' metrics must
-differ by the same amount within 2 for each integer term that the positions
-where they differ can touch, which is 71 terms a position (2 of z, 8 tails, the
-two cross terms of the position, and its pairs with 8 partners through r and
-6 through the tail correlations).
+The checks judge the design's algorithm, the model's default. With forward
+ranking a forward pass ranks on the cost of the samples up to its position,
+so ``model_forward_ranking`` also takes the floating-point distance of those
+samples for every survivor of every forward step but the last. Two
+survivors' metrics must differ by the same amount within 2 for each integer
+term that the positions where they differ can touch, which is 71 terms a
+position (2 of z, 8 tails, the two cross terms of the position, and its pairs
+with 8 partners through r and 6 through the tail correlations).
 
 .. list-table::
    :header-rows: 1
@@ -301,39 +319,50 @@ two cross terms of the position, and its pairs with 8 partners through r and
    * - check
      - result
    * - ``model_brute_force``: final survivors of every pass against the
-       integer and floating-point cost of their traced sequence, and the
-       survivors of every forward step against the distance of the samples
-       up to the step, 6 bursts with the users 0, 1 or 2 taps apart in
-       either order
-     - pass: 288 of 288 final survivors equal to the integer cost,
-       floating-point differences within 0.34 of the rounding bound; 7,890
-       forward-step survivors within 0.08 of their bound
+       integer and floating-point cost of their traced sequence, 6 bursts
+       with the users 0, 1 or 2 taps apart in either order
+     - pass: 288 of 288 equal to the integer cost, floating-point
+       differences within 0.35 of the rounding bound
    * - ``model_restored_equal``: equal restored metrics for a sequence in both
        lists of a half, 12 bursts at 3 to 14 dB
-     - pass: 50 common sequences (27 of them not best in both lists), none
+     - pass: 88 common sequences (67 of them not best in both lists), none
        unequal
    * - ``model_outward_loss``: a burst whose outward pass loses the
        transmitted sequence
-     - pass: delay set burst 1, 116 of 116 left-half soft bits with the
+     - pass: random burst 1, 116 of 116 right-half soft bits with the
        transmitted sign, each taken from a back-pass candidate
    * - ``model_bit_error_rate``: SNR at which the bit error rate of the hard
        decisions reaches 1e-2, against the joint Viterbi detector on the same
        bursts, decaying and equal profile
-     - pass: 0.10 dB and 0.38 dB behind, see the table below
+     - pass: 0.14 dB and 0.18 dB behind, see the table below
    * - ``model_equal_taps``: no noise, user 0 only on antenna 0 and user 1
        only on antenna 1, each through five equal taps, ++++---- next to the
        midamble and next to the tail
-     - pass: 232 of 232 soft bits have the transmitted sign at M = 12
+     - fail: 211 of 232 soft bits have the transmitted sign at M = 12
    * - ``model_noise_free``: no noise, 120 random bursts, users 0 to 2 taps
        apart in either order, either user 6 dB weaker or neither, decaying
        and equal profile, ``SHIFT`` 0
-     - pass: 27,840 of 27,840 soft bits have the transmitted sign at M = 12
+     - fail: 2 of 27,840 soft bits without the transmitted sign at M = 12,
+       both in burst 61
+   * - ``model_forward_ranking``: brute force with the forward-step survivors,
+       equal taps, noise free and bit error rate, all with forward ranking
+     - pass: 288 final survivors and 7,890 forward-step survivors within 0.34
+       and 0.08 of their bounds, 232 of 232, 0 of 27,840, 0.10 dB and 0.38 dB
+       behind
+
+The two failures are the miss of *Design review* row 15. They stay in the
+pending list until the RTL has the forward ranking, and
+``model_forward_ranking`` shows on every run that the accepted fix still
+meets *JMD plan*, section "Detection quality". ``check_model.py`` prints it
+under its own heading, after the design's checks, and it must pass.
 
 The bit error rate check runs 80 bursts a profile, with the user delays 0, 1,
 2, -1 and -2 in turn. Each burst is drawn from its own seed, so at every SNR
 it has the same taps, bits and noise shape, and only the noise power changes.
 The 1e-2 point is interpolated in log BER between the two SNRs around it, and
-a detector that does not cross 1e-2 between 1 and 5 dB fails the check.
+a detector that does not cross 1e-2 between 1 and 5 dB fails the check. The
+Viterbi detector runs once on these bursts, and both rankings are measured
+against its errors.
 
 .. list-table::
    :header-rows: 1
@@ -346,6 +375,12 @@ a detector that does not cross 1e-2 between 1 and 5 dB fails the check.
      - 1e-2 at
    * - decaying
      - JMD, M = 12
+     - 3.22e-2
+     - 9.86e-3
+     - 2.42e-3
+     - 2.98 dB
+   * - decaying
+     - JMD, M = 12, forward ranking
      - 3.36e-2
      - 9.59e-3
      - 2.91e-3
@@ -358,6 +393,12 @@ a detector that does not cross 1e-2 between 1 and 5 dB fails the check.
      - 2.84 dB
    * - equal
      - JMD, M = 12
+     - 2.66e-2
+     - 7.33e-3
+     - 9.16e-4
+     - 2.52 dB
+   * - equal
+     - JMD, M = 12, forward ranking
      - 2.95e-2
      - 8.35e-3
      - 1.29e-3
@@ -374,53 +415,71 @@ they caught a change for the worse but said nothing of the design itself.
 Against the Viterbi detector the check measures what the reduced search
 costs.
 
-The noise-free bursts are decoded at ``SHIFT`` 0. At ``SHIFT`` 6 five soft
-bits of one burst, with user 0 6 dB weaker and a weak channel draw, come out
-as 0: the search holds the transmitted sequence, and the best candidate with
-the other bit lies 56 to 62 behind it, which the shift rounds to 0.
+The noise-free bursts are decoded at ``SHIFT`` 0. With forward ranking at
+``SHIFT`` 6, five soft bits of one burst, with user 0 6 dB weaker and a weak
+channel draw, come out as 0. The search holds the transmitted sequence, and
+the best candidate with the other bit lies 56 to 62 behind it, which the
+shift rounds to 0.
 
 To see that each check can fail, ``--fault`` breaks the model on purpose.
+``model_equal_taps`` and ``model_noise_free`` fail without a fault, and the
+table gives the other design checks that a fault makes fail, and the parts
+of ``model_forward_ranking`` that fail with it.
 
 .. list-table::
    :header-rows: 1
 
    * - fault
      - change
-     - checks that fail
+     - design checks that fail
+     - parts of ``model_forward_ranking`` that fail
    * - ``tables``
      - backward passes use the forward tables
-     - all but equal taps
+     - brute force, restored equal, outward loss, bit error rate
+     - brute force, noise free, bit error rate
    * - ``mask``
      - pairs of two known symbols are counted too
-     - brute force, restored equal, outward loss and noise free
+     - brute force, restored equal
+     - brute force, noise free
    * - ``offset``
      - restored metrics leave out the offset
-     - all but restored equal
+     - brute force, restored equal, outward loss
+     - all four
    * - ``outward``
      - soft bits come from the outward pass alone
-     - outward loss, bit error rate, equal taps and noise free
+     - outward loss
+     - equal taps, noise free, bit error rate
    * - ``users``
      - the two bits of a pair code are swapped in the soft unit
-     - outward loss, bit error rate, equal taps and noise free
+     - outward loss, bit error rate
+     - equal taps, noise free, bit error rate
    * - ``deferred``
-     - forward passes leave out the deferred cost, as the former ranking did
+     - forward passes leave out the deferred cost
+     - none, the default has no deferred cost
      - brute force (forward steps 29 times their bound), equal taps (211 of
-       232) and noise free (2 soft bits in one burst)
+       232), noise free (2 soft bits in one burst)
    * - ``survivors``
      - the search keeps 4 survivors
+     - none (0.63 and 0.87 dB behind)
      - bit error rate (1.17 dB behind on the equal profile)
+
+Under ``deferred`` the forward ranking gives the default's soft bits exactly,
+since the deferred cost is all that the option adds to the search. With 4
+survivors the default's bit error
+rate stays within the 1 dB, and ``tables`` and ``users`` are the faults that
+make ``model_bit_error_rate`` fail.
 
 Ranking children
 ----------------
 
-A noise-free burst with five equal taps per user used to come out with 211 of
-232 soft bits right at M = 12, 213 at M = 16 and 220 at M = 32. The search
-ranked children on the Ungerboeck cost of their path, and z at a position
-still holds the samples of the four symbols after it. Until the pass reaches
-those symbols their interference is counted on the decided ones, with
-nothing to cancel it, and with equal taps it outweighs the distance between
-paths. Every pass dropped the transmitted sequence in both halves although
-the sequence costs less than every final survivor.
+A noise-free burst with five equal taps per user comes out of the design
+with 211 of 232 soft bits right at M = 12, 213 at M = 16 and 220 at M = 32.
+The search ranks children on the Ungerboeck cost of their path, and z at a
+position still holds the samples of the four symbols after it. Until the
+pass reaches those symbols their interference is counted on the decided
+ones, with nothing to cancel it, and with equal taps it outweighs the
+distance between paths. Every pass drops the transmitted sequence in both
+halves although the sequence costs less than every final survivor.
 
 Three rankings were tried against it. The hardware sets the rules for each.
 The four passes run interleaved at one step every 4 cycles, so a pass cannot
@@ -458,7 +517,7 @@ pass adds the candidates that it always found.
      - noise-free set, soft bits without the transmitted sign
      - BER at 0, 4, 8 and 12 dB
      - 1e-2 behind Viterbi, decaying and equal
-   * - Ungerboeck (former)
+   * - Ungerboeck (the design)
      - 211, 213
      - 2, in 1 of 120 bursts
      - 5.43e-2, 5.96e-3, 1.44e-4, 0
@@ -484,12 +543,16 @@ otherwise. The noise-free set is the 120 bursts of ``model_noise_free``. The
 BER columns at 0 to 12 dB are the bursts of the former bit error rate check
 (60, 60, 60 and 100 bursts, decaying profile, seed 3004), and the last column
 is the measure of ``model_bit_error_rate``. The study's own pass code gives
-the model's soft bits exactly for (c), which it asserts before it starts.
+the model's soft bits exactly for the Ungerboeck ranking and for (c), which
+it asserts before it starts.
 
 (c) meets both acceptance rules of *JMD plan* (section "Detection quality"),
-keeps the BER of the former ranking at 0 and 4 dB, and removes its error at
-8 dB, so it is the model's ranking. (b) meets them too, but loses 0.5 dB more
-on the decaying profile. (a) is worse than the former ranking without noise
-and leaves an error floor at 12 dB. On Rayleigh channels the former ranking
-stays within 0.2 dB of the Viterbi detector, so its defect shows only in
-clean bursts, which is what the two noise-free checks test.
+keeps the BER of the design's ranking at 0 and 4 dB, and removes its error
+at 8 dB, so it is the accepted change and the model's ``forward_ranking``
+option. (b) meets the rules too, but loses 0.5 dB more on the decaying
+profile. (a) is worse than the design's ranking without noise and leaves an
+error floor at 12 dB. On Rayleigh channels the design's ranking stays within
+0.2 dB of the Viterbi detector, so its defect shows only in clean bursts,
+which is what the two noise-free checks test. The model's default stays the
+design's ranking until the matched filter and the search of the RTL have
+(c), and the vectors change with them.

@@ -54,11 +54,12 @@ For complex ``a`` and ``b``, ``re(a, b) = aI*bI + aQ*bQ`` is the real part of
 * ``r_uv[l] = sat16((B_uv[l] * GAIN) >>> 16)``.
 
 The search needs ``r01[0]`` and ``r00, r01, r10, r11`` at lags 1 to 4, so 17
-correlations a burst.
+correlations a burst. ``SATURATIONS`` counts every one of the 296 values of
+``z`` and the 17 correlations that saturates.
 
-The forward passes also need the tails of these sums, the part that comes
-from later samples (section "Forward ranking" below explains why). For
-``d = 0 .. 3``:
+With forward ranking (section "Forward ranking" below) the forward passes
+also need the tails of these sums, the part that comes from later samples.
+For ``d = 0 .. 3``:
 
 * ``C_u^d[n] = sum over a and k = d+1 .. 4 of re(h[a][u][k], y_a[n+k])``,
   the part of ``A_u[n]`` from samples after ``n + d``.
@@ -69,8 +70,8 @@ from later samples (section "Forward ranking" below explains why). For
 
 That is 1,184 tails and 28 tail correlations a burst. Each is scaled on its
 own, so ``t_u^0[n]`` need not equal ``z_u[n]`` minus the scaled product of
-tap 0. ``SATURATIONS`` counts every one of the 296 values of ``z``, the 1,184
-tails and the 45 correlations that saturates.
+tap 0. ``SATURATIONS`` then also counts the tails and the tail correlations
+that saturate, 1,480 values and 45 correlations in all.
 
 Metric
 ~~~~~~
@@ -150,14 +151,18 @@ state is the four known pairs before its first step (a position outside
 Forward ranking
 ~~~~~~~~~~~~~~~
 
+Forward ranking is the accepted change to the search for the miss of
+*Design review* row 15. The RTL does not have it yet, and this section gives
+the arithmetic it is to follow.
+
 The Ungerboeck cost of a partial path is a poor guide to which paths to keep.
 ``z_u[n]`` sums samples ``n .. n+4``, and the later of these still hold the
 symbols that the pass has not reached. The cross terms that cancel them are
 only added when the pass gets there. Until then the cost of each path is off
 by an amount that depends on its last four pairs, and when the channel spreads
 its energy evenly over the taps this error is larger than the distance
-between paths. A pass then drops the transmitted sequence even without noise
-(*Design review*, row 15).
+between paths. A pass then drops the transmitted sequence even without
+noise.
 
 A forward pass therefore ranks a child on its cost over the samples whose
 symbols it has all decided, that is samples up to its position. Without noise
@@ -183,9 +188,9 @@ its newest symbol only through tap 4, which carries 4% of the power in our
 decaying profile. Ranking every pass on decided samples put the 1e-2 point
 0.65 dB behind the Viterbi detector of section "Detection quality", against
 0.10 dB with the forward passes alone (*JMD reference model*, section
-"Ranking children"). Each half has one forward
-pass, the left-back and the right-out pass, which is enough to keep the
-transmitted sequence of a clean burst among the half's candidates.
+"Ranking children"). Each half has one forward pass, the left-back and the
+right-out pass, which is enough to keep the transmitted sequence of a clean
+burst among the half's candidates.
 
 The deferred cost is a sum of table entries, so the recursion keeps to table
 adds, the sort and the clamp. The four entries of each ``d`` are built per step
@@ -193,9 +198,18 @@ from the tails, like the step's own increments from ``z``, and the pair entries
 are built per burst from the tail correlations and indexed by two pair codes,
 like the interference tables.
 
-The RTL of the freeze does not have the forward ranking yet. Its search ranks
-every pass on the Ungerboeck metric alone, so it no longer matches the test
-vectors until the matched filter and the search follow.
+The RTL of the freeze ranks every pass on the Ungerboeck metric alone, and so
+does the reference model by default. The test vectors in ``tests/cases`` are
+written from that default, so the bench keeps comparing the RTL with the
+design it has. The model has forward ranking as its ``forward_ranking``
+option, and the model check ``model_forward_ranking`` runs the acceptance of
+section "Detection quality" on it at every run. The design's ranking fails
+the first rule of that section (``model_equal_taps`` and
+``model_noise_free``, both on the pending list) and meets the second, and the
+forward ranking meets both. The matched filter and the search take the
+change as an RTL change after the freeze (section "RTL freeze"), with row 15
+as its reason, and the vectors are then written again with the option as
+the model's default.
 
 Selection and normalisation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
