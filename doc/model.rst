@@ -149,10 +149,11 @@ beats are dropped.
      - 0x40, 6, 127
      - SNR 6, 8, 10 and 12 dB, user 1 two taps later
    * - ``fine``
-     - 6
+     - 8
      - 0x04, 0, 127
      - the first six bursts of ``nominal``, with metrics small enough that
-       single metric bits reach the soft bits
+       single metric bits reach the soft bits, then two bursts at 15 dB and
+       rms amplitude 150 whose users have nearly equal channels
    * - ``high_gain``
      - 8
      - 0xC0, 7, 90
@@ -217,7 +218,7 @@ vectors test the arithmetic at its limits, not detection quality.
      - 0
    * - ``fine``
      - 0
-     - 1,232
+     - 1,503
      - 0
      - 0
    * - ``high_gain``
@@ -240,6 +241,16 @@ to unit power. The rms amplitude of one user at one antenna is 600 in sample
 units, and the taps are rounded to 12 bits. The SNR is the mean power of one
 user at one antenna over the complex noise power. Samples are rounded and
 saturated to 12 bits.
+
+The last two bursts of the fine set mix user 0's tap draws into user 1's
+with correlation 0.95 and 0.97, so the two channels nearly match and z stays
+within 11. Children of different parents then tie or lie a few units apart.
+At some steps one group of three parents gives seven or more of the M
+survivors, while the group of better parents that it is merged with gives
+fewer (*JMD plan*, section "Search engine"). Only such steps show whether
+the merge of two groups' lists keeps the right children. They are rare, so
+each of the two bursts has a seed of its own, taken because its passes have
+them.
 
 With two users the samples have an rms of about 600 per component, so 2,047
 is about 3.4 standard deviations and 16 of the 7,296 sample values of the

@@ -60,8 +60,9 @@ def received(tap_i, tap_q, symbols, noise_i, noise_q):
     return quantise12(sample_i), quantise12(sample_q)
 
 
-def make_burst(rng, snr_db, amplitude=AMPLITUDE, delay=0, bits=None, training=None):
-    """Random VAMOS burst. A positive delay moves user 1's channel that many taps later, a negative one user 0's."""
+def make_burst(rng, snr_db, amplitude=AMPLITUDE, delay=0, bits=None, training=None, correlation=0.0):
+    """Random VAMOS burst. A positive delay moves user 1's channel that many taps later, a negative one user 0's.
+    A nonzero correlation mixes user 0's tap draws into user 1's, so the two channels come close."""
     if training is None:
         training = rng.integers(0, 2, (2, model.TRAINING))
     known = model.known_symbols(training)
@@ -72,8 +73,13 @@ def make_burst(rng, snr_db, amplitude=AMPLITUDE, delay=0, bits=None, training=No
 
     profiles = np.stack([delayed_profile(max(-delay, 0)), delayed_profile(max(delay, 0))])
     deviation = amplitude * np.sqrt(profiles / 2)
-    tap_i = quantise12(rng.normal(size=(2, 2, model.TAPS)) * deviation)
-    tap_q = quantise12(rng.normal(size=(2, 2, model.TAPS)) * deviation)
+    draw_i = rng.normal(size=(2, 2, model.TAPS))
+    draw_q = rng.normal(size=(2, 2, model.TAPS))
+    if correlation:
+        for draw in (draw_i, draw_q):
+            draw[:, 1] = correlation * draw[:, 0] + np.sqrt(1 - correlation ** 2) * draw[:, 1]
+    tap_i = quantise12(draw_i * deviation)
+    tap_q = quantise12(draw_q * deviation)
 
     # SNR is one user's mean power at one antenna over the complex noise power
     noise_deviation = amplitude * 10 ** (-snr_db / 20) / np.sqrt(2)
@@ -105,8 +111,17 @@ def nominal_bursts():
     return [CaseBurst(make_burst(rng, snr, delay=delay)) for snr, delay in zip(snrs, delays)]
 
 
+# Users with nearly equal channels. Each seed gives steps where a group of three parents yields
+# seven or more of the M survivors and the better group merged with it fewer, which are rare.
+CLOSE_USERS = ((34127, 15.0, 150.0, 0.95), (14060, 15.0, 150.0, 0.97))
+
+
 def fine_bursts():
-    return nominal_bursts()[:6]
+    bursts = nominal_bursts()[:6]
+    for seed, snr, amplitude, correlation in CLOSE_USERS:
+        burst = make_burst(np.random.default_rng(seed), snr, amplitude, correlation=correlation)
+        bursts.append(CaseBurst(burst))
+    return bursts
 
 
 def strong_bursts():
