@@ -107,5 +107,5 @@ it can and runs `make ci`.
 | `constraints/` | SDC by mode: `jmd_func.sdc`, `jmd_shift.sdc` and the flow's `jmd_flow.sdc` |
 | `flow/` | the Tcl flow library (`lib/`) and the block's own files (`jmd/`) |
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
-| `doc/` | the plan, the interface, the design review, the integration notes and the model |
+| `doc/` | the plan, the interface, the design review, the integration notes, the model and the mutant survivors |
 | `runs/` | the table of runs and a record of each run that decided something |
