@@ -22,8 +22,20 @@ write_db $out.odb
 write_def $out.def
 write_verilog $out.v
 
-# layout picture
+# layout pictures
 set ::env(QT_QPA_PLATFORM) offscreen
 set die [$block getDieArea]
-save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] -width 800 \
-  $out.png
+set area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+save_image -area $area -width 800 $out.png
+
+# In the whole layout the M8 and M9 grid covers everything. The second picture
+# leaves out the grid, the signal wires and the fill, and draws in detailed
+# view, since at 0.3 um a pixel the viewer otherwise skips the cells.
+save_image -area $area -width 800 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {{Shape Types/Routing/Segments} false} \
+  -display_option {{Shape Types/Routing/Vias} false} \
+  -display_option {{Instances/Physical/Fill cell} false} \
+  -display_option {{Misc/Detailed view} true} \
+  ${out}_cells.png
