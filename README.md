@@ -10,11 +10,11 @@ clock, a 425 MHz AXI4-Lite register port and eight fakeram macros, and it is
 the first block of the program on ASAP7, so its flow is the one that later
 blocks start from.
 
-![Routed block: macros and cells](runs/img/007-final.png)
+![Routed block: macros and cells](runs/img/007-final-cells.png)
 
-The finished block of run 007: 237.6 x 151.2 um, the three path-stack
-macros east of centre and the sample, matched-filter and tap RAMs in the
-west.
+The finished block of run 007 without its power grid, signal wires and
+fill: 237.6 x 151.2 um, the three path-stack macros east of centre and the
+sample, matched-filter and tap RAMs in the west.
 
 The block is **not signed off**. Run 006 rebuilt every stage from a clean
 checkout with `make signoff` in one go, to a routed, filled and streamed
@@ -62,7 +62,7 @@ unless the row says otherwise. Sign-off figures are from
 | command | what it does |
 | --- | --- |
 | `make ci` | the test command: lock, design, bench, coverage and mutant checks, the flow through global placement, the early sign-off run, and the project's own model and floorplan checks |
-| `make` | the whole flow to `build/jmd/final.gds` and the hand-off views in `build/views/` (LEF, Liberty for each corner, netlists, SPEF, SDC) |
+| `make` | the whole flow to `build/jmd/final.gds` and the hand-off views in `build/views/` (LEF, netlists, Liberty and SPEF for each corner, SDC for each mode) with their checks |
 | `make platform synth scan floorplan pdn place cts groute droute final gds` | the flow stage by stage; each stage saves a database in `build/jmd/` and reruns only when the content of its inputs changes |
 | `make eco` | the ECO stage on the routed database: repairs on its extraction, output port nets and buffers, then every net routed again along the kept global-route guides (routes clean; its hold repair still costs setup at one input port, see run 007) |
 | `make signoff` | everything from a clean checkout to GDS and views, then the sign-off run and the project's own checks; it takes about three hours |
