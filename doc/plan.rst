@@ -424,3 +424,80 @@ database. Coverage runs in CI from this point (100% of lines and branches).
 At the freeze the 52% starting utilisation gives a die of 237.60 x
 151.20 um, 35,925 um2, with a core of 34,264 um2 (run 006); routed and
 filled, cells and macros cover 55.9% of the core.
+
+
+Flow library
+------------
+
+The flow is meant to serve the program's later ASAP7 blocks too, so it is
+split in two. ``flow/lib/`` holds the stages, which know nothing of JMD, and
+``flow/jmd/`` holds what is particular to this block. A stage is an OpenROAD
+or Yosys script run by make, and it reads the previous stage's database and
+saves its own in ``build/jmd/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - scripts in ``flow/lib/``
+     - what it does
+   * - synthesis
+     - ``synth.tcl``
+     - maps the RTL to the approved cells, with the macros as black boxes
+   * - scan
+     - ``scan.tcl``
+     - swaps every flip-flop but the unscanned ones for its scan twin and
+       adds the scan enable
+   * - power grid
+     - ``pdn.tcl``
+     - rails, straps up to M9 and the macros' own straps
+   * - placement
+     - ``place.tcl``, ``fanout.tcl``, ``stitch.tcl``
+     - global placement, buffer trees for large fan-outs, chains stitched by
+       location, repair and detailed placement
+   * - clock tree
+     - ``cts.tcl``
+     - the tree on the clock ports' nets, then the block's own clock steps
+       and repair
+   * - routing
+     - ``groute.tcl``, ``droute.tcl``, ``extract.tcl``
+     - global route with repair, detailed route and extraction
+   * - ECO
+     - ``eco.tcl``, ``merge_spef.py``
+     - repair on the extracted parasitics, then every net routed again
+   * - finish
+     - ``final.tcl``, ``stream.sh``
+     - fill, the finished database, layout pictures and the GDS
+   * - views and IR
+     - ``views.tcl``, ``ir.tcl``
+     - hand-off views with their checks, static IR with the bump model
+
+``open.tcl`` is sourced by every OpenROAD stage. It reads the libraries of
+the corners that a stage asks for, opens and saves databases, and writes the
+stage reports.
+
+The block supplies the rest:
+
+* ``flow/jmd/setup.tcl``: design name, build folder, flip-flop and scan
+  cells, the instances kept out of scan, the macro count, the flow's SDC,
+  clock ports and the names of the files below;
+* ``floorplan.tcl``: the whole floorplan stage, with macro placement, rows,
+  taps and pins;
+* ``clock.tcl``: the steps run on the built tree (clock gate clones, delay
+  buffers, the SRAM clock buffers and the ``axi_clk`` root chain);
+* ``groups.tcl`` and ``activity.tcl``: path groups of the placement report,
+  and the activity and macro powers of the IR analysis;
+* ``margins.tcl``: each stage's setup margin, and ``rc_fit.tcl``, the layer
+  RC fitted to the sign-off extraction (written by ``scripts/rc_fit.py``);
+* ``place.mk`` and ``route.mk``: the make rules of the stages;
+* the constraints in ``constraints/`` and the sign-off configuration in
+  ``signoff/``.
+
+The technology set-up is generated at every build. ``make platform`` runs
+``flow/lib/platform.py``, which reads the kit where it is installed and
+writes ``build/platform/``: the kit's paths and Liberty files by corner, the
+cells that the flow may not use, the clock and physical cell lists, the
+layer RC (the kit's values, then the block's fit, then M8 and M9) and the
+routing layers. Nothing of the kit is copied into the repository. Every
+stage's stamp holds these files, so a changed kit reruns the stages that
+depend on it.
