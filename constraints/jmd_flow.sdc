@@ -15,3 +15,10 @@ set_input_delay {*}$core -max $test_delay [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 
 source constraints/jmd_resets.sdc
+
+# Drivers take at most 16 loads in the flow. On run 006's worst paths, the
+# nets of 16 loads or more held most of the wire delay that detailed route
+# added to global route's estimate (a BUFx5 with 48 loads over 106 um: 54 ps
+# estimated, 94 ps extracted to its farthest load), in vias that the estimate
+# leaves out.
+set_max_fanout 16 [current_design]

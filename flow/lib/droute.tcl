@@ -35,5 +35,6 @@ set test_pins [get_ports {scan_en test_mode}]
 set_case_analysis 0 $test_pins
 source flow/lib/extract.tcl
 extract_stage 8_droute
+read_constraints_again
 report_stage 8_droute
 elapsed reports

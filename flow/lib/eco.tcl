@@ -66,6 +66,7 @@ proc read_extracted {} {
   puts "[llength $changed] nets changed since the extraction, estimated"
 }
 read_extracted
+read_constraints_again
 set test_pins [get_ports {scan_en test_mode}]
 set_case_analysis 0 $test_pins
 
@@ -283,5 +284,6 @@ elapsed eco_route
 
 save_stage 9_eco
 extract_stage 9_eco
+read_constraints_again
 report_stage 9_eco
 elapsed reports

@@ -16,6 +16,7 @@ set_case_analysis 0 $test_pins
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $report_dir/7_groute.congestion.rpt
 estimate_parasitics -global_routing
+read_constraints_again
 report_stage 7_groute_initial
 elapsed global_route
 

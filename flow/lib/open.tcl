@@ -44,6 +44,16 @@ proc open_stage {stage {corners {slow fast}}} {
   read_sdc $::flow_sdc
 }
 
+# The port budgets count from the mean clock arrival at the registers, which
+# the constraints read from the parasitics loaded at the time. Read before
+# the wires, they took another reference register than sign-off does, and
+# port paths read 26 ps better than at sign-off (run 007).
+proc read_constraints_again {} {
+  read_sdc $::flow_sdc
+  set_propagated_clock [all_clocks]
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
 proc save_stage {stage} {
   write_db $::build_dir/$stage.odb.tmp
   file rename -force $::build_dir/$stage.odb.tmp $::build_dir/$stage.odb

@@ -150,6 +150,8 @@ def main():
         handle.write("set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10\n")
         handle.write("\n# the clock tree is routed on M4 and above, not at the kit's 51 ohm/um\n")
         handle.write("set_wire_rc -clock -layer M5\n")
+        handle.write("\n# the block's signal wire for the placement estimate\n")
+        handle.write("source flow/jmd/wire_rc.tcl\n")
 
     with open(os.path.join(out, "layers.tcl"), "w") as handle:
         handle.write("set_routing_layers -signal M2-M7 -clock M4-M7\n")
