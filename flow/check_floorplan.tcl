@@ -61,7 +61,11 @@ set source [read [open $package]]
 regexp {localparam int M = (\d+);} $source -> survivors
 set entry_bits [expr {int(ceil(log($survivors) / log(2))) + 18}]
 set stack_macros [expr {($survivors * $entry_bits + 28 + 127) / 128}]
-set expected [dict create fakeram_256x64 {4 MY} fakeram7_64x256 {1 MY} fakeram_256x128 [list $stack_macros R0]]
+set expected [list \
+  *u_smp_ram* 2 MY \
+  *u_mf_ram* 2 MY \
+  *u_tap_ram* 1 MY \
+  *u_pstack_ram* $stack_macros R0]
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -69,18 +73,17 @@ foreach inst [$block getInsts] {
   }
 }
 check macro_count [expr {[llength $macros] == 5 + $stack_macros}] "[llength $macros] macros, expected [expr {5 + $stack_macros}] at M = $survivors"
-dict for {master want} $expected {
-  lassign $want count orient
+foreach {pattern count orient} $expected {
   set found 0
   set wrong {}
   foreach inst $macros {
-    if {[[$inst getMaster] getName] ne $master} continue
+    if {![string match $pattern [$inst getName]]} continue
     incr found
     if {[$inst getOrient] ne $orient} {
       lappend wrong "[$inst getName] [$inst getOrient]"
     }
   }
-  check "placement/$master" [expr {$found == $count && $wrong eq ""}] "$found of $count in $orient [join $wrong {, }]"
+  check "placement/[string trim $pattern *]" [expr {$found == $count && $wrong eq ""}] "$found of $count in $orient [join $wrong {, }]"
 }
 
 set rows [$block getRows]

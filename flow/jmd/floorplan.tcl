@@ -17,21 +17,21 @@ foreach inst [$block getInsts] {
   }
 }
 
-set utilisation 0.52
-set aspect 1.6
 set site_width 0.054
 
 # Core corners sit on a 2.16 um grid, the common multiple of the row height and
 # the M4 track pitch, so that macros placed on it have their pins on track.
 set grid 2.16
-set core_area [expr {($cell_area + $macro_area) / $utilisation}]
-set core_height [expr {$grid * round(sqrt($core_area / $aspect) / $grid)}]
-set core_width [expr {$grid * round($core_area / $core_height / $grid)}]
+
+# The outline is the one set at the RTL freeze from 52% starting utilisation
+# and a 1.6:1 aspect (run 006), and it holds from then on.
+set core_width [expr {108 * $grid}]
+set core_height [expr {68 * $grid}]
 set margin $grid
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilisation %.1f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
