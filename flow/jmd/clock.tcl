@@ -153,3 +153,4 @@ set final_mean [axi_delay_chain $count]
 puts [format "axi_clk root: %d buffers of %.1f ps; mean insertion at SS core_clk %.1f ps, axi_clk %.1f ps before, %.1f ps after" \
   $count $stage $core_mean $axi_mean $final_mean]
 elapsed tree_balance
+
