@@ -59,5 +59,5 @@ $(BUILD)/5_global.odb: $(BUILD)/5_global.stamp
 flow-ci: $(BUILD)/5_global.odb
 	@! grep -E 'STA-[0-9]+.* not found' $(LOGS)/5_global.log
 	@test ! -s $(BUILD)/reports/5_place.check_setup.txt || { cat $(BUILD)/reports/5_place.check_setup.txt; exit 1; }
-	PLACED_DB=$(BUILD)/5_global.odb $(OPENROAD) flow/check_floorplan.tcl
+	python3 scripts/own_checks.py "PLACED_DB=$(BUILD)/5_global.odb $(OPENROAD) flow/check_floorplan.tcl"
 	@cat $(BUILD)/reports/5_global.summary.txt

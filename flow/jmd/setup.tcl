@@ -22,7 +22,6 @@ set flow_sdc constraints/jmd_flow.sdc
 # clocks and the tree stage's own steps
 set clock_ports {core_clk axi_clk}
 set clock_file flow/jmd/clock.tcl
-set eco_file flow/jmd/eco.tcl
 
 # path groups of the placement report, and the activity of the power estimate
 set groups_file flow/jmd/groups.tcl

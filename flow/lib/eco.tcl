@@ -70,10 +70,6 @@ read_constraints_again
 set test_pins [get_ports {scan_en test_mode}]
 set_case_analysis 0 $test_pins
 
-# the block's own steps
-source $eco_file
-read_extracted
-
 # what each instance is and where, to find what the repairs touch
 proc snapshot {} {
   set state {}

@@ -115,6 +115,63 @@ proc stitch_chains {scan_flops core_chains axi_chain} {
 
   set reset_flops [reset_loaded_flops $scan_flops]
 
+  # A stripe without a reset-loaded flop takes the nearest one from another
+  # stripe of its clock that keeps one of its own, so that every chain can
+  # end on one. The middle stripe of the forward-ranking RTL held none. Only
+  # a flop with at most two loads is taken, since the chain's end adds the
+  # wire to scan_out: the nearest was the search's final_merge flag.
+  set core_count [llength $core_chains]
+  for {set chain 0} {$chain < $core_count} {incr chain} {
+    set flops [lindex $chains [expr {2 * $chain + 1}]]
+    set total 0.0
+    set loaded 0
+    foreach inst $flops {
+      set total [expr {$total + [lindex [centre $inst] 0]}]
+      if {[dict exists $reset_flops [$inst getName]]} {
+        incr loaded
+      }
+    }
+    if {$loaded > 0} continue
+    set middle [expr {$total / [llength $flops]}]
+    set best ""
+    for {set other 0} {$other < $core_count} {incr other} {
+      if {$other == $chain} continue
+      set resets {}
+      foreach inst [lindex $chains [expr {2 * $other + 1}]] {
+        if {[dict exists $reset_flops [$inst getName]]} {
+          lappend resets $inst
+        }
+      }
+      if {[llength $resets] < 2} continue
+      set resets [lmap inst $resets {
+        set loads 0
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            incr loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+          }
+        }
+        if {$loads > 2} continue
+        set inst
+      }]
+      foreach inst $resets {
+        set distance [expr {abs([lindex [centre $inst] 0] - $middle)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $inst
+          set best_distance $distance
+          set best_chain $other
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "chain [lindex $core_chains $chain] holds no flop with a reset, and no other chain can spare one"
+    }
+    set from [expr {2 * $best_chain + 1}]
+    lset chains $from [lsearch -all -inline -not -exact [lindex $chains $from] $best]
+    lset chains [expr {2 * $chain + 1}] [concat $flops [list $best]]
+    puts [format "chain %d takes %s from chain %d, %.1f um from its stripe" [lindex $core_chains $chain] \
+      [$best getName] [lindex $core_chains $best_chain] [expr {$best_distance / double($dbu)}]]
+  }
+
   set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
   set band [expr {round(5.4 * $dbu)}]
   set report {}
