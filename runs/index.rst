@@ -80,3 +80,39 @@ ideal clocks and estimated wire RC.
      - 0
      - 0 (router)
      - 82,008 instances, 55.9%
+   * - :doc:`008 <008-rebuild-flow-fixes>`
+     - ``c8099b2``
+     - ``make signoff`` from a clean clone, brought up to date before the tree, global route and ECO stages: routed, ECO stage, filled, GDS, views, sign-off
+     - -43.6 (extracted, sign-off)
+     - -2.01
+     - +2.9
+     - 0
+     - 0 (router)
+     - 82,054 instances, 56.3%
+   * - :doc:`009 <009-eco-parasitics>`
+     - ``51f03f6``
+     - ECO stage on run 006's detailed route, parasitics of changed nets estimated
+     - -7.7 (extracted)
+     - -0.03
+     - +4.8
+     - 0
+     - 0 (router)
+     - 86,056 instances
+   * - :doc:`010 <010-forward-ranking-placement>`
+     - ``9946068``
+     - forward-ranking RTL, synthesis to placement in the outline of the freeze
+     - -52.2 (placement)
+     - -1.81
+     - +26.2
+     - n/a
+     - n/a
+     - 101,575 placed cells, 66.2%
+   * - :doc:`012 <012-eco-clock-move>`
+     - ``6a30243``
+     - ECO stage on run 008's detailed route with an early launch for ``final_merge``; stopped in repair
+     - -58.3 (extracted, before repair)
+     - n/a
+     - -8.6
+     - n/a
+     - n/a
+     - n/a

@@ -99,8 +99,10 @@ proc try_repair {args} {
   }
   return 1
 }
+# The slew margin is 10%: two pins ended 6 ps over the 320 ps limit at
+# sign-off after the reroute lengthened their nets, from a 5% margin (run 008).
 for {set round 1} {$round <= 3} {incr round} {
-  try_repair repair_design -slew_margin 5 -cap_margin 5
+  try_repair repair_design -slew_margin 10 -cap_margin 10
   try_repair repair_timing -setup -setup_margin 10 -max_iterations 10
   read_extracted
   puts "round $round: setup WNS [setup_wns] ps with the extraction read again"
