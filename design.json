@@ -12,6 +12,8 @@
     "rtl/jmd_mf_mac.sv",
     "rtl/jmd_mf_scale.sv",
     "rtl/jmd_mf.sv",
+    "rtl/jmd_search_csa.sv",
+    "rtl/jmd_search_lookup.sv",
     "rtl/jmd_search_bitonic.sv",
     "rtl/jmd_search_merge.sv",
     "rtl/jmd_search_expand.sv",

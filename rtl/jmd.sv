@@ -205,18 +205,18 @@ module jmd
   logic        mfq_buf;
   logic [1:0]  mfq_slot;
   logic        mfq_take;
-  logic        srch_z_rd;
-  logic        srch_z_buf;
-  logic [7:0]  srch_z_addr;
-  logic [31:0] srch_z_data;
-  logic        srch_z_release;
-  logic [1:0]  mf_ram_ce;
-  logic [1:0]  mf_ram_we;
-  logic [7:0]  mf_ram_addr  [2];
-  logic [63:0] mf_ram_wdata [2];
-  logic [63:0] mf_ram_rdata [2];
-  logic        ev_drop;
-  logic [1:0]  ev_saturations;
+  logic         srch_mf_rd;
+  logic         srch_mf_buf;
+  logic [7:0]   srch_mf_addr;
+  logic [127:0] srch_mf_data;
+  logic         srch_z_release;
+  logic [1:0]   mf_ram_ce;
+  logic [1:0]   mf_ram_we;
+  logic [7:0]   mf_ram_addr  [2];
+  logic [127:0] mf_ram_wdata [2];
+  logic [127:0] mf_ram_rdata [2];
+  logic         ev_drop;
+  logic [1:0]   ev_saturations;
 
   jmd_mf u_mf (
     .clk           (core_clk),
@@ -249,10 +249,10 @@ module jmd
     .mfq_buf       (mfq_buf),
     .mfq_slot      (mfq_slot),
     .mfq_take      (mfq_take),
-    .srch_z_rd     (srch_z_rd),
-    .srch_z_buf    (srch_z_buf),
-    .srch_z_addr   (srch_z_addr),
-    .srch_z_data   (srch_z_data),
+    .srch_mf_rd    (srch_mf_rd),
+    .srch_mf_buf   (srch_mf_buf),
+    .srch_mf_addr  (srch_mf_addr),
+    .srch_mf_data  (srch_mf_data),
     .srch_z_release(srch_z_release),
     .ram_ce        (mf_ram_ce),
     .ram_we        (mf_ram_we),
@@ -263,7 +263,7 @@ module jmd
     .ev_saturations(ev_saturations)
   );
 
-  jmd_sram_256x64 u_mf_ram0 (
+  jmd_sram_256x128 u_mf_ram0 (
     .clk  (core_clk),
     .ce   (mf_ram_ce[0]),
     .we   (mf_ram_we[0]),
@@ -272,7 +272,7 @@ module jmd
     .rdata(mf_ram_rdata[0])
   );
 
-  jmd_sram_256x64 u_mf_ram1 (
+  jmd_sram_256x128 u_mf_ram1 (
     .clk  (core_clk),
     .ce   (mf_ram_ce[1]),
     .we   (mf_ram_we[1]),
@@ -300,10 +300,10 @@ module jmd
     .mfq_buf        (mfq_buf),
     .mfq_slot       (mfq_slot),
     .mfq_take       (mfq_take),
-    .srch_z_rd      (srch_z_rd),
-    .srch_z_buf     (srch_z_buf),
-    .srch_z_addr    (srch_z_addr),
-    .srch_z_data    (srch_z_data),
+    .srch_mf_rd     (srch_mf_rd),
+    .srch_mf_buf    (srch_mf_buf),
+    .srch_mf_addr   (srch_mf_addr),
+    .srch_mf_data   (srch_mf_data),
     .srch_z_release (srch_z_release),
     .srch_tap_req   (srch_tap_req),
     .srch_tap_addr  (srch_tap_addr),

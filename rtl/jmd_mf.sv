@@ -1,9 +1,9 @@
 // Matched filter: pairs the oldest burst with the oldest tap record by tag,
-// then computes the 17 correlations and the 296 z values on four MACs, one
-// per user u and antenna a. For z the MACs take samples, and for r_uv they
-// take user v's taps in their place, so both add the two antennas of a user
-// and share one GAIN scaler. Results go to a free z buffer and to words 10 to
-// 12 of the tap slot.
+// then computes the correlations and z on four MACs, one per user u and
+// antenna a. Each group of products runs from tap 4 down to tap 0, so every
+// partial sum is a tail of the correlation or of z, and each is scaled on its
+// own by one scaler per user. Correlations go to words 10 to 13 of the tap
+// slot, and z and the tails to a free matched-filter buffer.
 module jmd_mf
   import jmd_pkg::*;
 (
@@ -41,17 +41,17 @@ module jmd_mf
   output logic         mfq_buf,
   output logic [1:0]   mfq_slot,
   input  logic         mfq_take,
-  input  logic         srch_z_rd,
-  input  logic         srch_z_buf,
-  input  logic [7:0]   srch_z_addr,
-  output logic [31:0]  srch_z_data,
+  input  logic         srch_mf_rd,
+  input  logic         srch_mf_buf,
+  input  logic [7:0]   srch_mf_addr,
+  output logic [127:0] srch_mf_data,
   input  logic         srch_z_release,
 
   output logic [1:0]   ram_ce,
   output logic [1:0]   ram_we,
   output logic [7:0]   ram_addr  [2],
-  output logic [63:0]  ram_wdata [2],
-  input  logic [63:0]  ram_rdata [2],
+  output logic [127:0] ram_wdata [2],
+  input  logic [127:0] ram_rdata [2],
 
   output logic         ev_drop,
   output logic [1:0]   ev_saturations
@@ -147,7 +147,7 @@ module jmd_mf
 
       if (start_writing) begin
         writing <= 1'b1;
-      end else if (writing && mf_tap_gnt && write_word == 2'd2) begin
+      end else if (writing && mf_tap_gnt && write_word == 2'd3) begin
         writing <= 1'b0;
         words_written <= 1'b1;
       end
@@ -208,105 +208,101 @@ module jmd_mf
     end
   end
 
-  // operation sequencer: correlation groups, then one group per symbol
+  // Operation sequencer: the correlation groups, v = 0 at lags 1 to 4, then
+  // v = 1, then r01[0] at lag 0, then one group per symbol. A group runs its
+  // taps down from the last that has a partner.
+  typedef struct packed {
+    logic       z;
+    logic       v;
+    logic [2:0] lag;
+    logic [2:0] k;
+    logic [7:0] n;
+  } operation_t;
+
+  localparam operation_t FIRST_OPERATION = '{z: 1'b0, v: 1'b0, lag: 3'd1, k: 3'd3, n: 8'd0};
+
+  function automatic operation_t next_operation(input operation_t now);
+    next_operation = now;
+
+    if (now.k != 3'd0) begin
+      next_operation.k = now.k - 3'd1;
+    end else if (now.z) begin
+      next_operation.k = 3'd4;
+      next_operation.n = now.n + 8'd1;
+    end else if (now.lag == 3'd0) begin
+      next_operation.z = 1'b1;
+      next_operation.k = 3'd4;
+    end else if (now.lag == 3'd4 && !now.v) begin
+      next_operation.v = 1'b1;
+      next_operation.lag = 3'd1;
+      next_operation.k = 3'd3;
+    end else if (now.lag == 3'd4) begin
+      next_operation.lag = 3'd0;
+      next_operation.k = 3'd4;
+    end else begin
+      next_operation.lag = now.lag + 3'd1;
+      next_operation.k = 3'd3 - now.lag;
+    end
+  endfunction
+
+  operation_t operation;
   logic       sequencing;
-  logic       sequence_z;
-  logic       sequence_v;
-  logic [2:0] sequence_lag;
-  logic [2:0] sequence_k;
-  logic [7:0] sequence_n;
-  logic [2:0] last_k;
-  logic       group_last;
+  logic       group_first;
   logic       load_done;
 
   assign load_done = load_valid && load_beat == 4'(TAP_BEATS - 1);
-
-  // The lag-4 groups hold one product per antenna but are run for two
-  // cycles, with a zero operand in the second, so that no group is shorter
-  // than the two cycles the scaler needs for its pair of results.
-  always_comb begin
-    if (sequence_z || sequence_lag == 3'd0) begin
-      last_k = 3'd4;
-    end else if (sequence_lag == 3'd4) begin
-      last_k = 3'd1;
-    end else begin
-      last_k = 3'd4 - sequence_lag;
-    end
-  end
-
-  assign group_last = sequence_k == last_k;
+  assign group_first = operation.k == ((operation.z || operation.lag == 3'd0) ? 3'd4 : 3'd4 - operation.lag);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       sequencing <= 1'b0;
     end else if (load_done) begin
       sequencing <= 1'b1;
-    end else if (sequencing && group_last && sequence_z && sequence_n == 8'(SYMBOLS - 1)) begin
+    end else if (sequencing && operation.z && operation.k == 3'd0 && operation.n == 8'(SYMBOLS - 1)) begin
       sequencing <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (load_done) begin
-      sequence_z <= 1'b0;
-      sequence_v <= 1'b0;
-      sequence_lag <= 3'd1;
-      sequence_k <= 3'd0;
-      sequence_n <= 8'd0;
-    end else if (sequencing && !group_last) begin
-      sequence_k <= sequence_k + 3'd1;
+      operation <= FIRST_OPERATION;
     end else if (sequencing) begin
-      sequence_k <= 3'd0;
-
-      if (sequence_z) begin
-        sequence_n <= sequence_n + 8'd1;
-      end else if (sequence_lag == 3'd0) begin
-        sequence_z <= 1'b1;
-      end else if (sequence_lag == 3'd4 && !sequence_v) begin
-        sequence_v <= 1'b1;
-        sequence_lag <= 3'd1;
-      end else if (sequence_lag == 3'd4) begin
-        sequence_lag <= 3'd0;
-      end else begin
-        sequence_lag <= sequence_lag + 3'd1;
-      end
+      operation <= next_operation(operation);
     end
   end
 
   // sample reads
-  assign mf_smp_rd = sequencing && sequence_z;
+  assign mf_smp_rd = sequencing && operation.z;
   assign mf_smp_buf = smp_buf;
-  assign mf_smp_addr = sequence_n + 8'(sequence_k);
+  assign mf_smp_addr = operation.n + 8'(operation.k);
 
   // operand stage control
   logic [2:0] operand_k;
   logic       operand_sample;
-  logic       operand_zero;
   logic       operand_v;
-  logic [2:0] operand_shift_k;
-  logic [3:0] shifted_k;
-
-  assign shifted_k = 4'(sequence_k) + 4'(sequence_lag);
+  logic [2:0] operand_partner_k;
 
   always_ff @(posedge clk) begin
-    operand_k <= sequence_k;
-    operand_sample <= sequence_z;
-    operand_zero <= shifted_k > 4'd4;
-    operand_v <= sequence_v;
-    operand_shift_k <= shifted_k[2:0];
+    operand_k <= operation.k;
+    operand_sample <= operation.z;
+    operand_v <= operation.v;
+    operand_partner_k <= operation.k + operation.lag;
   end
 
-  // group markers along the MAC pipeline
-  logic [2:0] first_pipe;
-  logic [3:0] last_pipe;
+  // group and result markers along the MAC pipeline
+  localparam int SCALE_LATENCY = 6;
+  localparam int RESULT_DELAY = 5 + SCALE_LATENCY;
+
+  logic [2:0]              first_pipe;
+  logic [RESULT_DELAY-1:0] valid_pipe;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       first_pipe <= 3'b0;
-      last_pipe <= 4'b0;
+      valid_pipe <= '0;
     end else begin
-      first_pipe <= {first_pipe[1:0], sequencing && sequence_k == 3'd0};
-      last_pipe <= {last_pipe[2:0], sequencing && group_last};
+      first_pipe <= {first_pipe[1:0], sequencing && group_first};
+      valid_pipe <= {valid_pipe[RESULT_DELAY-2:0], sequencing};
     end
   end
 
@@ -328,15 +324,13 @@ module jmd_mf
 
   for (genvar a = 0; a < 2; a++) begin : g_antenna
     always_comb begin
-      partner_i[a] = 12'sd0;
-      partner_q[a] = 12'sd0;
+      partner_i[a] = tap_i[10*operand_v + 5*a];
+      partner_q[a] = tap_q[10*operand_v + 5*a];
 
-      if (!operand_zero) begin
-        for (int k = 0; k < 5; k++) begin
-          if (operand_shift_k == 3'(k)) begin
-            partner_i[a] = tap_i[10*operand_v + 5*a + k];
-            partner_q[a] = tap_q[10*operand_v + 5*a + k];
-          end
+      for (int k = 1; k < 5; k++) begin
+        if (operand_partner_k == 3'(k)) begin
+          partner_i[a] = tap_i[10*operand_v + 5*a + k];
+          partner_q[a] = tap_q[10*operand_v + 5*a + k];
         end
       end
     end
@@ -378,14 +372,14 @@ module jmd_mf
     );
   end
 
-  // antenna sums in carry-save form, one pair per group
+  // antenna sums in carry-save form, one pair per product
   logic        sum_clk;
   logic [27:0] user_sum [2];
   logic [27:0] user_carry [2];
 
   jmd_clk_gate u_sum_gate (
     .clk        (clk),
-    .enable     (last_pipe[3]),
+    .enable     (valid_pipe[3]),
     .test_enable(test_mode),
     .gated_clk  (sum_clk)
   );
@@ -412,84 +406,103 @@ module jmd_mf
     assign user_carry[u] = antenna_carry;
   end
 
-  // scaler, user 0 then user 1
-  localparam int SCALE_LATENCY = 6;
+  // scalers, one per user
+  logic signed [1:0][15:0] scaled;
+  logic [1:0]              saturated;
 
-  logic [SCALE_LATENCY+1:0] scale_pipe;
-  logic signed [15:0]       scaled;
-  logic                     saturated;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      scale_pipe <= '0;
-    end else begin
-      scale_pipe <= {scale_pipe[SCALE_LATENCY:0], last_pipe[3]};
-    end
+  for (genvar u = 0; u < 2; u++) begin : g_scale
+    jmd_mf_scale u_scale (
+      .clk        (mac_clk),
+      .value_sum  (user_sum[u]),
+      .value_carry(user_carry[u]),
+      .gain       (gain),
+      .scaled     (scaled[u]),
+      .saturated  (saturated[u])
+    );
   end
 
-  jmd_mf_scale u_scale (
-    .clk        (mac_clk),
-    .value_sum  (scale_pipe[0] ? user_sum[0] : user_sum[1]),
-    .value_carry(scale_pipe[0] ? user_carry[0] : user_carry[1]),
-    .gain       (gain),
-    .scaled     (scaled),
-    .saturated  (saturated)
-  );
-
-  // Results leave the scaler in a fixed order: the 16 lag correlations
-  // (u = 0 and 1 alternately, v = 0 at lags 1 to 4, then v = 1), then
-  // r01[0] and the unused r11[0], then z_0[n] and z_1[n] for every n.
+  // Results follow the operations in the same order. The unused correlations
+  // of user 1 at lag 0 and the partner-less partial sums at lag 4 count no
+  // saturation.
+  operation_t result;
   logic       result_valid;
-  logic [8:0] result_index;
-  logic       result_user;
-  logic       correlation_result;
-  logic       r010_result;
-  logic       z_result;
+  logic       result_q;
+  logic       result_r;
+  logic       result_used [2];
 
-  assign result_valid = scale_pipe[SCALE_LATENCY] || scale_pipe[SCALE_LATENCY+1];
-  assign result_user = result_index[0];
-  assign correlation_result = result_index < 9'd16;
-  assign r010_result = result_index == 9'd16;
-  assign z_result = result_index >= 9'd18;
-
-  assign ev_saturations = {1'b0, result_valid && saturated && result_index != 9'd17};
-  assign start_writing = result_valid && result_index == 9'd17;
+  assign result_valid = valid_pipe[RESULT_DELAY-1];
+  assign result_q = !result.z && result.k != 3'd0;
+  assign result_r = !result.z && result.k == 3'd0;
 
   always_ff @(posedge clk) begin
     if (start) begin
-      result_index <= 9'd0;
+      result <= FIRST_OPERATION;
     end else if (result_valid) begin
-      result_index <= result_index + 9'd1;
+      result <= next_operation(result);
     end
   end
 
-  // correlation words
-  logic [127:0] lag_words [2];
-  logic [15:0]  r010;
+  assign result_used[0] = 1'b1;
+  assign result_used[1] = result.z || result.lag != 3'd0;
+
+  assign ev_saturations = 2'(result_valid && saturated[0]) + 2'(result_valid && saturated[1] && result_used[1]);
+  assign start_writing = result_valid && result_r && result.lag == 3'd0;
+
+  // correlation words: lag correlations and the tails of lags 1 to 3 in shift
+  // registers per user, r01[0] and the tails of r01[0] on their own
+  logic [1:0][127:0] lag_words;
+  logic [1:0][191:0] tail_words;
+  logic [15:0]       r010;
+  logic [63:0]       tail_cross;
 
   for (genvar u = 0; u < 2; u++) begin : g_lag_word
     logic         lag_clk;
+    logic         tail_clk;
     logic [127:0] lag_word;
+    logic [191:0] tail_word;
 
     jmd_clk_gate u_lag_gate (
       .clk        (clk),
-      .enable     (result_valid && correlation_result && result_user == 1'(u)),
+      .enable     (result_valid && result_r && result.lag != 3'd0),
       .test_enable(test_mode),
       .gated_clk  (lag_clk)
     );
 
+    jmd_clk_gate u_tail_gate (
+      .clk        (clk),
+      .enable     (result_valid && result_q && result.lag != 3'd0),
+      .test_enable(test_mode),
+      .gated_clk  (tail_clk)
+    );
+
     always_ff @(posedge lag_clk) begin
-      lag_word <= {scaled, lag_word[127:16]};
+      lag_word <= {scaled[u], lag_word[127:16]};
+    end
+
+    always_ff @(posedge tail_clk) begin
+      tail_word <= {scaled[u], tail_word[191:16]};
     end
 
     assign lag_words[u] = lag_word;
+    assign tail_words[u] = tail_word;
   end
 
   always_ff @(posedge clk) begin
-    if (result_valid && r010_result) begin
-      r010 <= scaled;
+    if (result_valid && result_r && result.lag == 3'd0) begin
+      r010 <= scaled[0];
+    end
+
+    if (result_valid && result_q && result.lag == 3'd0) begin
+      tail_cross <= {scaled[0], tail_cross[63:16]};
     end
   end
+
+  // Tail sets in the order they leave: (d, l) = (2, 1), (1, 1), (0, 1),
+  // (1, 2), (0, 2), (0, 3), each for v = 0 and then v = 1. A word holds up
+  // to four sets as r00, r01, r10 and r11 blocks, like word 11.
+  function automatic logic [15:0] tail(input int u, input int v, input int set);
+    return tail_words[u][16 * (6 * v + set) +: 16];
+  endfunction
 
   always_comb begin
     mf_tap_wdata = '0;
@@ -507,53 +520,105 @@ module jmd_mf
       2'd1: begin
         mf_tap_wdata = {lag_words[1], lag_words[0]};
       end
+      2'd2: begin
+        for (int set = 0; set < 2; set++) begin
+          mf_tap_wdata[16 * set +: 16] = tail(0, 0, 4 + set);
+          mf_tap_wdata[64 + 16 * set +: 16] = tail(0, 1, 4 + set);
+          mf_tap_wdata[128 + 16 * set +: 16] = tail(1, 0, 4 + set);
+          mf_tap_wdata[192 + 16 * set +: 16] = tail(1, 1, 4 + set);
+        end
+        mf_tap_wdata[47:32] = r010;
+        mf_tap_wdata[63:48] = tail_cross[63:48];
+        mf_tap_wdata[111:96] = tail_cross[47:32];
+        mf_tap_wdata[127:112] = tail_cross[31:16];
+        mf_tap_wdata[175:160] = tail_cross[15:0];
+      end
       default: begin
-        mf_tap_wdata[15:0] = r010;
+        for (int set = 0; set < 4; set++) begin
+          mf_tap_wdata[16 * set +: 16] = tail(0, 0, set);
+          mf_tap_wdata[64 + 16 * set +: 16] = tail(0, 1, set);
+          mf_tap_wdata[128 + 16 * set +: 16] = tail(1, 0, set);
+          mf_tap_wdata[192 + 16 * set +: 16] = tail(1, 1, set);
+        end
       end
     endcase
   end
 
-  // z words
-  logic               z_write;
-  logic [7:0]         z_word;
-  logic signed [15:0] z_user0;
-  logic               z_written;
-  logic               fill_buf;
+  // Symbol words: word n holds t^d[n - d] of both users for d = 0 to 3, so a
+  // forward step finds in one word the tails that its deferred cost takes
+  // from the four pairs it holds. The tails of earlier symbols wait in delay
+  // lines, whose first entry takes the new symbol's tail before the write.
+  // z goes to words 148 on, two symbols a word.
+  logic [1:0][1:0][15:0] line1;
+  logic [2:0][1:0][15:0] line2;
+  logic [3:0][1:0][15:0] line3;
+  logic [1:0][15:0]      z_even;
+  logic                  tail_write;
+  logic                  z_write;
+  logic [7:0]            write_address;
+  logic [127:0]          write_data;
+  logic                  z_written;
+  logic                  fill_buf;
 
-  assign z_write = result_valid && z_result && result_user;
-  assign z_written = z_word == 8'(SYMBOLS);
+  assign tail_write = result_valid && result.z && result.k == 3'd1;
+  assign z_write = result_valid && result.z && result.k == 3'd0 && result.n[0];
 
   always_ff @(posedge clk) begin
-    if (result_valid && z_result && !result_user) begin
-      z_user0 <= scaled;
+    if (result_valid && result.z && result.k == 3'd4) begin
+      line3 <= {line3[2:0], scaled};
     end
 
-    if (start) begin
-      z_word <= 8'd0;
-    end else if (z_write) begin
-      z_word <= z_word + 8'd1;
+    if (result_valid && result.z && result.k == 3'd3) begin
+      line2 <= {line2[1:0], scaled};
+    end
+
+    if (result_valid && result.z && result.k == 3'd2) begin
+      line1 <= {line1[0], scaled};
+    end
+
+    if (result_valid && result.z && result.k == 3'd0) begin
+      z_even <= scaled;
     end
   end
 
-  // z buffers: written in turn, released in turn by the search
+  always_comb begin
+    if (tail_write) begin
+      write_address = result.n;
+      write_data = {line3[3][1], line2[2][1], line1[1][1], scaled[1],
+                    line3[3][0], line2[2][0], line1[1][0], scaled[0]};
+    end else begin
+      write_address = 8'(SYMBOLS) + {1'b0, result.n[7:1]};
+      write_data = {64'b0, scaled, z_even};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      z_written <= 1'b0;
+    end else if (z_write && result.n == 8'(SYMBOLS - 1)) begin
+      z_written <= 1'b1;
+    end
+  end
+
+  // symbol buffers: written in turn, released in turn by the search
   logic read_buf;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      ram_ce[b] = (z_write && fill_buf == 1'(b)) || (srch_z_rd && srch_z_buf == 1'(b));
-      ram_we[b] = z_write && fill_buf == 1'(b);
-      ram_addr[b] = ram_we[b] ? z_word : srch_z_addr;
-      ram_wdata[b] = {32'b0, scaled, z_user0};
+      ram_ce[b] = ((tail_write || z_write) && fill_buf == 1'(b)) || (srch_mf_rd && srch_mf_buf == 1'(b));
+      ram_we[b] = (tail_write || z_write) && fill_buf == 1'(b);
+      ram_addr[b] = ram_we[b] ? write_address : srch_mf_addr;
+      ram_wdata[b] = write_data;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (srch_z_rd) begin
-      read_buf <= srch_z_buf;
+    if (srch_mf_rd) begin
+      read_buf <= srch_mf_buf;
     end
   end
 
-  assign srch_z_data = ram_rdata[read_buf][31:0];
+  assign srch_mf_data = ram_rdata[read_buf];
 
   // burst control
   always_ff @(posedge clk) begin

@@ -10,6 +10,9 @@ package jmd_pkg;
   localparam int PS_MACROS = (M * ENTRY_W + OFFSET_W + 127) / 128;
   localparam int PS_W = 128 * PS_MACROS;
 
+  // child increments before the clamp
+  localparam int INC_W = 23;
+
   // burst geometry
   localparam int SAMPLES = 152;
   localparam int SYMBOLS = 148;

@@ -1,11 +1,12 @@
 // M-algorithm search over the four passes of a burst.
 // A step is issued every 4 cycles, round robin over the passes, and its parents
-// go through the datapath a group of M/4 per cycle: each group is expanded and
-// its children sorted into one list, then a shared merge unit keeps the best M
-// of the four lists in three pipelined merges. Every stage holds at most two
-// compare-exchange levels. The normalised survivors reach the survivor bank 16
-// cycles after the step's first read, as the same pass reads them for its next
-// step, and go to the path stack in the cycle after.
+// go through the datapath a group of M/4 per cycle: each group's table entries
+// are looked up and summed as it is read, its children are expanded and sorted
+// into one list, then a shared merge unit keeps the best M of the four lists in
+// three pipelined merges. Every stage holds at most two compare-exchange levels.
+// The normalised survivors reach the survivor bank 16 cycles after the step's
+// first read, as the same pass reads them for its next step, and go to the
+// path stack in the cycle after.
 module jmd_search
   import jmd_pkg::*;
 (
@@ -18,10 +19,10 @@ module jmd_search
   input  logic [1:0]      mfq_slot,
   output logic            mfq_take,
 
-  output logic            srch_z_rd,
-  output logic            srch_z_buf,
-  output logic [7:0]      srch_z_addr,
-  input  logic [31:0]     srch_z_data,
+  output logic            srch_mf_rd,
+  output logic            srch_mf_buf,
+  output logic [7:0]      srch_mf_addr,
+  input  logic [127:0]    srch_mf_data,
   output logic            srch_z_release,
 
   output logic            srch_tap_req,
@@ -78,7 +79,7 @@ module jmd_search
   logic         burst_buf;
   logic [1:0]   burst_slot;
   logic [7:0]   step_index;
-  logic [1:0]   request_count;
+  logic [2:0]   request_count;
   logic         capture_pending;
   logic [1:0]   capture_word;
   logic         loaded;
@@ -90,12 +91,13 @@ module jmd_search
   assign issue_load = strobe && burst_state == RUN;
 
   assign start = burst_state == IDLE && mfq_valid && handoff_ready && !handoff_valid && !finish_done;
-  assign loaded = request_count == 2'd3 && !capture_pending;
+  assign loaded = request_count == 3'd4 && !capture_pending;
 
   // Word 11 lands no sooner than the end of the previous burst's last issue
-  // window, and each step samples the correlations in its first two cycles,
-  // so a new burst's words never reach a step of the old one.
-  assign srch_tap_req = burst_state == LOAD && request_count != 2'd3;
+  // window. A step takes the correlations into its issue bank and its first
+  // cycle, and only forward steps look up the tail sets later, while the old
+  // burst's last step is backward, so a new burst's words never reach it.
+  assign srch_tap_req = burst_state == LOAD && request_count != 3'd4;
   assign srch_tap_addr = {burst_slot, 4'd10 + 4'(request_count)};
   assign srch_free_slot = burst_slot;
 
@@ -119,11 +121,11 @@ module jmd_search
       capture_pending <= srch_tap_req && srch_tap_gnt;
 
       if (srch_tap_req && srch_tap_gnt) begin
-        request_count <= request_count + 2'd1;
-        capture_word <= request_count;
+        request_count <= request_count + 3'd1;
+        capture_word <= request_count[1:0];
       end
 
-      if (capture_pending && capture_word == 2'd2) begin
+      if (capture_pending && capture_word == 2'd3) begin
         srch_slot_free <= 1'b1;
       end
 
@@ -139,9 +141,9 @@ module jmd_search
           end
         end
 
-        // enter RUN at a step's second cycle, so the first z read comes next
+        // enter RUN at a step's first cycle, so the step's reads come next
         LOAD: begin
-          if (loaded && phase == 2'd1) begin
+          if (loaded && phase == 2'd3) begin
             burst_state <= RUN;
           end
         end
@@ -184,11 +186,15 @@ module jmd_search
   end
 
   // Correlations by lag, captured as the first level of the butterfly below:
-  // p = r00 + r11, q = r01 + r10, m = r00 - r11 and n = r01 - r10.
+  // p = r00 + r11, q = r01 + r10, m = r00 - r11 and n = r01 - r10. Word 11
+  // holds the lag correlations in four blocks of r00, r01, r10 and r11, and
+  // words 12 and 13 hold the tail correlations of lags 1 to 3 the same way.
   logic                  table_clk;
   logic                  cross_clk;
+  logic                  tail_clk;
   logic [3:0][3:0][16:0] table_partial;
   logic [15:0]           table_cross;
+  logic [3:0][15:0]      tail_cross;
   logic                  table_load;
   logic [3:0][3:0][16:0] partial;
 
@@ -225,37 +231,65 @@ module jmd_search
     .gated_clk  (cross_clk)
   );
 
+  jmd_clk_gate u_tail_gate (
+    .clk        (clk),
+    .enable     (capture_pending && capture_word == 2'd3),
+    .test_enable(test_mode),
+    .gated_clk  (tail_clk)
+  );
+
   always_ff @(posedge table_clk) begin
     table_partial <= partial;
   end
 
-  always_ff @(posedge cross_clk) begin
-    table_cross <= tap_rdata[15:0];
-  end
-
-  // Interference entries of a lag: the summed entry of equal symbols is p + q
-  // and the differential entry of opposite symbols p - q in either direction.
-  // The other two are m - n and m + n, which a backward pass swaps.
-  logic [3:0][17:0] equal_sum;
-  logic [3:0][17:0] opposite_difference;
-  logic [3:0][17:0] forward_opposite_sum;
-  logic [3:0][17:0] forward_equal_difference;
-
-  for (genvar l = 0; l < 4; l++) begin : g_butterfly
+  // Butterfly of a block: the entry of a pair of codes is p + q where both
+  // have equal symbols, p - q where both have opposite ones, m - n where only
+  // the second has opposite ones and m + n where only the first has, signed
+  // by the product of their first symbols.
+  function automatic logic [1:0][1:0][17:0] butterfly(input logic [3:0][16:0] block);
     logic signed [16:0] p;
     logic signed [16:0] q;
     logic signed [16:0] m;
     logic signed [16:0] n;
 
-    assign p = table_partial[l][0];
-    assign q = table_partial[l][1];
-    assign m = table_partial[l][2];
-    assign n = table_partial[l][3];
+    p = block[0];
+    q = block[1];
+    m = block[2];
+    n = block[3];
+    butterfly[0][0] = 18'(p) + 18'(q);
+    butterfly[0][1] = 18'(m) - 18'(n);
+    butterfly[1][0] = 18'(m) + 18'(n);
+    butterfly[1][1] = 18'(p) - 18'(q);
+  endfunction
 
-    assign equal_sum[l] = 18'(p) + 18'(q);
-    assign opposite_difference[l] = 18'(p) - 18'(q);
-    assign forward_opposite_sum[l] = 18'(m) - 18'(n);
-    assign forward_equal_difference[l] = 18'(m) + 18'(n);
+  // Tail correlation sets, by (d, l): 0 = (2, 1), 1 = (1, 1), 2 = (0, 1),
+  // 3 = (1, 2), 4 = (0, 2) and 5 = (0, 3). Word 12 holds sets 4 and 5 in the
+  // first two places of its blocks, r01[0] and the tails of r01[0] in the
+  // others; word 13 holds sets 0 to 3.
+  logic [5:0][1:0][1:0][17:0] tail_set;
+  logic [5:4][1:0][1:0][17:0] tail_set_high;
+  logic [3:0][1:0][1:0][17:0] tail_set_low;
+
+  always_ff @(posedge cross_clk) begin
+    table_cross <= tap_rdata[47:32];
+    tail_cross <= {tap_rdata[175:160], tap_rdata[127:112], tap_rdata[111:96], tap_rdata[63:48]};
+    tail_set_high[4] <= butterfly(partial[0]);
+    tail_set_high[5] <= butterfly(partial[1]);
+  end
+
+  always_ff @(posedge tail_clk) begin
+    for (int set = 0; set < 4; set++) begin
+      tail_set_low[set] <= butterfly(partial[set]);
+    end
+  end
+
+  assign tail_set = {tail_set_high, tail_set_low};
+
+  // entries of the lag correlations
+  logic [3:0][1:0][1:0][17:0] lag_table;
+
+  for (genvar l = 0; l < 4; l++) begin : g_butterfly
+    assign lag_table[l] = butterfly(table_partial[l]);
   end
 
   // next step of the round robin
@@ -309,30 +343,170 @@ module jmd_search
     endcase
   end
 
-  // z of the next step, read in the cycle before the issue
+  // Deferred cost masks of a forward step at a position: a pair of the state's
+  // pairs counts while the older lies within the burst and the two are not
+  // both known, and a single pair while it is unknown.
+  localparam int NEWER [6] = '{0, 0, 0, 1, 1, 2};
+  localparam int OLDER [6] = '{1, 2, 3, 2, 3, 3};
+
+  function automatic logic [5:0] pair_mask(input int position);
+    for (int p = 0; p < 6; p++) begin
+      int newer;
+      int older;
+
+      newer = position - 1 - NEWER[p];
+      older = position - 1 - OLDER[p];
+      pair_mask[p] = older >= 0 && (!known_position(newer) || !known_position(older));
+    end
+  endfunction
+
+  function automatic logic [3:0] single_mask(input int position);
+    for (int k = 0; k < 4; k++) begin
+      single_mask[k] = !known_position(position - 1 - k);
+    end
+  endfunction
+
+  logic next_forward;
+  logic next_last;
+  logic next_deferred;
+
+  assign next_forward = !next_backward;
+  assign next_last = next_pass == 2'd1 ? next_step == 6'd61 : next_step == 6'd60;
+  assign next_deferred = next_forward && !next_last;
+
+  // Reads for the next step from its matched-filter buffer, in the cycles
+  // before its issue: a forward step's symbol words n and n - 1 in the second
+  // and third, z of an unknown position in the fourth, which the step takes in
+  // its first cycle.
+  logic       buffer_read;
+  logic [7:0] buffer_address;
+
+  assign buffer_read = burst_state == RUN && next_valid;
+
+  always_comb begin
+    case (phase)
+      2'd0: buffer_address = next_position;
+      2'd1: buffer_address = next_position - 8'd1;
+      default: buffer_address = 8'(SYMBOLS) + {1'b0, next_position[7:1]};
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      srch_z_rd <= 1'b0;
-      srch_z_addr <= '0;
+      srch_mf_rd <= 1'b0;
+      srch_mf_addr <= '0;
     end else begin
-      srch_z_rd <= phase == 2'd1 && (burst_state == RUN || (burst_state == LOAD && loaded)) && next_valid && !next_known;
-      srch_z_addr <= next_position;
+      srch_mf_rd <= buffer_read && (phase == 2'd2 ? !next_known : phase != 2'd3 && next_forward);
+      srch_mf_addr <= buffer_address;
     end
   end
 
-  assign srch_z_buf = burst_buf;
+  assign srch_mf_buf = burst_buf;
+
+  // Symbol word n, held until the step's first cycle. Word n holds t^d[n - d]
+  // of both users, and so word n - 1 the tails of the four pairs a parent holds.
+  logic         symbol_clk;
+  logic [127:0] symbol_word;
+
+  jmd_clk_gate u_symbol_gate (
+    .clk        (clk),
+    .enable     (phase == 2'd2 && buffer_read && next_forward),
+    .test_enable(test_mode),
+    .gated_clk  (symbol_clk)
+  );
+
+  always_ff @(posedge symbol_clk) begin
+    symbol_word <= srch_mf_data;
+  end
+
+  function automatic logic signed [15:0] tail_of(input logic [127:0] word, input int user, input int d);
+    return word[64 * user + 16 * d +: 16];
+  endfunction
+
+  // Single entries of the parent's deferred cost, by the place k of the pair
+  // in the state and its code: the tails of the pair's position less those the
+  // children keep, t^k - t^(k+1) and q01^k[0] - q01^(k+1)[0], except on a
+  // pass's last step, where the children keep none.
+  logic [3:0][3:0][18:0] single_next;
+  logic [3:0]            single_valid;
+
+  assign single_valid = next_forward ? single_mask(int'(next_position)) : 4'b0;
+
+  for (genvar k = 0; k < 4; k++) begin : g_single
+    logic signed [16:0] older0;
+    logic signed [16:0] older1;
+    logic signed [16:0] older_pair;
+    logic signed [18:0] tail0;
+    logic signed [18:0] tail1;
+    logic signed [18:0] tail_pair;
+
+    if (k < 3) begin : g_kept
+      assign older0 = next_last ? '0 : 17'(tail_of(symbol_word, 0, k + 1));
+      assign older1 = next_last ? '0 : 17'(tail_of(symbol_word, 1, k + 1));
+      assign older_pair = next_last ? '0 : 17'(signed'(tail_cross[k + 1]));
+    end else begin : g_last
+      assign older0 = '0;
+      assign older1 = '0;
+      assign older_pair = '0;
+    end
+
+    assign tail0 = 19'(17'(tail_of(srch_mf_data, 0, k)) - older0);
+    assign tail1 = 19'(17'(tail_of(srch_mf_data, 1, k)) - older1);
+    assign tail_pair = 19'(17'(signed'(tail_cross[k])) - older_pair);
+
+    assign single_next[k][0] = single_valid[k] ? tail_pair - tail0 - tail1 : '0;
+    assign single_next[k][1] = single_valid[k] ? tail0 - tail1 - tail_pair : '0;
+    assign single_next[k][2] = single_valid[k] ? tail1 - tail0 - tail_pair : '0;
+    assign single_next[k][3] = single_valid[k] ? tail0 + tail1 + tail_pair : '0;
+  end
+
+  // Interference entries by lag, family and partner parity. Forward steps
+  // other than a pass's last take the tail correlations of the new pair off
+  // lags 1 to 3, which moves the children's deferred cost on their new pair
+  // into the increment.
+  localparam int NEW_PAIR_SET [3] = '{2, 4, 5};
+
+  logic [3:0]                 next_mask;
+  logic [5:0]                 next_pair_mask;
+  logic [3:0][1:0][1:0][18:0] interference_next;
+
+  assign next_pair_mask = next_forward ? pair_mask(int'(next_position)) : 6'b0;
+
+  assign next_mask = lag_mask(int'(next_position), next_backward);
+
+  for (genvar l = 0; l < 4; l++) begin : g_interference
+    for (genvar family = 0; family < 2; family++) begin : g_family
+      for (genvar parity = 0; parity < 2; parity++) begin : g_parity
+        logic signed [17:0] entry;
+        logic signed [17:0] deferred;
+
+        assign entry = next_backward ? lag_table[l][parity][family] : lag_table[l][family][parity];
+
+        if (l < 3) begin : g_tail
+          assign deferred = next_deferred ? tail_set[NEW_PAIR_SET[l]][family][parity] : '0;
+        end else begin : g_none
+          assign deferred = '0;
+        end
+
+        assign interference_next[l][family][parity] = next_mask[l] ? 19'(entry) - 19'(deferred) : '0;
+      end
+    end
+  end
 
   // issue bank, read by the step's four groups
-  logic        issue_clk;
-  logic [7:0]  issue_index;
-  logic        issue_odd;
-  logic        issue_first;
-  logic        issue_known;
-  logic [1:0]  issue_pair;
-  logic        issue_backward;
-  logic [3:0]  issue_mask;
-  logic [7:0]  issue_state;
-  logic [31:0] issue_z;
+  logic                       issue_clk;
+  logic [7:0]                 issue_index;
+  logic                       issue_odd;
+  logic                       issue_first;
+  logic                       issue_known;
+  logic [1:0]                 issue_pair;
+  logic                       issue_deferred;
+  logic                       issue_position_odd;
+  logic [7:0]                 issue_state;
+  logic [3:0][1:0][1:0][18:0] issue_interference;
+  logic [3:0][3:0][18:0]      issue_single;
+  logic [5:0]                 issue_pair_mask;
+  logic [2:0]                 issue_remove_mask;
 
   jmd_clk_gate u_issue_gate (
     .clk        (clk),
@@ -357,10 +531,13 @@ module jmd_search
     issue_first <= next_step == 6'd0;
     issue_known <= next_known;
     issue_pair <= next_pair;
-    issue_backward <= next_backward;
-    issue_mask <= lag_mask(int'(next_position), next_backward);
+    issue_deferred <= next_deferred;
+    issue_position_odd <= next_position[0];
     issue_state <= next_state;
-    issue_z <= srch_z_data;
+    issue_interference <= interference_next;
+    issue_single <= single_next;
+    issue_pair_mask <= next_pair_mask;
+    issue_remove_mask <= next_deferred ? {next_pair_mask[3], next_pair_mask[1], next_pair_mask[0]} : 3'b0;
   end
 
   // step context, loaded at each strobe
@@ -517,10 +694,28 @@ module jmd_search
     assign read_metric[i] = issue_first ? 16'd0 : stored_metric;
   end
 
-  logic                   parent_clk;
-  logic [GROUP-1:0]       parent_valid;
-  logic [GROUP-1:0][15:0] parent_metric;
-  logic [GROUP-1:0][7:0]  parent_state;
+  // table lookups of the group
+  logic [GROUP-1:0][1:0][1:0][INC_W-1:0] read_interference;
+  logic [GROUP-1:0][2:0][INC_W-1:0]      read_deferred;
+
+  jmd_search_lookup #(
+    .PARENTS(GROUP)
+  ) u_lookup (
+    .state           (read_state),
+    .interference    (issue_interference),
+    .single          (issue_single),
+    .pair            (tail_set),
+    .pair_mask       (issue_pair_mask),
+    .remove_mask     (issue_remove_mask),
+    .interference_sum(read_interference),
+    .deferred_sum    (read_deferred)
+  );
+
+  logic                                  parent_clk;
+  logic [GROUP-1:0]                      parent_valid;
+  logic [GROUP-1:0][15:0]                parent_metric;
+  logic [GROUP-1:0][1:0][1:0][INC_W-1:0] parent_interference;
+  logic [GROUP-1:0][2:0][INC_W-1:0]      parent_deferred;
 
   jmd_clk_gate u_parent_gate (
     .clk        (clk),
@@ -532,16 +727,19 @@ module jmd_search
   always_ff @(posedge parent_clk) begin
     parent_valid <= read_valid;
     parent_metric <= read_metric;
-    parent_state <= read_state;
+    parent_interference <= read_interference;
+    parent_deferred <= read_deferred;
   end
 
-  // step tables and increment constants, loaded in the step's first cycle
-  logic                  step_clk;
-  logic [3:0][1:0][17:0] sum_table;
-  logic [3:0][1:0][17:0] difference_table;
-  logic [3:0][18:0]      base;
-  logic                  known;
-  logic [1:0]            known_pair;
+  // Each pair's share of its increment that does not depend on the parent, from
+  // z and r01[0], loaded in the step's first cycle as z arrives. A forward step
+  // other than a pass's last takes off the tails at d = 0 of its unknown
+  // position, the children's deferred cost on their new pair alone. Known
+  // steps score the interference alone.
+  logic             step_clk;
+  logic [3:0][19:0] base;
+  logic             known;
+  logic [1:0]       known_pair;
 
   jmd_clk_gate u_step_gate (
     .clk        (clk),
@@ -550,26 +748,16 @@ module jmd_search
     .gated_clk  (step_clk)
   );
 
-  logic [3:0][1:0][17:0] sum_table_next;
-  logic [3:0][1:0][17:0] difference_table_next;
-  logic [3:0][18:0]      base_next;
+  logic [31:0]        z_pair;
+  logic signed [19:0] z0;
+  logic signed [19:0] z1;
+  logic signed [19:0] correlation;
+  logic [3:0][19:0]   base_next;
 
-  for (genvar l = 0; l < 4; l++) begin : g_step_table
-    assign sum_table_next[l][0] = issue_mask[l] ? equal_sum[l] : '0;
-    assign sum_table_next[l][1] = !issue_mask[l] ? '0 : issue_backward ? forward_equal_difference[l] : forward_opposite_sum[l];
-    assign difference_table_next[l][0] = !issue_mask[l] ? '0 : issue_backward ? forward_opposite_sum[l] : forward_equal_difference[l];
-    assign difference_table_next[l][1] = issue_mask[l] ? opposite_difference[l] : '0;
-  end
-
-  // Each pair's share of its increment that does not depend on the parent, from
-  // z and r01[0]. Known steps score the interference alone.
-  logic signed [18:0] z0;
-  logic signed [18:0] z1;
-  logic signed [18:0] correlation;
-
-  assign z0 = 19'(signed'(issue_z[15:0]));
-  assign z1 = 19'(signed'(issue_z[31:16]));
-  assign correlation = 19'(signed'(table_cross));
+  assign z_pair = issue_position_odd ? srch_mf_data[63:32] : srch_mf_data[31:0];
+  assign z0 = 20'(signed'(z_pair[15:0])) - (issue_deferred ? 20'(tail_of(symbol_word, 0, 0)) : 20'd0);
+  assign z1 = 20'(signed'(z_pair[31:16])) - (issue_deferred ? 20'(tail_of(symbol_word, 1, 0)) : 20'd0);
+  assign correlation = 20'(signed'(table_cross)) - (issue_deferred ? 20'(signed'(tail_cross[0])) : 20'd0);
 
   assign base_next[0] = issue_known ? '0 : correlation - z0 - z1;
   assign base_next[1] = issue_known ? '0 : z0 - z1 - correlation;
@@ -577,8 +765,6 @@ module jmd_search
   assign base_next[3] = issue_known ? '0 : correlation + z0 + z1;
 
   always_ff @(posedge step_clk) begin
-    sum_table <= sum_table_next;
-    difference_table <= difference_table_next;
     base <= base_next;
     known <= issue_known;
     known_pair <= issue_pair;
@@ -596,9 +782,8 @@ module jmd_search
     .child_load      (group_valid[2]),
     .parent_valid    (parent_valid),
     .parent_metric   (parent_metric),
-    .parent_state    (parent_state),
-    .sum_table       (sum_table),
-    .difference_table(difference_table),
+    .interference_sum(parent_interference),
+    .deferred_sum    (parent_deferred),
     .base            (base),
     .known           (known),
     .known_pair      (known_pair),
@@ -1027,7 +1212,7 @@ module jmd_search
     if (!rst && reset_mark == RESET_MARK) begin
       assert (M >= 5 && M <= 16)
         else $error("search: the group sort and merge schedule hold only M from 5 to 16, not %0d", M);
-      assert (!table_load || !(issue_load || (issue_active && phase == 2'd0)))
+      assert (!table_load || !(issue_load || (issue_active && (phase == 2'd0 || issue_pair_mask != '0))))
         else $error("search: correlations changed before step %0d sampled them", issue_index);
       assert (!issue_active || issue_first
               || (head_active && head_index + 8'd4 == issue_index && head_odd == issue_odd))

@@ -1,93 +1,69 @@
 // Expansion of one group of parents into sorted lists of four children.
-// Each child's increment is formed in one cycle from the step's constant for
-// its pair and the four interference entries that the parent's state selects,
-// so the errors of the model never appear on their own. The next stage adds
+// The parent's interference sums of both families and its change of deferred
+// cost arrive in carry-save form from the lookups, so each child's increment is
+// one small carry-save sum and one carry-propagate add. The next stage adds
 // the parent metric and ranks the four children against each other at once.
-module jmd_search_expand #(
+module jmd_search_expand
+  import jmd_pkg::*;
+#(
   parameter int PARENTS = 4
 ) (
-  input  logic                          clk,
-  input  logic                          test_mode,
-  input  logic                          sum_load,
-  input  logic                          child_load,
+  input  logic                                    clk,
+  input  logic                                    test_mode,
+  input  logic                                    sum_load,
+  input  logic                                    child_load,
 
-  input  logic [PARENTS-1:0]            parent_valid,
-  input  logic [PARENTS-1:0][15:0]      parent_metric,
-  input  logic [PARENTS-1:0][7:0]       parent_state,
+  input  logic [PARENTS-1:0]                      parent_valid,
+  input  logic [PARENTS-1:0][15:0]                parent_metric,
+  input  logic [PARENTS-1:0][1:0][1:0][INC_W-1:0] interference_sum,
+  input  logic [PARENTS-1:0][2:0][INC_W-1:0]      deferred_sum,
 
-  input  logic [3:0][1:0][17:0]         sum_table,
-  input  logic [3:0][1:0][17:0]         difference_table,
-  input  logic [3:0][18:0]              base,
-  input  logic                          known,
-  input  logic [1:0]                    known_pair,
+  input  logic [3:0][19:0]                        base,
+  input  logic                                    known,
+  input  logic [1:0]                              known_pair,
 
-  output logic [PARENTS-1:0][3:0][20:0] keys
+  output logic [PARENTS-1:0][3:0][20:0]           keys
 );
 
   localparam logic [18:0] INVALID = '1;
 
-  // increments
-  // Pairs 3 and 0 add and subtract the same sum P of the summed entries, each
-  // negated where the parent's symbol is, and pairs 1 and 2 do the same with
-  // the differential entries. P stays in carry-save form, with the ones that
-  // complete the negations placed in its free carry bits, so both increments
-  // of a pair share it and take one carry-propagate add each.
-  function automatic logic [1:0][20:0] compress(input logic [20:0] a, input logic [20:0] b, input logic [20:0] c,
-                                                input logic carry_in);
-    logic [20:0] majority;
-
-    majority = (a & b) | (a & c) | (b & c);
-    return {{majority[19:0], carry_in}, a ^ b ^ c};
-  endfunction
-
-  logic signed [PARENTS-1:0][3:0][20:0] increment;
-  logic [PARENTS-1:0][3:0]              child_valid;
+  // Increments. Pairs 3 and 1 add their family's interference sum and pairs
+  // 0 and 2 subtract it, as its complement with two ones in free carry bits.
+  logic [PARENTS-1:0][3:0][INC_W-1:0] increment;
+  logic [PARENTS-1:0][3:0]            child_valid;
 
   for (genvar j = 0; j < PARENTS; j++) begin : g_sum
-    for (genvar family = 0; family < 2; family++) begin : g_family
-      logic [3:0][20:0] term;
-      logic [3:0]       negate;
-      logic [1:0][20:0] partial;
-      logic [1:0][20:0] total;
-      logic [1:0][20:0] plus;
-      logic [1:0][20:0] minus;
-      logic [21:0]      plus_sum;
-      logic [21:0]      minus_sum;
-
-      for (genvar l = 0; l < 4; l++) begin : g_lag
-        logic [1:0]         pair;
-        logic signed [17:0] entry;
-
-        assign pair = parent_state[j][2*l +: 2];
-        assign entry = family == 0 ? sum_table[l][pair[0] ^ pair[1]] : difference_table[l][pair[0] ^ pair[1]];
-        assign negate[l] = !pair[0];
-        assign term[l] = negate[l] ? ~21'(entry) : 21'(entry);
-      end
-
-      assign partial = compress(term[0], term[1], term[2], negate[0]);
-      assign total = compress(partial[0], partial[1], term[3], negate[1]);
-
-      // family 0 is pairs 3 and 0, family 1 pairs 1 and 2
-      assign plus = compress(21'(signed'(base[family == 0 ? 3 : 1])), total[0], total[1], negate[2]);
-      assign minus = compress(21'(signed'(base[family == 0 ? 0 : 2])), ~total[0], ~total[1], !negate[2]);
-
-      // the low bit carries the last negation into the add
-      assign plus_sum = {plus[0], 1'b1} + {plus[1], negate[3]};
-      assign minus_sum = {minus[0], 1'b1} + {minus[1], !negate[3]};
-
-      assign increment[j][family == 0 ? 3 : 1] = plus_sum[21:1];
-      assign increment[j][family == 0 ? 0 : 2] = minus_sum[21:1];
-    end
-
     for (genvar c = 0; c < 4; c++) begin : g_pair
+      localparam int FAMILY = (c == 1 || c == 2) ? 1 : 0;
+      localparam bit MINUS = c == 0 || c == 2;
+
+      logic [5:0][INC_W-1:0] terms;
+      logic [1:0][INC_W-1:0] total;
+
+      assign terms[0] = INC_W'(signed'(base[c]));
+      assign terms[3:1] = deferred_sum[j];
+      assign terms[4] = MINUS ? ~interference_sum[j][FAMILY][0] : interference_sum[j][FAMILY][0];
+      assign terms[5] = MINUS ? ~interference_sum[j][FAMILY][1] : interference_sum[j][FAMILY][1];
+
+      jmd_search_csa #(
+        .COUNT(6),
+        .WIDTH(INC_W),
+        .ONES (2)
+      ) u_csa (
+        .operands(terms),
+        .ones    ({MINUS, MINUS}),
+        .vectors (total)
+      );
+
+      assign increment[j][c] = total[0] + total[1];
       assign child_valid[j][c] = parent_valid[j] && (!known || known_pair == 2'(c));
     end
   end
 
-  logic                          sum_clk;
-  logic [PARENTS-1:0][3:0][20:0] sum_increment;
-  logic [PARENTS-1:0][3:0]       sum_valid;
-  logic [PARENTS-1:0][15:0]      sum_metric;
+  logic                               sum_clk;
+  logic [PARENTS-1:0][3:0][INC_W-1:0] sum_increment;
+  logic [PARENTS-1:0][3:0]            sum_valid;
+  logic [PARENTS-1:0][15:0]           sum_metric;
 
   jmd_clk_gate u_sum_gate (
     .clk        (clk),
@@ -112,15 +88,15 @@ module jmd_search_expand #(
     logic [3:0][1:0]  place;
 
     for (genvar c = 0; c < 4; c++) begin : g_pair
-      logic [20:0]        raw;
+      logic [INC_W-1:0]   raw;
       logic               high;
       logic               low;
       logic [17:0]        clamped;
       logic signed [18:0] child;
 
       assign raw = sum_increment[j][c];
-      assign high = !raw[20] && raw[19:17] != 3'b000;
-      assign low = raw[20] && raw[19:17] != 3'b111;
+      assign high = !raw[INC_W-1] && raw[INC_W-2:17] != '0;
+      assign low = raw[INC_W-1] && raw[INC_W-2:17] != '1;
       assign clamped = high ? 18'h1FFFF : low ? 18'h20000 : raw[17:0];
 
       assign child = signed'({3'b000, sum_metric[j]}) + 19'(signed'(clamped));
