@@ -433,31 +433,31 @@ module jmd_search
   assign single_valid = next_forward ? single_mask(int'(next_position)) : 4'b0;
 
   for (genvar k = 0; k < 4; k++) begin : g_single
-    logic signed [16:0] older0;
-    logic signed [16:0] older1;
-    logic signed [16:0] older_pair;
-    logic signed [18:0] tail0;
-    logic signed [18:0] tail1;
-    logic signed [18:0] tail_pair;
+    logic signed [16:0] kept0;
+    logic signed [16:0] kept1;
+    logic signed [16:0] kept_cross;
+    logic signed [18:0] released0;
+    logic signed [18:0] released1;
+    logic signed [18:0] released_cross;
 
     if (k < 3) begin : g_kept
-      assign older0 = next_last ? '0 : 17'(tail_of(symbol_word, 0, k + 1));
-      assign older1 = next_last ? '0 : 17'(tail_of(symbol_word, 1, k + 1));
-      assign older_pair = next_last ? '0 : 17'(signed'(tail_cross[k + 1]));
+      assign kept0 = next_last ? '0 : 17'(tail_of(symbol_word, 0, k + 1));
+      assign kept1 = next_last ? '0 : 17'(tail_of(symbol_word, 1, k + 1));
+      assign kept_cross = next_last ? '0 : 17'(signed'(tail_cross[k + 1]));
     end else begin : g_last
-      assign older0 = '0;
-      assign older1 = '0;
-      assign older_pair = '0;
+      assign kept0 = '0;
+      assign kept1 = '0;
+      assign kept_cross = '0;
     end
 
-    assign tail0 = 19'(17'(tail_of(srch_mf_data, 0, k)) - older0);
-    assign tail1 = 19'(17'(tail_of(srch_mf_data, 1, k)) - older1);
-    assign tail_pair = 19'(17'(signed'(tail_cross[k])) - older_pair);
+    assign released0 = 19'(17'(tail_of(srch_mf_data, 0, k)) - kept0);
+    assign released1 = 19'(17'(tail_of(srch_mf_data, 1, k)) - kept1);
+    assign released_cross = 19'(17'(signed'(tail_cross[k])) - kept_cross);
 
-    assign single_next[k][0] = single_valid[k] ? tail_pair - tail0 - tail1 : '0;
-    assign single_next[k][1] = single_valid[k] ? tail0 - tail1 - tail_pair : '0;
-    assign single_next[k][2] = single_valid[k] ? tail1 - tail0 - tail_pair : '0;
-    assign single_next[k][3] = single_valid[k] ? tail0 + tail1 + tail_pair : '0;
+    assign single_next[k][0] = single_valid[k] ? released_cross - released0 - released1 : '0;
+    assign single_next[k][1] = single_valid[k] ? released0 - released1 - released_cross : '0;
+    assign single_next[k][2] = single_valid[k] ? released1 - released0 - released_cross : '0;
+    assign single_next[k][3] = single_valid[k] ? released0 + released1 + released_cross : '0;
   end
 
   // Interference entries by lag, family and partner parity. Forward steps
