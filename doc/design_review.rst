@@ -126,10 +126,11 @@ after the search was time-multiplexed.
        correlations, and a deferred cost holds back the terms of later
        samples until the pass reaches them. Three rankings were tried, and
        this one gives 232 of 232 at M = 12 and 16 and stays within 0.4 dB of
-       a joint Viterbi detector. The model and the vectors have it, and the
-       matched filter and the search still have to follow.
+       a joint Viterbi detector. The model, the vectors and the RTL have it.
      - model checks ``model_equal_taps``, ``model_noise_free`` and
-       ``model_bit_error_rate``; bench runs once the RTL follows
+       ``model_bit_error_rate``; every bench run, whose vectors the model
+       writes with the forward ranking, bit-exact on the soft bits and on
+       ``SATURATIONS``
    * - 16
      - A shift SDC that holds ``test_mode`` at 1 leaves every register behind
        a clock gate without a clock in sign-off's shift run, so a hold miss on

@@ -25,7 +25,7 @@ stages overlap on successive bursts.
      - 152 sample beats, 10 tap beats
    * - matched filter
      - ``jmd_mf``
-     - about 800 (740 for outputs, 30 for correlations, tap loading)
+     - about 800 (740 for symbols, 25 for correlations, tap loading)
    * - search
      - ``jmd_search``
      - 16 x 62 steps = 992, plus the hand-over between bursts
@@ -191,11 +191,8 @@ The deferred cost is a sum of table entries, so the recursion keeps to table
 adds, the sort and the clamp. The four entries of each ``d`` are built per step
 from the tails, like the step's own increments from ``z``, and the pair entries
 are built per burst from the tail correlations and indexed by two pair codes,
-like the interference tables.
-
-The RTL of the freeze does not have the forward ranking yet. Its search ranks
-every pass on the Ungerboeck metric alone, so it no longer matches the test
-vectors until the matched filter and the search follow.
+like the interference tables. Section "Search engine" below shows how the RTL
+forms them.
 
 Selection and normalisation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -282,13 +279,14 @@ Memories
      - sample ingest
      - matched filter
    * - ``u_mf_ram0``, ``u_mf_ram1``
-     - fakeram_256x64
-     - ``z_1[n]`` in bits 31:16 and ``z_0[n]`` in 15:0 of word ``n``
+     - fakeram_256x128
+     - the tails ``t_u^d[n-d]`` for ``d = 0 .. 3`` in word ``n``, and ``z`` of
+       two symbols in each of words 148 to 221
      - matched filter
      - search
    * - ``u_tap_ram``
      - fakeram7_64x256
-     - four slots of 16 words: beats in words 0 to 9, burst data in 10 to 12
+     - four slots of 16 words: beats in words 0 to 9, burst data in 10 to 13
      - tap ingest, matched filter
      - matched filter, search
    * - ``u_pstack_ram0..2``
@@ -306,8 +304,36 @@ plain writes and unknown read data after an idle or write cycle.
 
 A tap slot holds the record's beats as received (missing beats written as
 zero) in words 0 to 9. The matched filter writes word 10 with the tag, the
-training bits and the sampled ``SHIFT`` and ``CLIP``, and words 11 and 12 with
-the 17 correlations. The search reads words 10 to 12 once per burst.
+training bits and the sampled ``SHIFT`` and ``CLIP``, and words 11 to 13 with
+the 17 correlations and the 28 tail correlations. The search reads words 10 to
+13 once per burst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - content
+   * - 11
+     - ``64*b + 16*i``
+     - block ``b`` = ``r00``, ``r01``, ``r10``, ``r11`` at lag ``i + 1``
+   * - 12
+     - ``64*b + 16*i``, ``i`` = 0, 1
+     - block ``b`` of the tail set ``(d, l)`` = (0, 2) and (0, 3)
+   * - 12
+     - 47:32, 63:48, 111:96, 127:112, 175:160
+     - ``r01[0]``, then ``q_01^d[0]`` for ``d`` = 0 to 3
+   * - 13
+     - ``64*b + 16*i``
+     - block ``b`` of the tail set ``(d, l)`` = (2, 1), (1, 1), (0, 1), (1, 2)
+
+A matched-filter buffer word ``n`` (0 to 147) holds ``t_u^d[n-d]`` in bits
+``64*u + 16*d``, so the one word gives a forward step the tails of all four
+pairs of a state. Word ``148 + i`` holds ``z_0`` and ``z_1`` of symbol ``2i``
+in bits 31:0 and of symbol ``2i + 1`` in bits 63:32. The tails of a buffer
+take 18,944 bits, more than a fakeram_256x64 holds, so both buffers moved to
+fakeram_256x128 with the forward ranking. The eight macros now take
+9,983 um2, against 8,578 um2 with four fakeram_256x64.
 
 A path-stack word holds, for each survivor slot ``j``, the parent slot
 (``ceil(log2 M)`` bits), the pair code (2 bits) and the stored metric (16
@@ -319,6 +345,34 @@ The soft unit traces all four passes of the previous burst in one sweep from
 its last word back, reading in the three cycles in four that the search
 leaves free, so it reads every word well before the next burst overwrites
 it. An assertion in the RTL checks that on every word.
+
+Matched filter
+~~~~~~~~~~~~~~
+
+The matched filter has four MACs, one per user ``u`` and antenna ``a``. Each
+forms ``re(a, b)`` of a tap and a sample, or of a tap and a partner tap for the
+correlations, and sums in carry-save form. A group of products gives one
+result per user. The correlation groups come first: ``v`` = 0 at lags 1 to 4,
+``v`` = 1 at lags 1 to 4, then lag 0 for ``r01[0]``, 25 cycles in all. One
+group per symbol follows, 740 cycles.
+
+A group runs its taps downward, from tap ``4 - l`` at lag ``l`` (tap 4 at lag
+0 and for symbols) to tap 0. After tap ``k`` the running sum covers taps ``k``
+and up, which for ``k`` of 1 or more is the tail with ``d = k - 1``. Each
+user's two antenna sums are added every cycle and scaled on a scaler of the
+user's own, so every partial sum is scaled on its own, as section "Matched
+filter" of the arithmetic requires. A symbol gives ``t^3``, ``t^2``, ``t^1``,
+``t^0`` and then ``z``. ``SATURATIONS`` takes both scalers' flags in the same
+cycle, except user 1's at lag 0 (``r11[0]`` and its tails), which nothing uses.
+
+The lag correlations, the tail correlations of lags 1 to 3 and those of
+``r01[0]`` collect in shift registers per user and go to words 11 to 13 of the
+tap slot after the last correlation, behind word 10. A symbol's tails go to
+its buffer word when ``t^0`` arrives. The older tails of that word were scaled
+one to three symbols earlier and wait in delay lines of two, three and four
+entries (288 flip-flops). The extra entry takes the new symbol's tail, which
+arrives before the write. ``z`` of an even symbol waits for the odd one, and the
+two go to one word.
 
 Search engine
 ~~~~~~~~~~~~~
@@ -333,8 +387,10 @@ parents at once, and the first synthesis showed what that costs: the search
 alone took 112,000 cells at M = 16 (run 001). The engine therefore works on
 ``M/4`` parents a cycle over the four cycles of a step:
 
-1. Expansion forms the interference sums, increments and clamped children
-   of the cycle's parents, and sorts each parent's four children.
+1. As a group is read from the survivor bank, its parents' table entries are
+   looked up and summed in carry-save form. In the next cycle expansion forms
+   the increments and clamped children of the group's parents, and sorts each
+   parent's four children.
 2. A group network merges the cycle's ``M/4`` sorted lists of four into one
    sorted list of ``M`` children.
 3. One shared merge unit takes the best ``M`` of lists 0 and 1, then of 2 and
@@ -353,12 +409,64 @@ own valid. There are no multicycle paths. Selection is the list merge of
 parent's children are sorted first and the sorted lists are merged to the
 best ``M``.
 
+A forward step ranks a child on ``parent + clamp(inc + psi_parent - psi)``
+(section "Forward ranking"). The engine does not store ``psi_parent``. A
+survivor's deferred cost is a function of its state and of the tables of the
+step that selected it, so the next step forms it again from the same tables.
+The child's ``psi`` splits into the terms on its new pair and the terms on the
+three pairs it takes from its parent. The first are shaped like the step's own
+increment and go into the step's tables. The new pair's single term goes into
+the increment constant, which takes ``z - t^0`` and ``r01[0] - q_01^0[0]``, and
+its pairs with the older pairs go into the interference entries of lags 1 to 3,
+which take ``r - q^0``. The rest, with ``psi_parent``, is the same for all four
+children, so each parent gets one change of deferred cost ``W``. It is the sum
+of 13 entries that the parent's state selects:
+
+* Four singles, one for each pair of the state, come from 4-entry tables that
+  the step builds from its symbol words ``n`` and ``n - 1``. Each takes the
+  tails of the pair's position less those the children keep, ``t^k - t^(k+1)``
+  and ``q_01^k[0] - q_01^(k+1)[0]`` for the pair ``k`` places back, with
+  ``t^4`` and ``q^4`` taken as 0.
+* Six pairs of the parent's deferred cost and three of the children's are
+  each an entry of a tail correlation set that two pair codes select, as in
+  the interference tables.
+
+On a pass's last step the children keep nothing, so the singles take the
+tails whole, the children's three pairs drop out and the new pair's terms stay
+out of the tables. On a pass's first step every position before it is known,
+so the masks clear ``W``. Backward steps have no ``W``.
+
+The lookups fill the cycle in which the group is read, which held only the
+bank's 4:1 select before. There each family's four interference entries are
+summed to two vectors and ``W`` to three. Expansion then adds the increment
+constant, ``W`` and the signed interference sum, six vectors, in three levels
+of 3:2 compressors before the carry-propagate add. Increments take 23 bits
+before the clamp, since ``W`` alone reaches about 2 million. A synthesis of
+the two stages with the flow's mapping and static timing at SS without wires
+gives the lookup stage 272 ps of slack and expansion 396 ps, against 219 ps
+for the expansion stage that held the lookups before, so the loop is no
+longer than it was.
+
+A forward step reads its symbol words ``n`` and ``n - 1`` and then its ``z``
+word in the second to fourth cycles before its issue, and a backward step
+reads ``z`` alone. The issue bank holds the step's masked interference entries,
+its single tables and its pair masks, and the step's first cycle takes ``z``
+into the increment constants. The six tail correlation sets, the four tails of
+``r01[0]`` and the lag correlations are loaded from words 10 to 13 of the tap
+slot at the start of a burst. The search then enters RUN at a step's first
+cycle, and a burst takes 1,000 cycles in the bench, against 996 before.
+
 ``M`` is a parameter of ``jmd_pkg``. The plan was 16, and 12 to 20 are
 accepted. The search maps to 41,735 cells at M = 16 and 33,730 at M = 12, and
 M = 12 brings the block nearest its size target, so M = 12. The search's
 RTL takes M from 5 to 16; values from 17 to 20 would need its group network
 widened, which has not been done. The path-stack
 word is then 12 x 22 + 28 = 292 bits, in three macros.
+
+The forward ranking adds about 16,700 cells and 1,410 flip-flops to the search
+and 4,100 cells and 970 flip-flops to the matched filter. The synthesis of the
+block grows from 70,844 to 91,368 cells, from 11,954 to 14,334 flip-flops and
+from 8,294 to 10,638 um2 of cells.
 
 Soft unit
 ~~~~~~~~~
@@ -413,6 +521,13 @@ macros 8,578 um2, which gives a core of 233.28 x 146.88 um and a die of
    * - south
      - register file near the AXI4-Lite pins
      -
+
+The table is the floorplan of runs 004 to 007. With the forward ranking the
+matched-filter buffers are fakeram_256x128, 16.72 x 84 um, and the two no
+longer fit stacked on ``u_tap_ram`` (46.8 um) in the 146.88 um core, so the
+floorplan has to place them anew. Held to the same die, the starting
+utilisation rises from 51.8% to about 63%, since the synthesis has 2,344 um2
+more cells and the macros take 1,404 um2 more.
 
 fakeram pins all lie on the macro's west edge on M4, so each macro faces its
 logic. Gaps under 14 um between a macro and an edge or another macro are
@@ -506,7 +621,9 @@ synchronous reset; chain 0 ended on that counter in run 005, and
 RTL freeze
 ----------
 
-The RTL is frozen as of commit ``78c5223`` at M = 12. The first full pass to
+The RTL is frozen as of commit ``78c5223`` at M = 12, and the forward
+ranking is the one change since, to the matched filter, the search and the
+matched-filter macros. The first full pass to
 GDS (run 004) asked for no RTL change: the east port's reset path was fixed
 by moving the core reset pin to the east end of the south side, and the
 unknown ``scan_out`` after reset by the chain order. From here on an RTL
