@@ -2,7 +2,7 @@
 // then computes the correlations and z on four MACs, one per user u and
 // antenna a. Each group of products runs from tap 4 down to tap 0, so every
 // partial sum is a tail of the correlation or of z, and each is scaled on its
-// own by one scaler per user. Correlations go to words 10 to 13 of the tap
+// own by one scaler per user. Correlations go to words 11 to 13 of the tap
 // slot, and z and the tails to a free matched-filter buffer.
 module jmd_mf
   import jmd_pkg::*;
@@ -421,14 +421,13 @@ module jmd_mf
     );
   end
 
-  // Results follow the operations in the same order. The unused correlations
-  // of user 1 at lag 0 and the partner-less partial sums at lag 4 count no
-  // saturation.
+  // Results follow the operations in the same order. User 1's results at lag
+  // 0, r11[0] and its tails, are not used and count no saturation.
   operation_t result;
   logic       result_valid;
   logic       result_q;
   logic       result_r;
-  logic       result_used [2];
+  logic       result_used;
 
   assign result_valid = valid_pipe[RESULT_DELAY-1];
   assign result_q = !result.z && result.k != 3'd0;
@@ -442,10 +441,9 @@ module jmd_mf
     end
   end
 
-  assign result_used[0] = 1'b1;
-  assign result_used[1] = result.z || result.lag != 3'd0;
+  assign result_used = result.z || result.lag != 3'd0;
 
-  assign ev_saturations = 2'(result_valid && saturated[0]) + 2'(result_valid && saturated[1] && result_used[1]);
+  assign ev_saturations = 2'(result_valid && saturated[0]) + 2'(result_valid && saturated[1] && result_used);
   assign start_writing = result_valid && result_r && result.lag == 3'd0;
 
   // correlation words: lag correlations and the tails of lags 1 to 3 in shift
