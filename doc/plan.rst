@@ -441,17 +441,21 @@ bank's 4:1 select before. There each family's four interference entries are
 summed to two vectors and ``W`` to three. Expansion then adds the increment
 constant, ``W`` and the signed interference sum, six vectors, in three levels
 of 3:2 compressors before the carry-propagate add. Increments take 23 bits
-before the clamp, since ``W`` alone reaches about 2 million. A synthesis of
-the two stages with the flow's mapping and static timing at SS without wires
-gives the lookup stage 272 ps of slack and expansion 396 ps, against 219 ps
-for the expansion stage that held the lookups before, so the loop is no
-longer than it was.
+before the clamp, since ``W`` alone reaches about 2 million. In a synthesis
+of the search with the flow's mapping, timed at SS without wires, the lookup
+stage ends with 243 ps of slack and expansion with 298 ps, against 170 ps for
+the expansion stage that held the lookups before. The worst path is still
+``final_merge`` to ``merge_keys``, at 147 ps before and after.
 
 A forward step reads its symbol words ``n`` and ``n - 1`` and then its ``z``
-word in the second to fourth cycles before its issue, and a backward step
-reads ``z`` alone. The issue bank holds the step's masked interference entries,
-its single tables and its pair masks, and the step's first cycle takes ``z``
-into the increment constants. The six tail correlation sets, the four tails of
+word in the first three cycles of the window before its issue, and a backward
+step reads ``z`` alone. Each read is used in the cycle after it, and the first
+is asked for in the last cycle of the window before, with the address of the
+step after the one then waiting. The next step is decoded into registers once
+a window, and its single tables, interference entries, pair masks and ``z``
+go into the issue bank at the strobe, so no table build starts at the buffer's
+read data or at the step counter. The step's first cycle forms the increment
+constants from ``z``. The six tail correlation sets, the four tails of
 ``r01[0]`` and the lag correlations are loaded from words 10 to 13 of the tap
 slot at the start of a burst. The search then enters RUN at a step's first
 cycle, and a burst takes 1,000 cycles in the bench, against 996 before.
@@ -463,10 +467,10 @@ RTL takes M from 5 to 16; values from 17 to 20 would need its group network
 widened, which has not been done. The path-stack
 word is then 12 x 22 + 28 = 292 bits, in three macros.
 
-The forward ranking adds about 16,700 cells and 1,410 flip-flops to the search
+The forward ranking adds about 17,500 cells and 1,580 flip-flops to the search
 and 4,100 cells and 970 flip-flops to the matched filter. The synthesis of the
-block grows from 70,844 to 91,368 cells, from 11,954 to 14,334 flip-flops and
-from 8,294 to 10,638 um2 of cells.
+block grows from 70,844 to 91,572 cells, from 11,954 to 14,511 flip-flops and
+from 8,294 to 10,676 um2 of cells.
 
 Soft unit
 ~~~~~~~~~
@@ -526,7 +530,7 @@ The table is the floorplan of runs 004 to 007. With the forward ranking the
 matched-filter buffers are fakeram_256x128, 16.72 x 84 um, and the two no
 longer fit stacked on ``u_tap_ram`` (46.8 um) in the 146.88 um core, so the
 floorplan has to place them anew. Held to the same die, the starting
-utilisation rises from 51.8% to about 63%, since the synthesis has 2,344 um2
+utilisation rises from 51.8% to about 63%, since the synthesis has 2,383 um2
 more cells and the macros take 1,404 um2 more.
 
 fakeram pins all lie on the macro's west edge on M4, so each macro faces its

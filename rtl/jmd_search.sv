@@ -325,14 +325,16 @@ module jmd_search
   assign next_training = 5'(next_position - 8'd61);
   assign next_pair = (next_pass[0] && next_known) ? training[next_training] : 2'd0;
 
-  always_comb begin
-    case (next_pass)
-      2'd0: next_position = 8'd60 - 8'(next_step);
-      2'd1: next_position = 8'd3 + 8'(next_step);
-      2'd2: next_position = 8'd87 + 8'(next_step);
-      default: next_position = 8'd144 - 8'(next_step);
+  function automatic logic [7:0] position_of(input logic [1:0] pass, input logic [5:0] step);
+    case (pass)
+      2'd0: return 8'd60 - 8'(step);
+      2'd1: return 8'd3 + 8'(step);
+      2'd2: return 8'd87 + 8'(step);
+      default: return 8'd144 - 8'(step);
     endcase
-  end
+  endfunction
+
+  assign next_position = position_of(next_pass, next_step);
 
   // a pass starts from the known pairs before its first position, newest in bits 1:0
   always_comb begin
@@ -374,19 +376,53 @@ module jmd_search
   assign next_last = next_pass == 2'd1 ? next_step == 6'd61 : next_step == 6'd60;
   assign next_deferred = next_forward && !next_last;
 
-  // Reads for the next step from its matched-filter buffer, in the cycles
-  // before its issue: a forward step's symbol words n and n - 1 in the second
-  // and third, z of an unknown position in the fourth, which the step takes in
-  // its first cycle.
+  // The next step decoded once a window, for the table builds of its last
+  // cycle, so that the decode stays out of their paths.
+  logic       decode_clk;
+  logic       decoded_backward;
+  logic       decoded_last;
+  logic       decoded_deferred;
+  logic       decoded_odd;
+  logic [3:0] decoded_mask;
+  logic [3:0] decoded_single_mask;
+  logic [5:0] decoded_pair_mask;
+
+  jmd_clk_gate u_decode_gate (
+    .clk        (clk),
+    .enable     (phase == 2'd0),
+    .test_enable(test_mode),
+    .gated_clk  (decode_clk)
+  );
+
+  always_ff @(posedge decode_clk) begin
+    decoded_backward <= next_backward;
+    decoded_last <= next_last;
+    decoded_deferred <= next_deferred;
+    decoded_odd <= next_position[0];
+    decoded_mask <= lag_mask(int'(next_position), next_backward);
+    decoded_single_mask <= next_forward ? single_mask(int'(next_position)) : 4'b0;
+    decoded_pair_mask <= next_forward ? pair_mask(int'(next_position)) : 6'b0;
+  end
+
+  // Reads from the matched-filter buffer, each taken in the cycle after it:
+  // a forward step's symbol word n in the first cycle of the window before
+  // its issue, its word n - 1 in the second and z of an unknown position in
+  // the third. The first read is asked for in the last cycle of the window
+  // before, so its address comes from the step after the one then waiting.
+  logic [7:0] following_index;
+  logic       following_forward;
   logic       buffer_read;
   logic [7:0] buffer_address;
 
+  assign following_index = step_index + 8'd1;
+  assign following_forward = following_index[1:0] == 2'd1
+                             || (following_index[1:0] == 2'd2 && following_index[7:2] != 6'd61);
   assign buffer_read = burst_state == RUN && next_valid;
 
   always_comb begin
     case (phase)
-      2'd0: buffer_address = next_position;
-      2'd1: buffer_address = next_position - 8'd1;
+      2'd3: buffer_address = position_of(following_index[1:0], following_index[7:2]);
+      2'd0: buffer_address = next_position - 8'd1;
       default: buffer_address = 8'(SYMBOLS) + {1'b0, next_position[7:1]};
     endcase
   end
@@ -396,27 +432,46 @@ module jmd_search
       srch_mf_rd <= 1'b0;
       srch_mf_addr <= '0;
     end else begin
-      srch_mf_rd <= buffer_read && (phase == 2'd2 ? !next_known : phase != 2'd3 && next_forward);
+      case (phase)
+        2'd3: srch_mf_rd <= burst_state == RUN && following_forward;
+        2'd0: srch_mf_rd <= buffer_read && next_forward;
+        2'd1: srch_mf_rd <= buffer_read && !next_known;
+        default: srch_mf_rd <= 1'b0;
+      endcase
       srch_mf_addr <= buffer_address;
     end
   end
 
   assign srch_mf_buf = burst_buf;
 
-  // Symbol word n, held until the step's first cycle. Word n holds t^d[n - d]
-  // of both users, and so word n - 1 the tails of the four pairs a parent holds.
+  // Symbol words n and n - 1 of a forward step. Word n holds t^d[n - d] of
+  // both users, and so word n - 1 the tails of the four pairs a parent holds.
+  // Word n stays until the step's first cycle, which takes its t^0.
   logic         symbol_clk;
+  logic         parent_symbol_clk;
   logic [127:0] symbol_word;
+  logic [127:0] parent_symbol_word;
 
   jmd_clk_gate u_symbol_gate (
     .clk        (clk),
-    .enable     (phase == 2'd2 && buffer_read && next_forward),
+    .enable     (phase == 2'd1 && buffer_read && next_forward),
     .test_enable(test_mode),
     .gated_clk  (symbol_clk)
   );
 
+  jmd_clk_gate u_parent_symbol_gate (
+    .clk        (clk),
+    .enable     (phase == 2'd2 && buffer_read && next_forward),
+    .test_enable(test_mode),
+    .gated_clk  (parent_symbol_clk)
+  );
+
   always_ff @(posedge symbol_clk) begin
     symbol_word <= srch_mf_data;
+  end
+
+  always_ff @(posedge parent_symbol_clk) begin
+    parent_symbol_word <= srch_mf_data;
   end
 
   function automatic logic signed [15:0] tail_of(input logic [127:0] word, input int user, input int d);
@@ -428,9 +483,6 @@ module jmd_search
   // children keep, t^k - t^(k+1) and q01^k[0] - q01^(k+1)[0], except on a
   // pass's last step, where the children keep none.
   logic [3:0][3:0][18:0] single_next;
-  logic [3:0]            single_valid;
-
-  assign single_valid = next_forward ? single_mask(int'(next_position)) : 4'b0;
 
   for (genvar k = 0; k < 4; k++) begin : g_single
     logic signed [16:0] kept0;
@@ -441,23 +493,23 @@ module jmd_search
     logic signed [18:0] released_cross;
 
     if (k < 3) begin : g_kept
-      assign kept0 = next_last ? '0 : 17'(tail_of(symbol_word, 0, k + 1));
-      assign kept1 = next_last ? '0 : 17'(tail_of(symbol_word, 1, k + 1));
-      assign kept_cross = next_last ? '0 : 17'(signed'(tail_cross[k + 1]));
+      assign kept0 = decoded_last ? '0 : 17'(tail_of(symbol_word, 0, k + 1));
+      assign kept1 = decoded_last ? '0 : 17'(tail_of(symbol_word, 1, k + 1));
+      assign kept_cross = decoded_last ? '0 : 17'(signed'(tail_cross[k + 1]));
     end else begin : g_last
       assign kept0 = '0;
       assign kept1 = '0;
       assign kept_cross = '0;
     end
 
-    assign released0 = 19'(17'(tail_of(srch_mf_data, 0, k)) - kept0);
-    assign released1 = 19'(17'(tail_of(srch_mf_data, 1, k)) - kept1);
+    assign released0 = 19'(17'(tail_of(parent_symbol_word, 0, k)) - kept0);
+    assign released1 = 19'(17'(tail_of(parent_symbol_word, 1, k)) - kept1);
     assign released_cross = 19'(17'(signed'(tail_cross[k])) - kept_cross);
 
-    assign single_next[k][0] = single_valid[k] ? released_cross - released0 - released1 : '0;
-    assign single_next[k][1] = single_valid[k] ? released0 - released1 - released_cross : '0;
-    assign single_next[k][2] = single_valid[k] ? released1 - released0 - released_cross : '0;
-    assign single_next[k][3] = single_valid[k] ? released0 + released1 + released_cross : '0;
+    assign single_next[k][0] = decoded_single_mask[k] ? released_cross - released0 - released1 : '0;
+    assign single_next[k][1] = decoded_single_mask[k] ? released0 - released1 - released_cross : '0;
+    assign single_next[k][2] = decoded_single_mask[k] ? released1 - released0 - released_cross : '0;
+    assign single_next[k][3] = decoded_single_mask[k] ? released0 + released1 + released_cross : '0;
   end
 
   // Interference entries by lag, family and partner parity. Forward steps
@@ -466,13 +518,7 @@ module jmd_search
   // into the increment.
   localparam int NEW_PAIR_SET [3] = '{2, 4, 5};
 
-  logic [3:0]                 next_mask;
-  logic [5:0]                 next_pair_mask;
   logic [3:0][1:0][1:0][18:0] interference_next;
-
-  assign next_pair_mask = next_forward ? pair_mask(int'(next_position)) : 6'b0;
-
-  assign next_mask = lag_mask(int'(next_position), next_backward);
 
   for (genvar l = 0; l < 4; l++) begin : g_interference
     for (genvar family = 0; family < 2; family++) begin : g_family
@@ -480,15 +526,15 @@ module jmd_search
         logic signed [17:0] entry;
         logic signed [17:0] deferred;
 
-        assign entry = next_backward ? lag_table[l][parity][family] : lag_table[l][family][parity];
+        assign entry = decoded_backward ? lag_table[l][parity][family] : lag_table[l][family][parity];
 
         if (l < 3) begin : g_tail
-          assign deferred = next_deferred ? tail_set[NEW_PAIR_SET[l]][family][parity] : '0;
+          assign deferred = decoded_deferred ? tail_set[NEW_PAIR_SET[l]][family][parity] : '0;
         end else begin : g_none
           assign deferred = '0;
         end
 
-        assign interference_next[l][family][parity] = next_mask[l] ? 19'(entry) - 19'(deferred) : '0;
+        assign interference_next[l][family][parity] = decoded_mask[l] ? 19'(entry) - 19'(deferred) : '0;
       end
     end
   end
@@ -501,7 +547,7 @@ module jmd_search
   logic                       issue_known;
   logic [1:0]                 issue_pair;
   logic                       issue_deferred;
-  logic                       issue_position_odd;
+  logic [31:0]                issue_z;
   logic [7:0]                 issue_state;
   logic [3:0][1:0][1:0][18:0] issue_interference;
   logic [3:0][3:0][18:0]      issue_single;
@@ -531,13 +577,13 @@ module jmd_search
     issue_first <= next_step == 6'd0;
     issue_known <= next_known;
     issue_pair <= next_pair;
-    issue_deferred <= next_deferred;
-    issue_position_odd <= next_position[0];
+    issue_deferred <= decoded_deferred;
+    issue_z <= decoded_odd ? srch_mf_data[63:32] : srch_mf_data[31:0];
     issue_state <= next_state;
     issue_interference <= interference_next;
     issue_single <= single_next;
-    issue_pair_mask <= next_pair_mask;
-    issue_remove_mask <= next_deferred ? {next_pair_mask[3], next_pair_mask[1], next_pair_mask[0]} : 3'b0;
+    issue_pair_mask <= decoded_pair_mask;
+    issue_remove_mask <= decoded_deferred ? {decoded_pair_mask[3], decoded_pair_mask[1], decoded_pair_mask[0]} : 3'b0;
   end
 
   // step context, loaded at each strobe
@@ -732,10 +778,9 @@ module jmd_search
   end
 
   // Each pair's share of its increment that does not depend on the parent, from
-  // z and r01[0], loaded in the step's first cycle as z arrives. A forward step
-  // other than a pass's last takes off the tails at d = 0 of its unknown
-  // position, the children's deferred cost on their new pair alone. Known
-  // steps score the interference alone.
+  // z and r01[0]. A forward step other than a pass's last takes off their
+  // tails at d = 0, the children's deferred cost on their new pair alone.
+  // Known steps score the interference alone.
   logic             step_clk;
   logic [3:0][19:0] base;
   logic             known;
@@ -748,15 +793,13 @@ module jmd_search
     .gated_clk  (step_clk)
   );
 
-  logic [31:0]        z_pair;
   logic signed [19:0] z0;
   logic signed [19:0] z1;
   logic signed [19:0] correlation;
   logic [3:0][19:0]   base_next;
 
-  assign z_pair = issue_position_odd ? srch_mf_data[63:32] : srch_mf_data[31:0];
-  assign z0 = 20'(signed'(z_pair[15:0])) - (issue_deferred ? 20'(tail_of(symbol_word, 0, 0)) : 20'd0);
-  assign z1 = 20'(signed'(z_pair[31:16])) - (issue_deferred ? 20'(tail_of(symbol_word, 1, 0)) : 20'd0);
+  assign z0 = 20'(signed'(issue_z[15:0])) - (issue_deferred ? 20'(tail_of(symbol_word, 0, 0)) : 20'd0);
+  assign z1 = 20'(signed'(issue_z[31:16])) - (issue_deferred ? 20'(tail_of(symbol_word, 1, 0)) : 20'd0);
   assign correlation = 20'(signed'(table_cross)) - (issue_deferred ? 20'(signed'(tail_cross[0])) : 20'd0);
 
   assign base_next[0] = issue_known ? '0 : correlation - z0 - z1;
