@@ -122,15 +122,16 @@ after the search was time-multiplexed.
        ranks 19th at the fourth step and M = 16 drops it.
      - high
      - Forward passes rank children on their cost over the samples they have
-       decided. The matched filter also gives the tails of z and of the
-       correlations, and a deferred cost holds back the terms of later
-       samples until the pass reaches them. Three rankings were tried, and
-       this one gives 232 of 232 at M = 12 and 16 and stays within 0.4 dB of
-       a joint Viterbi detector. The model, the vectors and the RTL have it.
-     - model checks ``model_equal_taps``, ``model_noise_free`` and
-       ``model_bit_error_rate``; every bench run, whose vectors the model
-       writes with the forward ranking, bit-exact on the soft bits and on
-       ``SATURATIONS``
+       decided (*JMD plan*, section "Forward ranking"). The matched filter
+       also gives the tails of z and of the correlations, and a deferred cost
+       holds back the terms of later samples until the pass reaches them.
+       Three rankings were tried, and this one gives 232 of 232 at M = 12 and
+       16 and stays within 0.4 dB of a joint Viterbi detector. The model, the
+       vectors and the RTL have it, taken after the freeze with this row as
+       its reason (*JMD plan*, section "RTL freeze").
+     - every bench run, bit-exact on the soft bits and on ``SATURATIONS``
+       against the model's forward-ranking vectors, and the model checks
+       ``model_equal_taps``, ``model_noise_free`` and ``model_bit_error_rate``
    * - 16
      - A shift SDC that holds ``test_mode`` at 1 leaves every register behind
        a clock gate without a clock in sign-off's shift run, so a hold miss on

@@ -3,7 +3,9 @@ JMD reference model
 
 The reference model is JMD's arithmetic written in Python, bit for bit, as
 *JMD plan* defines it in section "Detection" and *JMD interface* in sections
-"Record framing" and "Soft-bit stream". It writes the test vectors
+"Record framing" and "Soft-bit stream". It ranks the forward passes'
+children on decided samples, as the RTL does (*JMD plan*, section "Forward
+ranking"). It writes the test vectors
 that the testbench compares the RTL with, and it can dump the intermediate
 values of one burst so that a unit can be debugged step by step. It needs
 Python 3.11 and numpy and nothing else.
@@ -27,7 +29,7 @@ Running
    * - ``python3 model/rank_study.py``
      - compares the rankings tried against the equal-taps miss (section
        "Ranking children")
-     - 2 min on 4 cores
+     - 3 min on 3 cores
    * - ``python3 model/jmd_model.py tests/cases/nominal 0 build/model/dump``
      - dumps burst 0 of a set into the folder given
      - under 1 s
@@ -163,10 +165,11 @@ beats are dropped.
      - 0x40, 6, 127
      - SNR 6, 8, 10 and 12 dB, user 1 two taps later
    * - ``fine``
-     - 6
+     - 8
      - 0x04, 0, 127
      - the first six bursts of ``nominal``, with metrics small enough that
-       single metric bits reach the soft bits
+       single metric bits reach the soft bits, then two bursts at 15 dB and
+       rms amplitude 150 whose users have nearly equal channels
    * - ``high_gain``
      - 8
      - 0xC0, 7, 90
@@ -231,7 +234,7 @@ vectors test the arithmetic at its limits, not detection quality.
      - 0
    * - ``fine``
      - 0
-     - 1,252
+     - 1,573
      - 0
      - 0
    * - ``high_gain``
@@ -257,6 +260,18 @@ to unit power. The rms amplitude of one user at one antenna is 600 in sample
 units, and the taps are rounded to 12 bits. The SNR is the mean power of one
 user at one antenna over the complex noise power. Samples are rounded and
 saturated to 12 bits.
+
+The last two bursts of the fine set mix user 0's tap draws into user 1's
+with correlation 0.95 and 0.97, so the two channels nearly match and z stays
+within 11. Children of different parents then tie or lie a few units apart.
+At some steps one group of three parents gives seven or more of the M
+survivors, while the group of better parents that it is merged with gives
+fewer (*JMD plan*, section "Search engine"). Only such steps show whether
+the merge of two groups' lists keeps the right children. Under the
+Ungerboeck ranking they were rare, so each of the two bursts has a seed of
+its own, taken because its passes had one such step. With the forward
+ranking the two bursts have 1 and 3 of them, and the first six bursts of the
+set another 11.
 
 With two users the samples have an rms of about 600 per component, so 2,047
 is about 3.4 standard deviations and 16 of the 7,296 sample values of the
@@ -287,8 +302,9 @@ the floating-point cost of two sequences can then differ by less than 2 for
 each term whose sign differs, because each z or r is rounded down by less
 than 1.
 
-A forward pass ranks on the cost of the samples up to its position, so the
-check also takes the floating-point distance of those samples for every
+The checks judge the model as it is, so they judge the ranking that the RTL
+has. A forward pass ranks on the cost of the samples up to its position, so
+the check also takes the floating-point distance of those samples for every
 survivor of every forward step but the last. Two survivors' metrics must
 differ by the same amount within 2 for each integer term that the positions
 where they differ can touch, which is 71 terms a position (2 of z, 8 tails, the
@@ -488,7 +504,7 @@ the model's soft bits exactly for (c), which it asserts before it starts.
 
 (c) meets both acceptance rules of *JMD plan* (section "Detection quality"),
 keeps the BER of the former ranking at 0 and 4 dB, and removes its error at
-8 dB, so it is the model's ranking. (b) meets them too, but loses 0.5 dB more
+8 dB, so it is the design's ranking, in the model and in the RTL. (b) meets them too, but loses 0.5 dB more
 on the decaying profile. (a) is worse than the former ranking without noise
 and leaves an error floor at 12 dB. On Rayleigh channels the former ranking
 stays within 0.2 dB of the Viterbi detector, so its defect shows only in

@@ -12,10 +12,10 @@ import jmd_model as model
 import mlse
 
 RANKINGS = {
-    "former": "Ungerboeck step cost on every pass",
+    "ungerboeck": "Ungerboeck step cost on every pass (the RTL before forward ranking)",
     "lookahead": "(a) step cost plus the cross terms with sign(z) for the next four pairs",
     "deferred_all": "(b) cost over decided samples on every pass",
-    "deferred_forward": "(c) cost over decided samples on forward passes (the model)",
+    "deferred_forward": "(c) cost over decided samples on forward passes (the model and the RTL)",
 }
 
 # SNR, bursts of the former bit error rate check, drawn in this order from one seed
@@ -209,7 +209,7 @@ def target_item(arguments):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--rankings", default=",".join(RANKINGS))
     arguments = parser.parse_args()
     rankings = arguments.rankings.split(",")
