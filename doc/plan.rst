@@ -490,21 +490,24 @@ sweep ends, about 330 cycles after the hand-over.
 Size
 ----
 
-We expect the block to place 82,000 instances at M = 12, give or take 4,000,
-counted without taps, end caps and fill and with the eight macros. We build the
-figure up from a synthesis by unit and from what the physical flow added in
-run 006 and in run 007's ECO stage, which placed 82,008.
+We estimate that the block places about 110,000 instances at M = 12, give or
+take 5,500, counted without taps, end caps and fill and with the eight
+macros. It is an estimate, not a count. The forward-ranking RTL has been
+through synthesis and a trial placement (run 010, RTL ``9946068``) so far,
+so the figure is built from its synthesis by unit, the count after that
+placement, and what the later stages added to the frozen RTL in run 006 and
+in run 007's ECO stage, scaled to the new design.
 
-For the units, run 006's RTL and synthesis script were run with every unit of
-the top level kept as a module of its own, everything below it flattened into
-it, and the same cell mapping. That netlist has 73,214 cells against the
-70,836 of the flat synthesis. The flops (11,954) and clock gates (157) are the
-same in both, and each unit's flops match the flat netlist's registers by
-name. The 2,378 extra cells are logic that the flat netlist shares or removes
-across the unit boundaries. Most of them are buffers (1,120) and inverters
-(614) that ABC puts on each unit's own ports and fan-out. What the flow adds
-is counted by instance name in the stage databases of runs 006 and 007, and
-agrees with the counts that the repair steps log.
+For the units, the RTL and synthesis script were run with every unit of the
+top level kept as a module of its own, everything below it flattened into
+it, and the same cell mapping. That netlist has 94,105 cells against the
+91,564 of the flat synthesis, both without the macros (91,572 with them, as
+section "Search engine" counts). The flops (14,511) and clock gates (163)
+are the same in both. The 2,541 extra cells are logic that the flat netlist
+shares or removes across the unit boundaries. At the freeze there were
+2,378, mostly buffers and inverters that ABC puts on each unit's own ports
+and fan-out. The units that the forward ranking left alone map to the same
+cells as at the freeze.
 
 .. list-table::
    :header-rows: 1
@@ -513,132 +516,164 @@ agrees with the counts that the repair steps log.
      - flops
      - logic cells
      - instances
+     - instances at the freeze (run 006)
    * - sample ingest ``u_smp_in``
      - 126
      - 819
+     - 945
      - 945
    * - tap ingest ``u_tap_in``
      - 133
      - 1,072
      - 1,205
+     - 1,205
    * - matched filter ``u_mf``
-     - 1,913
-     - 12,175
+     - 2,887
+     - 15,169
+     - 18,056
      - 14,088
    * - search ``u_search``
-     - 5,368
-     - 33,883
+     - 6,951
+     - 49,217
+     - 56,168
      - 39,251
    * - soft unit ``u_soft``
      - 4,039
      - 11,459
      - 15,498
+     - 15,498
    * - output slice ``u_axis_out``
      - 85
      - 232
+     - 317
      - 317
    * - counters ``u_counters``
      - 227
      - 946
      - 1,173
+     - 1,173
    * - register file ``u_csr``
      - 59
      - 502
+     - 561
      - 561
    * - reset synchronisers ``u_core_rst_sync``, ``u_axi_rst_sync``
      - 4
      - 6
      - 10
-   * - clock gates (15 in the matched filter, 18 in the search, 124 in the
+     - 10
+   * - clock gates (17 in the matched filter, 22 in the search, 124 in the
        soft unit)
      -
-     - 157
+     - 163
+     - 163
      - 157
    * - top level (port buffers and a tie)
      -
      - 9
      - 9
+     - 9
    * - synthesis by unit
-     - 11,954
-     - 61,260
+     - 14,511
+     - 79,594
+     - 94,105
      - 73,214
-   * - flat synthesis (run 006)
-     - 11,954
-     - 58,882
+   * - flat synthesis
+     - 14,511
+     - 77,053
+     - 91,564
      - 70,836
+
+What the flow added at the freeze is counted by instance name in the stage
+databases of runs 006 and 007, and agrees with the counts that the repair
+steps log. For the new RTL we take the placement stage's additions from run
+010 as counted. The later additions are scaled from the freeze. The clock
+tree's cells, the delay buffers and the hold buffers go with the flops
+(x 1.214), since most hold buffers drive a flop's scan input. The repairs
+after placement go with the synthesis cells (x 1.293).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - frozen RTL, runs 006 and 007
+     - forward ranking
+   * - flat synthesis
+     - 70,836
+     - 91,564
    * - synthesis buffer chains, removed before placement
-     -
-     -
      - -3,614
+     -
    * - buffers of the placer's timing-driven repair
-     -
-     -
      - +6,782
+     -
    * - high-fanout buffer trees
-     -
-     -
      - +802
+     -
    * - tie cells, one per constant pin
-     -
-     -
      - +286
+     -
    * - port buffers (168 input, 16 output) and scan-in buffers (8)
-     -
-     -
      - +192
-   * - electrical and setup repair (placement 66, clock tree 256, global
-       route 36, ECO 16)
      -
+   * - electrical and setup repair at placement
+     - +66
      -
-     - +374
+   * - placement stage in all
+     - +4,512
+     - +10,011 (run 010)
+   * - after placement
+     - 75,348 (run 007)
+     - 101,575 (run 010)
+   * - electrical and setup repair (clock tree 256, global route 36, ECO 16
+       at the freeze)
+     - +308
+     - +398 (scaled)
    * - clock gate clones
-     -
-     -
      - +1,008
+     - +1,224 (scaled)
    * - enable buffer trees to the clones
-     -
-     -
      - +183
+     - +222 (scaled)
    * - clock tree buffers (743) and dummy loads (435)
-     -
-     -
      - +1,178
+     - +1,430 (scaled)
    * - delay buffers (303 for ungated registers, 10 at the ``axi_clk`` root,
        8 for the SRAM clocks)
-     -
-     -
      - +321
+     - +390 (scaled)
    * - hold buffers (clock tree 3,526, global route 90, ECO 36)
-     -
-     -
      - +3,652
+     - +4,433 (scaled)
    * - macros
-     -
-     -
      - +8
-   * - placed (run 007)
-     -
-     -
-     - 82,008
+     - +8
+   * - placed
+     - 82,008 (run 007)
+     - about 109,680, estimated
    * - estimate at M = 12
-     -
-     -
      - 82,000 ± 4,000
+     - 110,000 ± 5,500
 
-The count stood at 75,348 standard cells after placement, 81,820 after the
-clock tree stage, 81,946 after global route and 82,000 after the ECO stage.
-The spread covers what moves from run to run. Runs 004 and 005 placed 78,569
-and 78,947 from the same RTL, when synthesis still merged equal and constant
-registers (2,805 cells fewer). A mapping that shares less across the units
-adds up to the 2,378 cells above, and the clock tree stage's hold repair took
-3,882, 3,756 and 3,526 buffers in runs 004 to 006.
+Scaled the same way, the placement stage would have added about 5,800 cells
+to the new RTL, and run 010 added 10,011. We take the count, since the
+placer's repair is the largest and least predictable item. The earlier RTL
+state of the same run (``4ac43ed``, 204 cells fewer from synthesis) placed
+101,880. The spread is the same 5% as at the freeze. There it covered what
+moved from run to run:
+runs 004 and 005 placed 78,569 and 78,947 from the frozen RTL, when
+synthesis still merged equal and constant registers (2,805 cells fewer),
+and the clock tree stage's hold repair took 3,882, 3,756 and 3,526 buffers
+in runs 004 to 006. The new RTL has one trial placement and none of the
+later stages, so its figure is to be replaced by the count of its full
+rebuild (section "RTL freeze").
 
 The earlier figure of about 50,000, which run 001 already measured against,
-is low on both counts. The design's own logic is 70,836 cells at M = 12, of
-which the search takes 39,251 even with its datapath shared over the four
-cycles of a step. The flow then adds 11,164 cells that a count of logic leaves
-out, the hold buffers first, and 3,019 of run 007's 3,652 hold buffers drive a
-flop's scan input.
+is low on both counts. The design's own logic is 91,564 cells at M = 12, of
+which the search takes 56,168 even with its datapath shared over the four
+cycles of a step. The flow then adds cells that a count of logic leaves out,
+the placer's repair and the hold buffers first. At the freeze that was 11,164
+cells, and 3,019 of run 007's 3,652 hold buffers drove a flop's scan input.
 
 
 Floorplan
@@ -787,10 +822,33 @@ the freeze needs a failing test or a design review finding as its reason,
 is listed below with that reason, and is rebuilt through the whole flow
 from synthesis; it is not an ECO. A change that the chip asks for as an ECO
 on the frozen database goes in as a script on that database instead, with
-any RTL patch in ``eco/`` and its own sign-off configuration. Coverage runs in CI from this point (100% of lines and branches).
-At the freeze the 52% starting utilisation gives a die of 237.60 x
-151.20 um, 35,925 um2, with a core of 34,264 um2 (run 006); routed and
-filled, cells and macros cover 55.9% of the core.
+any RTL patch in ``eco/`` and its own sign-off configuration. Coverage runs
+in CI from this point (100% of lines and branches). At the freeze the 52%
+starting utilisation gives a die of 237.60 x 151.20 um, 35,925 um2, with a
+core of 34,264 um2 (run 006). Routed and filled, cells and macros cover
+55.9% of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change after the freeze
+     - units
+     - reason
+   * - forward ranking (section "Forward ranking")
+     - matched filter, search, and the matched-filter buffers, which become
+       fakeram_256x128
+     - ``model_equal_taps`` and ``model_noise_free`` fail on the frozen RTL's
+       ranking (211 of 232 soft bits right in the equal-taps burst, 2 of
+       27,840 wrong in the noise-free set), the miss of *Design review*
+       row 15
+
+The forward ranking is rebuilt through the whole flow from synthesis, with
+a new floorplan for the larger buffers (section "Floorplan"). It passes the
+bench bit-exact against the model's vectors (16 of 16, 1,000 cycles a
+burst) and coverage (100% of 1,281 lines and 546 branches). Synthesis and a
+trial placement (run 010) are the stages it has been through so far, and
+section "Size" gives the estimate that follows from them. The figures of
+earlier runs in this plan are those of the frozen RTL.
 
 
 Flow library

@@ -44,7 +44,7 @@ unless the row says otherwise. Sign-off figures are from
 | throughput | at most 1,021 cycles a burst | 996 cycles (`bench_cycles_per_burst`) | sign-off bench, run 007 |
 | function | bench bit-exact against the model | bench passes (16 of 16 items), gate-level simulation of the finished netlist 24 of 24; coverage 100% of lines and branches | sign-off, run 007 |
 | mutants | 26 of 30 and 14 of 20 caught | 26 of 30 (86.7%) and 16 of 20 (80%); the bars are 85% and 70% | sign-off, run 007 |
-| size | 82,000 ± 4,000 placed instances at M = 12 (JMD plan, section Size) | 82,008 placed instances without taps and fill (70,836 cells from synthesis) | `scripts/placement_figures.tcl`, run 007 |
+| size | 110,000 ± 5,500 placed instances at M = 12, estimated for the forward-ranking RTL (JMD plan, section Size) | 82,008 placed instances without taps and fill (70,836 cells from synthesis) | `scripts/placement_figures.tcl`, run 007 |
 | SLVT share | at most 35% of instances | 11.6% | `scripts/placement_figures.tcl`, run 007 |
 | static IR | within 2% per rail | 0.88% (6.2 mV) at 70.1 mW, fed at the bump-pad points of the current grid | sign-off, run 007 (second run) |
 | utilisation and outline | 52% at the floorplan, about 1.6:1 | 51.8%, 237.60 x 151.20 um die (1.57:1, 35,925 um2); 55.9% after routing | check_floorplan, `scripts/placement_figures.tcl`, run 007 |
@@ -91,7 +91,9 @@ The RTL is frozen as of commit `78c5223`: the full pass asked for no RTL
 change (the two port and scan findings were fixed in the floorplan and the
 chain order). An RTL change after the freeze, with a failing test or a
 design review finding as its reason, is rebuilt through the whole flow and
-recorded in the plan; it is not an ECO. At the freeze the 52% starting
+recorded in the plan; it is not an ECO. Forward ranking in the matched
+filter and the search is the one such change so far (JMD plan, section RTL
+freeze). At the freeze the 52% starting
 utilisation gives a die of 237.60 x 151.20 um (35,925 um2) and a core of
 233.28 x 146.88 um (run 006), and the die stays at that outline.
 
