@@ -24,7 +24,8 @@ set site_width 0.054
 set grid 2.16
 
 # The outline is the one set at the RTL freeze from 52% starting utilisation
-# and a 1.6:1 aspect (run 006), and it holds from then on.
+# and a 1.6:1 aspect (run 006), and it holds from then on, so the forward
+# ranking added after the freeze raises the utilisation inside it.
 set core_width [expr {108 * $grid}]
 set core_height [expr {68 * $grid}]
 set margin $grid
@@ -54,7 +55,7 @@ proc find_macros {master pattern} {
 }
 
 set sample_rams [find_macros fakeram_256x64 *u_smp_ram*]
-set filter_rams [find_macros fakeram_256x64 *u_mf_ram*]
+set filter_rams [find_macros fakeram_256x128 *u_mf_ram*]
 set tap_ram [find_macros fakeram7_64x256 *u_tap_ram*]
 set stack_rams [find_macros fakeram_256x128 *g_pstack*u_pstack_ram*]
 
@@ -96,16 +97,19 @@ foreach inst $sample_rams {
 }
 set ingest_right [expr {$core_left + [width_of [lindex $sample_rams 0]]}]
 
-# Tap RAM flush south, with the matched-filter buffers stacked on it. Their
-# east edges line up so that all their pins face one channel.
+# Matched-filter buffers side by side on the tap RAM, which sits flush south.
+# All three face east, and the channel between the two buffers keeps rows
+# for the west one's pins. The tap RAM's east edge lines up with the east
+# buffer's.
 set x [snap_x [expr {$ingest_right + 1.5 * $channel}]]
-place $tap_ram $x $core_bottom MY
-set column_right [expr {$x + [width_of $tap_ram]}]
+set filter_channel [expr {$channel + 2 * $grid}]
 set y [expr {$grid * ceil(($core_bottom + [height_of $tap_ram]) / $grid)}]
 foreach inst $filter_rams {
-  place $inst [snap_x [expr {$column_right - [width_of $inst]}]] $y MY
-  set y [expr {$grid * ceil(($y + [height_of $inst]) / $grid)}]
+  place $inst $x $y MY
+  set column_right [expr {$x + [width_of $inst]}]
+  set x [snap_x [expr {$column_right + $filter_channel}]]
 }
+place $tap_ram [snap_x [expr {$column_right - [width_of $tap_ram]}]] $core_bottom MY
 
 # Path stack east-centre with pins west. Sites are laid out for four macros so
 # that M above 16 needs no new floorplan. The pitch is set from static IR.
