@@ -25,7 +25,7 @@ stages overlap on successive bursts.
      - 152 sample beats, 10 tap beats
    * - matched filter
      - ``jmd_mf``
-     - about 800 (740 for outputs, 30 for correlations, tap loading)
+     - about 800 (740 for symbols, 25 for correlations, tap loading)
    * - search
      - ``jmd_search``
      - 16 x 62 steps = 992, plus the hand-over between bursts
@@ -54,12 +54,11 @@ For complex ``a`` and ``b``, ``re(a, b) = aI*bI + aQ*bQ`` is the real part of
 * ``r_uv[l] = sat16((B_uv[l] * GAIN) >>> 16)``.
 
 The search needs ``r01[0]`` and ``r00, r01, r10, r11`` at lags 1 to 4, so 17
-correlations a burst. ``SATURATIONS`` counts every one of the 296 values of
-``z`` and the 17 correlations that saturates.
+correlations a burst.
 
-With forward ranking (section "Forward ranking" below) the forward passes
-also need the tails of these sums, the part that comes from later samples.
-For ``d = 0 .. 3``:
+The forward passes also need the tails of these sums, the part that comes
+from later samples (section "Forward ranking" below explains why). For
+``d = 0 .. 3``:
 
 * ``C_u^d[n] = sum over a and k = d+1 .. 4 of re(h[a][u][k], y_a[n+k])``,
   the part of ``A_u[n]`` from samples after ``n + d``.
@@ -70,8 +69,8 @@ For ``d = 0 .. 3``:
 
 That is 1,184 tails and 28 tail correlations a burst. Each is scaled on its
 own, so ``t_u^0[n]`` need not equal ``z_u[n]`` minus the scaled product of
-tap 0. ``SATURATIONS`` then also counts the tails and the tail correlations
-that saturate, 1,480 values and 45 correlations in all.
+tap 0. ``SATURATIONS`` counts every one of the 296 values of ``z``, the 1,184
+tails and the 45 correlations that saturates.
 
 Metric
 ~~~~~~
@@ -151,10 +150,6 @@ state is the four known pairs before its first step (a position outside
 Forward ranking
 ~~~~~~~~~~~~~~~
 
-Forward ranking is the accepted change to the search for the miss of
-*Design review* row 15. The RTL does not have it yet, and this section gives
-the arithmetic it is to follow.
-
 The Ungerboeck cost of a partial path is a poor guide to which paths to keep.
 ``z_u[n]`` sums samples ``n .. n+4``, and the later of these still hold the
 symbols that the pass has not reached. The cross terms that cancel them are
@@ -162,7 +157,7 @@ only added when the pass gets there. Until then the cost of each path is off
 by an amount that depends on its last four pairs, and when the channel spreads
 its energy evenly over the taps this error is larger than the distance
 between paths. A pass then drops the transmitted sequence even without
-noise.
+noise (*Design review*, row 15).
 
 A forward pass therefore ranks a child on its cost over the samples whose
 symbols it has all decided, that is samples up to its position. Without noise
@@ -196,20 +191,8 @@ The deferred cost is a sum of table entries, so the recursion keeps to table
 adds, the sort and the clamp. The four entries of each ``d`` are built per step
 from the tails, like the step's own increments from ``z``, and the pair entries
 are built per burst from the tail correlations and indexed by two pair codes,
-like the interference tables.
-
-The RTL of the freeze ranks every pass on the Ungerboeck metric alone, and so
-does the reference model by default. The test vectors in ``tests/cases`` are
-written from that default, so the bench keeps comparing the RTL with the
-design it has. The model has forward ranking as its ``forward_ranking``
-option, and the model check ``model_forward_ranking`` runs the acceptance of
-section "Detection quality" on it at every run. The design's ranking fails
-the first rule of that section (``model_equal_taps`` and
-``model_noise_free``, both on the pending list) and meets the second, and the
-forward ranking meets both. The matched filter and the search take the
-change as an RTL change after the freeze (section "RTL freeze"), with row 15
-as its reason, and the vectors are then written again with the option as
-the model's default.
+like the interference tables. Section "Search engine" below shows how the RTL
+forms them.
 
 Selection and normalisation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -296,13 +279,14 @@ Memories
      - sample ingest
      - matched filter
    * - ``u_mf_ram0``, ``u_mf_ram1``
-     - fakeram_256x64
-     - ``z_1[n]`` in bits 31:16 and ``z_0[n]`` in 15:0 of word ``n``
+     - fakeram_256x128
+     - the tails ``t_u^d[n-d]`` for ``d = 0 .. 3`` in word ``n``, and ``z`` of
+       two symbols in each of words 148 to 221
      - matched filter
      - search
    * - ``u_tap_ram``
      - fakeram7_64x256
-     - four slots of 16 words: beats in words 0 to 9, burst data in 10 to 12
+     - four slots of 16 words: beats in words 0 to 9, burst data in 10 to 13
      - tap ingest, matched filter
      - matched filter, search
    * - ``u_pstack_ram0..2``
@@ -320,8 +304,36 @@ plain writes and unknown read data after an idle or write cycle.
 
 A tap slot holds the record's beats as received (missing beats written as
 zero) in words 0 to 9. The matched filter writes word 10 with the tag, the
-training bits and the sampled ``SHIFT`` and ``CLIP``, and words 11 and 12 with
-the 17 correlations. The search reads words 10 to 12 once per burst.
+training bits and the sampled ``SHIFT`` and ``CLIP``, and words 11 to 13 with
+the 17 correlations and the 28 tail correlations. The search reads words 10 to
+13 once per burst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - content
+   * - 11
+     - ``64*b + 16*i``
+     - block ``b`` = ``r00``, ``r01``, ``r10``, ``r11`` at lag ``i + 1``
+   * - 12
+     - ``64*b + 16*i``, ``i`` = 0, 1
+     - block ``b`` of the tail set ``(d, l)`` = (0, 2) and (0, 3)
+   * - 12
+     - 47:32, 63:48, 111:96, 127:112, 175:160
+     - ``r01[0]``, then ``q_01^d[0]`` for ``d`` = 0 to 3
+   * - 13
+     - ``64*b + 16*i``
+     - block ``b`` of the tail set ``(d, l)`` = (2, 1), (1, 1), (0, 1), (1, 2)
+
+A matched-filter buffer word ``n`` (0 to 147) holds ``t_u^d[n-d]`` in bits
+``64*u + 16*d``, so the one word gives a forward step the tails of all four
+pairs of a state. Word ``148 + i`` holds ``z_0`` and ``z_1`` of symbol ``2i``
+in bits 31:0 and of symbol ``2i + 1`` in bits 63:32. The tails of a buffer
+take 18,944 bits, more than a fakeram_256x64 holds, so both buffers moved to
+fakeram_256x128 with the forward ranking. The eight macros now take
+9,983 um2, against 8,578 um2 with four fakeram_256x64.
 
 A path-stack word holds, for each survivor slot ``j``, the parent slot
 (``ceil(log2 M)`` bits), the pair code (2 bits) and the stored metric (16
@@ -333,6 +345,34 @@ The soft unit traces all four passes of the previous burst in one sweep from
 its last word back, reading in the three cycles in four that the search
 leaves free, so it reads every word well before the next burst overwrites
 it. An assertion in the RTL checks that on every word.
+
+Matched filter
+~~~~~~~~~~~~~~
+
+The matched filter has four MACs, one per user ``u`` and antenna ``a``. Each
+forms ``re(a, b)`` of a tap and a sample, or of a tap and a partner tap for the
+correlations, and sums in carry-save form. A group of products gives one
+result per user. The correlation groups come first: ``v`` = 0 at lags 1 to 4,
+``v`` = 1 at lags 1 to 4, then lag 0 for ``r01[0]``, 25 cycles in all. One
+group per symbol follows, 740 cycles.
+
+A group runs its taps downward, from tap ``4 - l`` at lag ``l`` (tap 4 at lag
+0 and for symbols) to tap 0. After tap ``k`` the running sum covers taps ``k``
+and up, which for ``k`` of 1 or more is the tail with ``d = k - 1``. Each
+user's two antenna sums are added every cycle and scaled on a scaler of the
+user's own, so every partial sum is scaled on its own, as section "Matched
+filter" of the arithmetic requires. A symbol gives ``t^3``, ``t^2``, ``t^1``,
+``t^0`` and then ``z``. ``SATURATIONS`` takes both scalers' flags in the same
+cycle, except user 1's at lag 0 (``r11[0]`` and its tails), which nothing uses.
+
+The lag correlations, the tail correlations of lags 1 to 3 and those of
+``r01[0]`` collect in shift registers per user and go to words 11 to 13 of the
+tap slot after the last correlation, behind word 10. A symbol's tails go to
+its buffer word when ``t^0`` arrives. The older tails of that word were scaled
+one to three symbols earlier and wait in delay lines of two, three and four
+entries (288 flip-flops). The extra entry takes the new symbol's tail, which
+arrives before the write. ``z`` of an even symbol waits for the odd one, and the
+two go to one word.
 
 Search engine
 ~~~~~~~~~~~~~
@@ -347,8 +387,10 @@ parents at once, and the first synthesis showed what that costs: the search
 alone took 112,000 cells at M = 16 (run 001). The engine therefore works on
 ``M/4`` parents a cycle over the four cycles of a step:
 
-1. Expansion forms the interference sums, increments and clamped children
-   of the cycle's parents, and sorts each parent's four children.
+1. As a group is read from the survivor bank, its parents' table entries are
+   looked up and summed in carry-save form. In the next cycle expansion forms
+   the increments and clamped children of the group's parents, and sorts each
+   parent's four children.
 2. A group network merges the cycle's ``M/4`` sorted lists of four into one
    sorted list of ``M`` children.
 3. One shared merge unit takes the best ``M`` of lists 0 and 1, then of 2 and
@@ -367,12 +409,68 @@ own valid. There are no multicycle paths. Selection is the list merge of
 parent's children are sorted first and the sorted lists are merged to the
 best ``M``.
 
+A forward step ranks a child on ``parent + clamp(inc + psi_parent - psi)``
+(section "Forward ranking"). The engine does not store ``psi_parent``. A
+survivor's deferred cost is a function of its state and of the tables of the
+step that selected it, so the next step forms it again from the same tables.
+The child's ``psi`` splits into the terms on its new pair and the terms on the
+three pairs it takes from its parent. The first are shaped like the step's own
+increment and go into the step's tables. The new pair's single term goes into
+the increment constant, which takes ``z - t^0`` and ``r01[0] - q_01^0[0]``, and
+its pairs with the older pairs go into the interference entries of lags 1 to 3,
+which take ``r - q^0``. The rest, with ``psi_parent``, is the same for all four
+children, so each parent gets one change of deferred cost ``W``. It is the sum
+of 13 entries that the parent's state selects:
+
+* Four singles, one for each pair of the state, come from 4-entry tables that
+  the step builds from its symbol words ``n`` and ``n - 1``. Each takes the
+  tails of the pair's position less those the children keep, ``t^k - t^(k+1)``
+  and ``q_01^k[0] - q_01^(k+1)[0]`` for the pair ``k`` places back, with
+  ``t^4`` and ``q^4`` taken as 0.
+* Six pairs of the parent's deferred cost and three of the children's are
+  each an entry of a tail correlation set that two pair codes select, as in
+  the interference tables.
+
+On a pass's last step the children keep nothing, so the singles take the
+tails whole, the children's three pairs drop out and the new pair's terms stay
+out of the tables. On a pass's first step every position before it is known,
+so the masks clear ``W``. Backward steps have no ``W``.
+
+The lookups fill the cycle in which the group is read, which held only the
+bank's 4:1 select before. There each family's four interference entries are
+summed to two vectors and ``W`` to three. Expansion then adds the increment
+constant, ``W`` and the signed interference sum, six vectors, in three levels
+of 3:2 compressors before the carry-propagate add. Increments take 23 bits
+before the clamp, since ``W`` alone reaches about 2 million. In a synthesis
+of the search with the flow's mapping, timed at SS without wires, the lookup
+stage ends with 243 ps of slack and expansion with 298 ps, against 170 ps for
+the expansion stage that held the lookups before. The worst path is still
+``final_merge`` to ``merge_keys``, at 147 ps before and after.
+
+A forward step reads its symbol words ``n`` and ``n - 1`` and then its ``z``
+word in the first three cycles of the window before its issue, and a backward
+step reads ``z`` alone. Each read is used in the cycle after it, and the first
+is asked for in the last cycle of the window before, with the address of the
+step after the one then waiting. The next step is decoded into registers once
+a window, and its single tables, interference entries, pair masks and ``z``
+go into the issue bank at the strobe, so no table build starts at the buffer's
+read data or at the step counter. The step's first cycle forms the increment
+constants from ``z``. The six tail correlation sets, the four tails of
+``r01[0]`` and the lag correlations are loaded from words 10 to 13 of the tap
+slot at the start of a burst. The search then enters RUN at a step's first
+cycle, and a burst takes 1,000 cycles in the bench, against 996 before.
+
 ``M`` is a parameter of ``jmd_pkg``. The plan was 16, and 12 to 20 are
 accepted. The search maps to 41,735 cells at M = 16 and 33,730 at M = 12, and
 M = 12 brings the block nearest its size target (section Size), so M = 12.
 The search's RTL takes M from 5 to 16; values from 17 to 20 would need its
 group network widened, which has not been done. The path-stack word is then
 12 x 22 + 28 = 292 bits, in three macros.
+
+The forward ranking adds about 17,500 cells and 1,580 flip-flops to the search
+and 4,100 cells and 970 flip-flops to the matched filter. The synthesis of the
+block grows from 70,844 to 91,572 cells, from 11,954 to 14,511 flip-flops and
+from 8,294 to 10,676 um2 of cells.
 
 Soft unit
 ~~~~~~~~~
@@ -392,21 +490,24 @@ sweep ends, about 330 cycles after the hand-over.
 Size
 ----
 
-We expect the block to place 82,000 instances at M = 12, give or take 4,000,
-counted without taps, end caps and fill and with the eight macros. We build the
-figure up from a synthesis by unit and from what the physical flow added in
-run 006 and in run 007's ECO stage, which placed 82,008.
+We estimate that the block places about 110,000 instances at M = 12, give or
+take 5,500, counted without taps, end caps and fill and with the eight
+macros. It is an estimate, not a count. The forward-ranking RTL has been
+through synthesis and a trial placement (run 010, RTL ``9946068``) so far,
+so the figure is built from its synthesis by unit, the count after that
+placement, and what the later stages added to the frozen RTL in run 006 and
+in run 007's ECO stage, scaled to the new design.
 
-For the units, run 006's RTL and synthesis script were run with every unit of
-the top level kept as a module of its own, everything below it flattened into
-it, and the same cell mapping. That netlist has 73,214 cells against the
-70,836 of the flat synthesis. The flops (11,954) and clock gates (157) are the
-same in both, and each unit's flops match the flat netlist's registers by
-name. The 2,378 extra cells are logic that the flat netlist shares or removes
-across the unit boundaries. Most of them are buffers (1,120) and inverters
-(614) that ABC puts on each unit's own ports and fan-out. What the flow adds
-is counted by instance name in the stage databases of runs 006 and 007, and
-agrees with the counts that the repair steps log.
+For the units, the RTL and synthesis script were run with every unit of the
+top level kept as a module of its own, everything below it flattened into
+it, and the same cell mapping. That netlist has 94,105 cells against the
+91,564 of the flat synthesis, both without the macros (91,572 with them, as
+section "Search engine" counts). The flops (14,511) and clock gates (163)
+are the same in both. The 2,541 extra cells are logic that the flat netlist
+shares or removes across the unit boundaries. At the freeze there were
+2,378, mostly buffers and inverters that ABC puts on each unit's own ports
+and fan-out. The units that the forward ranking left alone map to the same
+cells as at the freeze.
 
 .. list-table::
    :header-rows: 1
@@ -415,132 +516,164 @@ agrees with the counts that the repair steps log.
      - flops
      - logic cells
      - instances
+     - instances at the freeze (run 006)
    * - sample ingest ``u_smp_in``
      - 126
      - 819
+     - 945
      - 945
    * - tap ingest ``u_tap_in``
      - 133
      - 1,072
      - 1,205
+     - 1,205
    * - matched filter ``u_mf``
-     - 1,913
-     - 12,175
+     - 2,887
+     - 15,169
+     - 18,056
      - 14,088
    * - search ``u_search``
-     - 5,368
-     - 33,883
+     - 6,951
+     - 49,217
+     - 56,168
      - 39,251
    * - soft unit ``u_soft``
      - 4,039
      - 11,459
      - 15,498
+     - 15,498
    * - output slice ``u_axis_out``
      - 85
      - 232
+     - 317
      - 317
    * - counters ``u_counters``
      - 227
      - 946
      - 1,173
+     - 1,173
    * - register file ``u_csr``
      - 59
      - 502
+     - 561
      - 561
    * - reset synchronisers ``u_core_rst_sync``, ``u_axi_rst_sync``
      - 4
      - 6
      - 10
-   * - clock gates (15 in the matched filter, 18 in the search, 124 in the
+     - 10
+   * - clock gates (17 in the matched filter, 22 in the search, 124 in the
        soft unit)
      -
-     - 157
+     - 163
+     - 163
      - 157
    * - top level (port buffers and a tie)
      -
      - 9
      - 9
+     - 9
    * - synthesis by unit
-     - 11,954
-     - 61,260
+     - 14,511
+     - 79,594
+     - 94,105
      - 73,214
-   * - flat synthesis (run 006)
-     - 11,954
-     - 58,882
+   * - flat synthesis
+     - 14,511
+     - 77,053
+     - 91,564
      - 70,836
+
+What the flow added at the freeze is counted by instance name in the stage
+databases of runs 006 and 007, and agrees with the counts that the repair
+steps log. For the new RTL we take the placement stage's additions from run
+010 as counted. The later additions are scaled from the freeze. The clock
+tree's cells, the delay buffers and the hold buffers go with the flops
+(x 1.214), since most hold buffers drive a flop's scan input. The repairs
+after placement go with the synthesis cells (x 1.293).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - frozen RTL, runs 006 and 007
+     - forward ranking
+   * - flat synthesis
+     - 70,836
+     - 91,564
    * - synthesis buffer chains, removed before placement
-     -
-     -
      - -3,614
+     -
    * - buffers of the placer's timing-driven repair
-     -
-     -
      - +6,782
+     -
    * - high-fanout buffer trees
-     -
-     -
      - +802
+     -
    * - tie cells, one per constant pin
-     -
-     -
      - +286
+     -
    * - port buffers (168 input, 16 output) and scan-in buffers (8)
-     -
-     -
      - +192
-   * - electrical and setup repair (placement 66, clock tree 256, global
-       route 36, ECO 16)
      -
+   * - electrical and setup repair at placement
+     - +66
      -
-     - +374
+   * - placement stage in all
+     - +4,512
+     - +10,011 (run 010)
+   * - after placement
+     - 75,348 (run 007)
+     - 101,575 (run 010)
+   * - electrical and setup repair (clock tree 256, global route 36, ECO 16
+       at the freeze)
+     - +308
+     - +398 (scaled)
    * - clock gate clones
-     -
-     -
      - +1,008
+     - +1,224 (scaled)
    * - enable buffer trees to the clones
-     -
-     -
      - +183
+     - +222 (scaled)
    * - clock tree buffers (743) and dummy loads (435)
-     -
-     -
      - +1,178
+     - +1,430 (scaled)
    * - delay buffers (303 for ungated registers, 10 at the ``axi_clk`` root,
        8 for the SRAM clocks)
-     -
-     -
      - +321
+     - +390 (scaled)
    * - hold buffers (clock tree 3,526, global route 90, ECO 36)
-     -
-     -
      - +3,652
+     - +4,433 (scaled)
    * - macros
-     -
-     -
      - +8
-   * - placed (run 007)
-     -
-     -
-     - 82,008
+     - +8
+   * - placed
+     - 82,008 (run 007)
+     - about 109,680, estimated
    * - estimate at M = 12
-     -
-     -
      - 82,000 ± 4,000
+     - 110,000 ± 5,500
 
-The count stood at 75,348 standard cells after placement, 81,820 after the
-clock tree stage, 81,946 after global route and 82,000 after the ECO stage.
-The spread covers what moves from run to run. Runs 004 and 005 placed 78,569
-and 78,947 from the same RTL, when synthesis still merged equal and constant
-registers (2,805 cells fewer). A mapping that shares less across the units
-adds up to the 2,378 cells above, and the clock tree stage's hold repair took
-3,882, 3,756 and 3,526 buffers in runs 004 to 006.
+Scaled the same way, the placement stage would have added about 5,800 cells
+to the new RTL, and run 010 added 10,011. We take the count, since the
+placer's repair is the largest and least predictable item. The earlier RTL
+state of the same run (``4ac43ed``, 204 cells fewer from synthesis) placed
+101,880. The spread is the same 5% as at the freeze. There it covered what
+moved from run to run:
+runs 004 and 005 placed 78,569 and 78,947 from the frozen RTL, when
+synthesis still merged equal and constant registers (2,805 cells fewer),
+and the clock tree stage's hold repair took 3,882, 3,756 and 3,526 buffers
+in runs 004 to 006. The new RTL has one trial placement and none of the
+later stages, so its figure is to be replaced by the count of its full
+rebuild (section "RTL freeze").
 
 The earlier figure of about 50,000, which run 001 already measured against,
-is low on both counts. The design's own logic is 70,836 cells at M = 12, of
-which the search takes 39,251 even with its datapath shared over the four
-cycles of a step. The flow then adds 11,164 cells that a count of logic leaves
-out, the hold buffers first, and 3,019 of run 007's 3,652 hold buffers drive a
-flop's scan input.
+is low on both counts. The design's own logic is 91,564 cells at M = 12, of
+which the search takes 56,168 even with its datapath shared over the four
+cycles of a step. The flow then adds cells that a count of logic leaves out,
+the placer's repair and the hold buffers first. At the freeze that was 11,164
+cells, and 3,019 of run 007's 3,652 hold buffers drove a flop's scan input.
 
 
 Floorplan
@@ -581,6 +714,13 @@ macros 8,578 um2, which gives a core of 233.28 x 146.88 um and a die of
    * - south
      - register file near the AXI4-Lite pins
      -
+
+The table is the floorplan of runs 004 to 007. With the forward ranking the
+matched-filter buffers are fakeram_256x128, 16.72 x 84 um, and the two no
+longer fit stacked on ``u_tap_ram`` (46.8 um) in the 146.88 um core, so the
+floorplan has to place them anew. Held to the same die, the starting
+utilisation rises from 51.8% to about 63%, since the synthesis has 2,383 um2
+more cells and the macros take 1,404 um2 more.
 
 fakeram pins all lie on the macro's west edge on M4, so each macro faces its
 logic. Gaps under 14 um between a macro and an edge or another macro are
@@ -682,10 +822,33 @@ the freeze needs a failing test or a design review finding as its reason,
 is listed below with that reason, and is rebuilt through the whole flow
 from synthesis; it is not an ECO. A change that the chip asks for as an ECO
 on the frozen database goes in as a script on that database instead, with
-any RTL patch in ``eco/`` and its own sign-off configuration. Coverage runs in CI from this point (100% of lines and branches).
-At the freeze the 52% starting utilisation gives a die of 237.60 x
-151.20 um, 35,925 um2, with a core of 34,264 um2 (run 006); routed and
-filled, cells and macros cover 55.9% of the core.
+any RTL patch in ``eco/`` and its own sign-off configuration. Coverage runs
+in CI from this point (100% of lines and branches). At the freeze the 52%
+starting utilisation gives a die of 237.60 x 151.20 um, 35,925 um2, with a
+core of 34,264 um2 (run 006). Routed and filled, cells and macros cover
+55.9% of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change after the freeze
+     - units
+     - reason
+   * - forward ranking (section "Forward ranking")
+     - matched filter, search, and the matched-filter buffers, which become
+       fakeram_256x128
+     - ``model_equal_taps`` and ``model_noise_free`` fail on the frozen RTL's
+       ranking (211 of 232 soft bits right in the equal-taps burst, 2 of
+       27,840 wrong in the noise-free set), the miss of *Design review*
+       row 15
+
+The forward ranking is rebuilt through the whole flow from synthesis, with
+a new floorplan for the larger buffers (section "Floorplan"). It passes the
+bench bit-exact against the model's vectors (16 of 16, 1,000 cycles a
+burst) and coverage (100% of 1,281 lines and 546 branches). Synthesis and a
+trial placement (run 010) are the stages it has been through so far, and
+section "Size" gives the estimate that follows from them. The figures of
+earlier runs in this plan are those of the frozen RTL.
 
 
 Flow library

@@ -12,10 +12,10 @@ import jmd_model as model
 import mlse
 
 RANKINGS = {
-    "ungerboeck": "Ungerboeck step cost on every pass (the RTL, the model's default)",
+    "ungerboeck": "Ungerboeck step cost on every pass (the RTL before forward ranking)",
     "lookahead": "(a) step cost plus the cross terms with sign(z) for the next four pairs",
     "deferred_all": "(b) cost over decided samples on every pass",
-    "deferred_forward": "(c) cost over decided samples on forward passes (the model's forward ranking)",
+    "deferred_forward": "(c) cost over decided samples on forward passes (the model and the RTL)",
 }
 
 # SNR, bursts of the former bit error rate check, drawn in this order from one seed
@@ -147,7 +147,7 @@ def run_pass(spec, mf, known, m, ranking, extra):
 def detect(burst, ranking, m, registers=model.Registers()):
     samples, taps = burst.words(0)
     tap_i, tap_q, training = model.unpack_taps(taps)
-    mf = model.matched_filter(model.unpack_samples(samples), (tap_i, tap_q), registers.gain, forward_ranking=True)
+    mf = model.matched_filter(model.unpack_samples(samples), (tap_i, tap_q), registers.gain)
     known = model.known_symbols(training)
     extra = None
     if ranking == "deferred_all":
@@ -214,11 +214,10 @@ def main():
     arguments = parser.parse_args()
     rankings = arguments.rankings.split(",")
 
-    # the model's two rankings must come out of this script's pass unchanged
+    # the model's own ranking must come out of this script's pass unchanged
     burst = checks.equal_taps_burst()
     samples, taps = burst.words(0)
-    assert np.array_equal(detect(burst, "ungerboeck", 12), model.detect(samples, taps, m=12).soft)
-    assert np.array_equal(detect(burst, "deferred_forward", 12), model.detect(samples, taps, m=12, forward_ranking=True).soft)
+    assert np.array_equal(detect(burst, "deferred_forward", 12), model.detect(samples, taps, m=12).soft)
 
     bits = checks.BER_BURSTS * 2 * len(POSITIONS)
     with multiprocessing.Pool(arguments.jobs) as pool:
