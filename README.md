@@ -10,52 +10,65 @@ clock, a 425 MHz AXI4-Lite register port and eight fakeram macros, and it is
 the first block of the program on ASAP7, so its flow is the one that later
 blocks start from.
 
-![Routed block: macros and cells](runs/img/007-final-cells.png)
+![Routed block: macros and cells](runs/img/008-final-cells.png)
 
-The finished block of run 007 without its power grid, signal wires and
+The finished block of run 008 without its power grid, signal wires and
 fill: 237.6 x 151.2 um, the three path-stack macros east of centre and the
-sample, matched-filter and tap RAMs in the west.
+sample, matched-filter and tap RAMs in the west. It is the RTL of the freeze.
 
-The block is **not signed off**. Run 006 rebuilt every stage from a clean
-checkout with `make signoff` in one go, to a routed, filled and streamed
-block with its views, and ran the sign-off command and the project's own
-checks on it. Run 007 ran the ECO stage again on run 006's detailed route,
-with the fixes that run 006's sign-off asked for, and everything after it.
-The sign-off command's verdict is SIGNOFF OPEN on one item: setup in mode
-`func` at SS misses by 53.3 ps on 24 endpoints, 21 of them behind the input
-port `m_axis_llr_tready`, where the ECO stage's hold repair put a delay cell
-on a 30 um net. Hold, slew, the gate-level simulation, equivalence, the RTL
-comparison, IR drop, DRC and LVS pass. Every miss stands in
-`signoff/pending` with its figure and cause.
+The block is **not signed off**, and it is not released.
+
+* Run 008 rebuilt the RTL of the freeze with `make signoff` from a clean
+  checkout (the flow of commit `c8099b2`) and ran the sign-off command and the
+  project's own checks on it. The verdict is SIGNOFF FAIL, with 25 checks
+  passing. Setup at SS in mode `func` misses by 43.6 ps on 139 endpoints of
+  the search recursion, and two pins are 6 ps over the slew limit. Both are
+  listed in `signoff/pending`. Hold, the gate-level simulation, equivalence,
+  the RTL comparison, IR drop, DRC and LVS pass, and the 62 own checks pass
+  with their listed misses.
+* After run 008 the RTL changed once, with a failing model check and design
+  review row 15 as its reason. The search now ranks forward passes on the
+  cost of the samples they have decided (forward ranking), so clean bursts
+  with equal taps decode without error. That RTL passes the bench, coverage
+  and the mutant bars, and it has been placed once (run 010). It has 29% more
+  cells, and in the outline of the freeze it starts at 63.4% utilisation
+  against the specification's 52%, which is listed in `signoff/pending`.
+* The flow's estimates were fixed at their cause after run 008, and the tree
+  stage now moves late launchers such as `final_merge` onto their leaf. Run
+  011 took these to detailed route on the RTL of the freeze; no full run of
+  the current RTL and flow exists yet.
 
 ## Targets
 
-Figures are from run 007 (`runs/007-eco-ports.rst`; the flow of commit
-`e547e14`, stages up to detailed route from run 006, `runs/006-clean-rebuild.rst`)
-unless the row says otherwise. Sign-off figures are from
-`signoff run signoff/jmd.toml` on run 007's finished database;
-`runs/signoff.csv` holds that run's recorded figures.
+Physical and sign-off figures are from run 008 (`runs/008-rebuild-flow-fixes.rst`,
+the RTL of the freeze and the flow of commit `c8099b2`), whose recorded
+figures are in `runs/signoff.csv`. Function figures are for the current RTL,
+from the sign-off command's bench, coverage and mutant checks on commit
+`cc8fdea`.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, mode `func`, SS | 1.176 ns met | WNS -53.3 ps, 24 endpoints, TNS -0.77 ns (sign-off, extracted); met at TT (+76.4 ps) and FF | run 007 |
-| hold, every mode and corner | met | met: +5.0 ps at FF, both modes | run 007 |
-| scan shift, mode `shift` | 10 ns met | met: setup +3.15 ns at SS, hold as above | run 007 |
-| throughput | at most 1,021 cycles a burst | 996 cycles (`bench_cycles_per_burst`) | sign-off bench, run 007 |
-| function | bench bit-exact against the model | bench passes (16 of 16 items), gate-level simulation of the finished netlist 24 of 24; coverage 100% of lines and branches | sign-off, run 007 |
-| mutants | 26 of 30 and 14 of 20 caught | 26 of 30 (86.7%) and 16 of 20 (80%); the bars are 85% and 70% | sign-off, run 007 |
-| size | 110,000 ± 5,500 placed instances at M = 12, estimated for the forward-ranking RTL (JMD plan, section Size) | 82,008 placed instances without taps and fill (70,836 cells from synthesis) | `scripts/placement_figures.tcl`, run 007 |
-| SLVT share | at most 35% of instances | 11.6% | `scripts/placement_figures.tcl`, run 007 |
-| static IR | within 2% per rail | 0.88% (6.2 mV) at 70.1 mW, fed at the bump-pad points of the current grid | sign-off, run 007 (second run) |
-| utilisation and outline | 52% at the floorplan, about 1.6:1 | 51.8%, 237.60 x 151.20 um die (1.57:1, 35,925 um2); 55.9% after routing | check_floorplan, `scripts/placement_figures.tcl`, run 007 |
-| scan chains | 8, one clock each | 8 chains of 1,698 to 1,699 flops on `core_clk` and 59 on `axi_clk`; shift simulation passes | `scripts/scan_shift.py`, run 007 |
-| reset | no control output unknown after reset | met: all 21 control output bits known at every edge after the release | `scripts/reset_sim.py`, run 007 |
-| skew at port registers | within 30 ps of the mean | `core_clk` 1 of 230 beyond, -30.3 ps at `u_tap_in.ev_length_error`; `axi_clk` within 1.4 ps; sign-off's port skew item passes (port skew 31.4 ps) | `scripts/port_clock_skew.tcl`, runs 006 and 007 |
-| clock pin slew | at most 60 ps at TT | met: 44.0 ps | sign-off, run 007 |
-| M2 to M7 RC fit | within 5% of extraction | M2 to M6 within 3.7%; M7 capacitance -6.6% | `scripts/rc_fit.py`, run 007 |
-| global-route capacitance | within 10% for 90% of nets over 20 um | not met: 53.5% of 6,636 nets within 10% | `scripts/groute_cap.py`, run 007 |
-| stage margins | 0 to 30 ps pessimistic | placement met (+22.9 ps); clock tree 26.7 ps and global route 15.6 ps optimistic | `scripts/stage_margins.py`, run 007 |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; slack is open, on setup at SS in mode `func`, the one miss, listed in `signoff/pending` | run 007 (second run) |
+| core clock, mode `func`, SS | 1.176 ns met | WNS -43.6 ps, 139 endpoints, TNS -2.01 ns (sign-off, extracted); met at TT (+96.5 ps) and FF (+160.9 ps) | run 008 |
+| hold, every mode and corner | met | met: +2.9 ps at FF, both modes | run 008 |
+| scan shift, mode `shift` | 10 ns met | met: setup +3.06 ns at SS | run 008 |
+| slew | at most 320 ps at SS | 2 pins over, 326.1 ps worst | run 008 |
+| throughput | at most 1,021 cycles a burst | 1,000 cycles (`bench_cycles_per_burst`) | sign-off bench, `cc8fdea` |
+| function | bench bit-exact against the model; clean bursts decode without error | bench 16 of 16 items; coverage 100% of lines and branches; every model check passes, equal taps 232 of 232 | sign-off bench and coverage, `model/check_model.py`, `cc8fdea` |
+| mutants | 85% and 70% caught | 27 of 30 (90%) and 18 of 20 (90%); the survivors are explained in `doc/mutants.rst` | sign-off, `cc8fdea` |
+| size | 110,000 ± 5,500 placed instances at M = 12, estimated for the forward-ranking RTL (JMD plan, section Size) | 101,575 placed cells after placement (run 010); 82,062 placed instances finished on the RTL of the freeze (run 008) | `scripts/placement_figures.tcl`, runs 008 and 010 |
+| SLVT share | at most 35% of instances | 11.5% | `scripts/placement_figures.tcl`, run 008 |
+| static IR | within 2% per rail | 0.88% (6.2 mV) at 70.1 mW, fed at the bump-pad points of the grid | sign-off, run 008 |
+| utilisation and outline | 52% at the floorplan, about 1.6:1, die at most 35,926 um2 | die 237.60 x 151.20 um (1.57:1, 35,925 um2); 51.8% at the floorplan with the RTL of the freeze (run 008), 63.4% with the forward ranking (run 010, not met) | `flow/check_floorplan.tcl`, runs 008 and 010 |
+| scan chains | 8, one clock each | 8 chains of 1,698 to 1,699 flops on `core_clk` and 59 on `axi_clk`; shift simulation passes | `scripts/scan_shift.py`, run 008 |
+| reset | no control output unknown after reset | met: all 21 control output bits known at every edge after the release | `scripts/reset_sim.py`, run 008 |
+| clocks | sign-off's clock checks | met: skew 106.9 ps, port skew 37.3 ps, clock pin slew 43.8 ps, latency 340.9 ps | sign-off, run 008 |
+| M2 to M7 RC fit | within 5% of extraction | M2 to M6 within 1.0%; M7 capacitance +5.0% | `scripts/rc_fit.py`, run 008 |
+| global-route capacitance | within 10% for 90% of nets over 20 um | not met: 73.0% of 6,642 nets within 10% | `scripts/groute_cap.py`, run 008 |
+| stage margins | 0 to 30 ps pessimistic | global route met (+26.5 ps); placement +32.6 ps and clock tree -30.8 ps | `scripts/stage_margins.py`, run 008 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; slack open, electrical failed on the two slew pins (both now listed) | run 008 |
+
+The correlation between the flow's estimates and sign-off is in the
+correlation note (`doc/correlation.rst`).
 
 ## Using the repository
 
@@ -64,7 +77,7 @@ unless the row says otherwise. Sign-off figures are from
 | `make ci` | the test command: lock, design, bench, coverage and mutant checks, the flow through global placement, the early sign-off run, and the project's own model and floorplan checks |
 | `make` | the whole flow to `build/jmd/final.gds` and the hand-off views in `build/views/` (LEF, netlists, Liberty and SPEF for each corner, SDC for each mode) with their checks |
 | `make platform synth scan floorplan pdn place cts groute droute final gds` | the flow stage by stage; each stage saves a database in `build/jmd/` and reruns only when the content of its inputs changes |
-| `make eco` | the ECO stage on the routed database: repairs on its extraction, output port nets and buffers, then every net routed again along the kept global-route guides (routes clean; its hold repair still costs setup at one input port, see run 007) |
+| `make eco` | the ECO stage on the routed database: repairs timed on its extraction, with the nets that a repair changed estimated, hold repair checked for setup, then every net routed again along the kept global-route guides |
 | `make signoff` | everything from a clean checkout to GDS and views, then the sign-off run and the project's own checks; it takes about three hours |
 | `make ir-floorplan` | static IR at the floorplan with the bump model of the integration notes |
 | `python3 model/gen_cases.py` | writes the test vectors in `tests/cases/` |
@@ -75,7 +88,6 @@ The project's own checks, which `make signoff` runs through
 macros, layers, chains), `scripts/scan_shift.py` (shift through every chain
 in Icarus), `scripts/reset_sim.py` (four-state reset simulation),
 `scripts/placement_figures.tcl` (placed instances, utilisation, SLVT share),
-`scripts/port_clock_skew.tcl` (insertion and skew at the port registers),
 `scripts/rc_fit.py` (M2 to M7 RC against sign-off extraction),
 `scripts/groute_cap.py` (global-route against extracted capacitance),
 `scripts/stage_margins.py` (stage setup margins) and
@@ -85,7 +97,11 @@ configuration match the floorplan's grid; the script also writes them). A failur
 global-route capacitance error into its length, capacitance per um and
 fan-out terms, and `scripts/density_fit.py` fits the global-route stage's
 capacitance per um and gcell use (`flow/jmd/groute_density.tsv`) to a routed
-run's extraction.
+run's extraction. The tree stage writes the port registers' insertion and
+skew (`scripts/port_clock_skew.tcl`) and each clock gate's spread to its
+reports, and `scripts/stage_paths.tcl` and `stage_paths.py` read a stage's
+paths and split the change between two readings into clock, cell and wire
+delay.
 
 The RTL is frozen as of commit `78c5223`: the full pass asked for no RTL
 change (the two port and scan findings were fixed in the floorplan and the
