@@ -13,6 +13,12 @@ database up to the detailed route, and run 007's ECO stage finished it, so
 every figure here is from run 007. Where a cell reads *release run*, the
 figure will be taken from the release run and may move.
 
+Run 007 is the RTL of the freeze. The forward ranking added after it makes
+the two matched-filter RAMs fakeram_256x128, which sit side by side on the
+tap RAM, and moves the tap RAM east, so the free stretch of the south side
+and with it the south pins' positions change. Pin sides, order and layers
+stay as given here, and the positions will be taken from the release run.
+
 .. figure:: ../runs/img/007-final-cells.png
 
    The finished block of run 007 without its grid, signal wires and fill:
