@@ -172,6 +172,7 @@ of a 15 ps target in run 006), so the flow now fixes the estimates at their
 cause instead: the fitted signal wire, drivers held to 16 loads, and the
 constraints read again once the parasitics are in. With them, run 011's tree
 read -36.7 ps and global route -32.8 ps before its repair, where run 008
-read +2.2 ps and -88.0 ps. The margins are to be derived again from a full
+read +2.2 ps and -88.0 ps, and detailed route lost 25.5 ps against global
+route (+32.5 to +7.0 ps) where run 008 lost 75 ps. The margins are to be derived again from a full
 run with these estimates and confirmed by the run after it, so the stage
 margins stay open.

@@ -116,3 +116,12 @@ ideal clocks and estimated wire RC.
      - n/a
      - n/a
      - n/a
+   * - :doc:`011 <011-estimates>`
+     - ``cefca74``
+     - fitted estimates, synthesis to detailed route (no ECO stage)
+     - +7.0 (extracted, OpenROAD)
+     - 0
+     - -7.4
+     - 0
+     - 0 (router)
+     - 89,208 instances, 53.8% after placement

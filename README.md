@@ -35,8 +35,9 @@ The block is **not signed off**, and it is not released.
   against the specification's 52%, which is listed in `signoff/pending`.
 * The flow's estimates were fixed at their cause after run 008, and the tree
   stage now moves late launchers such as `final_merge` onto their leaf. Run
-  011 took these to detailed route on the RTL of the freeze; no full run of
-  the current RTL and flow exists yet.
+  011 took the estimate fixes to detailed route on the RTL of the freeze,
+  where setup read +7.0 ps before any ECO repair (run 008: -85.0 ps). No
+  full run of the current RTL and flow exists yet.
 
 ## Targets
 
