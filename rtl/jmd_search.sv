@@ -82,6 +82,7 @@ module jmd_search
   logic [2:0]   request_count;
   logic         capture_pending;
   logic [1:0]   capture_word;
+  logic         tap_word_pending;
   logic         loaded;
   logic         start;
   logic         finish_done;
@@ -91,7 +92,7 @@ module jmd_search
   assign issue_load = strobe && burst_state == RUN;
 
   assign start = burst_state == IDLE && mfq_valid && handoff_ready && !handoff_valid && !finish_done;
-  assign loaded = request_count == 3'd4 && !capture_pending;
+  assign loaded = request_count == 3'd4 && !capture_pending && !tap_word_pending;
 
   // Word 11 lands no sooner than the end of the previous burst's last issue
   // window. A step takes the correlations into its issue bank and its first
@@ -162,6 +163,33 @@ module jmd_search
     end
   end
 
+  // Tap words are registered as they are read, and the burst tables build
+  // from the register in the next cycle: the tap RAM's clock to output leaves
+  // too little of the cycle for the butterflies behind it.
+  logic         tap_word_clk;
+  logic [1:0]   tap_word_index;
+  logic [255:0] tap_word;
+
+  jmd_clk_gate u_tap_word_gate (
+    .clk        (clk),
+    .enable     (capture_pending),
+    .test_enable(test_mode),
+    .gated_clk  (tap_word_clk)
+  );
+
+  always_ff @(posedge tap_word_clk) begin
+    tap_word <= tap_rdata;
+    tap_word_index <= capture_word;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tap_word_pending <= 1'b0;
+    end else begin
+      tap_word_pending <= capture_pending;
+    end
+  end
+
   // burst word: tag, training, soft-bit scaling
   logic             burst_clk;
   logic [7:0]       burst_tag;
@@ -171,18 +199,18 @@ module jmd_search
 
   jmd_clk_gate u_burst_gate (
     .clk        (clk),
-    .enable     (capture_pending && capture_word == 2'd0),
+    .enable     (tap_word_pending && tap_word_index == 2'd0),
     .test_enable(test_mode),
     .gated_clk  (burst_clk)
   );
 
   always_ff @(posedge burst_clk) begin
-    burst_tag <= tap_rdata[7:0];
+    burst_tag <= tap_word[7:0];
     for (int i = 0; i < 26; i++) begin
-      training[i] <= {tap_rdata[34+i], tap_rdata[8+i]};
+      training[i] <= {tap_word[34+i], tap_word[8+i]};
     end
-    burst_shift <= tap_rdata[63:60];
-    burst_clip <= tap_rdata[70:64];
+    burst_shift <= tap_word[63:60];
+    burst_clip <= tap_word[70:64];
   end
 
   // Correlations by lag, captured as the first level of the butterfly below:
@@ -198,7 +226,7 @@ module jmd_search
   logic                  table_load;
   logic [3:0][3:0][16:0] partial;
 
-  assign table_load = capture_pending && capture_word != 2'd0;
+  assign table_load = tap_word_pending && tap_word_index != 2'd0;
 
   for (genvar l = 0; l < 4; l++) begin : g_partial
     logic signed [15:0] r00;
@@ -206,10 +234,10 @@ module jmd_search
     logic signed [15:0] r10;
     logic signed [15:0] r11;
 
-    assign r00 = tap_rdata[16*l +: 16];
-    assign r01 = tap_rdata[64 + 16*l +: 16];
-    assign r10 = tap_rdata[128 + 16*l +: 16];
-    assign r11 = tap_rdata[192 + 16*l +: 16];
+    assign r00 = tap_word[16*l +: 16];
+    assign r01 = tap_word[64 + 16*l +: 16];
+    assign r10 = tap_word[128 + 16*l +: 16];
+    assign r11 = tap_word[192 + 16*l +: 16];
 
     assign partial[l][0] = 17'(r00) + 17'(r11);
     assign partial[l][1] = 17'(r01) + 17'(r10);
@@ -219,21 +247,21 @@ module jmd_search
 
   jmd_clk_gate u_table_gate (
     .clk        (clk),
-    .enable     (capture_pending && capture_word == 2'd1),
+    .enable     (tap_word_pending && tap_word_index == 2'd1),
     .test_enable(test_mode),
     .gated_clk  (table_clk)
   );
 
   jmd_clk_gate u_cross_gate (
     .clk        (clk),
-    .enable     (capture_pending && capture_word == 2'd2),
+    .enable     (tap_word_pending && tap_word_index == 2'd2),
     .test_enable(test_mode),
     .gated_clk  (cross_clk)
   );
 
   jmd_clk_gate u_tail_gate (
     .clk        (clk),
-    .enable     (capture_pending && capture_word == 2'd3),
+    .enable     (tap_word_pending && tap_word_index == 2'd3),
     .test_enable(test_mode),
     .gated_clk  (tail_clk)
   );
@@ -271,8 +299,8 @@ module jmd_search
   logic [3:0][1:0][1:0][17:0] tail_set_low;
 
   always_ff @(posedge cross_clk) begin
-    table_cross <= tap_rdata[47:32];
-    tail_cross <= {tap_rdata[175:160], tap_rdata[127:112], tap_rdata[111:96], tap_rdata[63:48]};
+    table_cross <= tap_word[47:32];
+    tail_cross <= {tap_word[175:160], tap_word[127:112], tap_word[111:96], tap_word[63:48]};
     tail_set_high[4] <= butterfly(partial[0]);
     tail_set_high[5] <= butterfly(partial[1]);
   end
