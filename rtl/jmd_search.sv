@@ -82,6 +82,7 @@ module jmd_search
   logic [2:0]   request_count;
   logic         capture_pending;
   logic [1:0]   capture_word;
+  logic         tap_word_pending;
   logic         loaded;
   logic         start;
   logic         finish_done;
@@ -91,10 +92,7 @@ module jmd_search
   assign issue_load = strobe && burst_state == RUN;
 
   assign start = burst_state == IDLE && mfq_valid && handoff_ready && !handoff_valid && !finish_done;
-  // RUN may start while the last tap word is still in the word register. Its
-  // tables are done two cycles later, and the first step samples them at its
-  // issue, four cycles after the start.
-  assign loaded = request_count == 3'd4 && !capture_pending;
+  assign loaded = request_count == 3'd4 && !capture_pending && !tap_word_pending;
 
   // Word 11 lands no sooner than the end of the previous burst's last issue
   // window. A step takes the correlations into its issue bank and its first
@@ -169,7 +167,6 @@ module jmd_search
   // from the register in the next cycle: the tap RAM's clock to output leaves
   // too little of the cycle for the butterflies behind it.
   logic         tap_word_clk;
-  logic         tap_word_pending;
   logic [1:0]   tap_word_index;
   logic [255:0] tap_word;
 
@@ -216,11 +213,20 @@ module jmd_search
     burst_clip <= tap_word[70:64];
   end
 
-  // Correlations by lag: p = r00 + r11, q = r01 + r10, m = r00 - r11 and
-  // n = r01 - r10. Word 11 holds the lag correlations in four blocks of r00,
-  // r01, r10 and r11, and words 12 and 13 hold the tail correlations of lags 1
-  // to 3 the same way.
+  // Correlations by lag, captured as the first level of the butterfly below:
+  // p = r00 + r11, q = r01 + r10, m = r00 - r11 and n = r01 - r10. Word 11
+  // holds the lag correlations in four blocks of r00, r01, r10 and r11, and
+  // words 12 and 13 hold the tail correlations of lags 1 to 3 the same way.
+  logic                  table_clk;
+  logic                  cross_clk;
+  logic                  tail_clk;
+  logic [3:0][3:0][16:0] table_partial;
+  logic [15:0]           table_cross;
+  logic [3:0][15:0]      tail_cross;
+  logic                  table_load;
   logic [3:0][3:0][16:0] partial;
+
+  assign table_load = tap_word_pending && tap_word_index != 2'd0;
 
   for (genvar l = 0; l < 4; l++) begin : g_partial
     logic signed [15:0] r00;
@@ -239,86 +245,12 @@ module jmd_search
     assign partial[l][3] = 17'(r01) - 17'(r10);
   end
 
-  // p, q, m and n of a block, in the places of the entries they become
-  function automatic logic [1:0][1:0][17:0] spread(input logic [3:0][16:0] block);
-    spread[0][0] = 18'(signed'(block[0]));
-    spread[0][1] = 18'(signed'(block[1]));
-    spread[1][0] = 18'(signed'(block[2]));
-    spread[1][1] = 18'(signed'(block[3]));
-  endfunction
-
-  // Butterfly of a spread block: the entry of a pair of codes is p + q where
-  // both have equal symbols, p - q where both have opposite ones, m - n where
-  // only the second has opposite ones and m + n where only the first has,
-  // signed by the product of their first symbols.
-  function automatic logic [1:0][1:0][17:0] butterfly(input logic [1:0][1:0][17:0] block);
-    logic signed [17:0] p;
-    logic signed [17:0] q;
-    logic signed [17:0] m;
-    logic signed [17:0] n;
-
-    p = block[0][0];
-    q = block[0][1];
-    m = block[1][0];
-    n = block[1][1];
-    butterfly[0][0] = p + q;
-    butterfly[0][1] = m - n;
-    butterfly[1][0] = m + n;
-    butterfly[1][1] = p - q;
-  endfunction
-
-  // The lag table and the tail correlation sets build in place over two
-  // cycles: a word's blocks load spread in the cycle after it reaches the word
-  // register, and turn into entries in the next, so that no path holds both
-  // levels of additions.
-  logic table_turn;
-  logic high_turn;
-  logic low_turn;
-  logic table_load;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      table_turn <= 1'b0;
-      high_turn <= 1'b0;
-      low_turn <= 1'b0;
-    end else begin
-      table_turn <= tap_word_pending && tap_word_index == 2'd1;
-      high_turn <= tap_word_pending && tap_word_index == 2'd2;
-      low_turn <= tap_word_pending && tap_word_index == 2'd3;
-    end
-  end
-
-  assign table_load = (tap_word_pending && tap_word_index != 2'd0) || table_turn || high_turn || low_turn;
-
-  // entries of the lag correlations
-  logic                       table_clk;
-  logic [3:0][1:0][1:0][17:0] lag_table;
-
   jmd_clk_gate u_table_gate (
     .clk        (clk),
-    .enable     ((tap_word_pending && tap_word_index == 2'd1) || table_turn),
+    .enable     (tap_word_pending && tap_word_index == 2'd1),
     .test_enable(test_mode),
     .gated_clk  (table_clk)
   );
-
-  always_ff @(posedge table_clk) begin
-    for (int l = 0; l < 4; l++) begin
-      lag_table[l] <= table_turn ? butterfly(lag_table[l]) : spread(partial[l]);
-    end
-  end
-
-  // Tail correlation sets, by (d, l): 0 = (2, 1), 1 = (1, 1), 2 = (0, 1),
-  // 3 = (1, 2), 4 = (0, 2) and 5 = (0, 3). Word 12 holds sets 4 and 5 in the
-  // first two places of its blocks, r01[0] and the tails of r01[0] in the
-  // others; word 13 holds sets 0 to 3.
-  logic                       cross_clk;
-  logic                       high_clk;
-  logic                       low_clk;
-  logic [15:0]                table_cross;
-  logic [3:0][15:0]           tail_cross;
-  logic [5:0][1:0][1:0][17:0] tail_set;
-  logic [5:4][1:0][1:0][17:0] tail_set_high;
-  logic [3:0][1:0][1:0][17:0] tail_set_low;
 
   jmd_clk_gate u_cross_gate (
     .clk        (clk),
@@ -327,38 +259,66 @@ module jmd_search
     .gated_clk  (cross_clk)
   );
 
-  jmd_clk_gate u_high_gate (
+  jmd_clk_gate u_tail_gate (
     .clk        (clk),
-    .enable     ((tap_word_pending && tap_word_index == 2'd2) || high_turn),
+    .enable     (tap_word_pending && tap_word_index == 2'd3),
     .test_enable(test_mode),
-    .gated_clk  (high_clk)
+    .gated_clk  (tail_clk)
   );
 
-  jmd_clk_gate u_low_gate (
-    .clk        (clk),
-    .enable     ((tap_word_pending && tap_word_index == 2'd3) || low_turn),
-    .test_enable(test_mode),
-    .gated_clk  (low_clk)
-  );
+  always_ff @(posedge table_clk) begin
+    table_partial <= partial;
+  end
+
+  // Butterfly of a block: the entry of a pair of codes is p + q where both
+  // have equal symbols, p - q where both have opposite ones, m - n where only
+  // the second has opposite ones and m + n where only the first has, signed
+  // by the product of their first symbols.
+  function automatic logic [1:0][1:0][17:0] butterfly(input logic [3:0][16:0] block);
+    logic signed [16:0] p;
+    logic signed [16:0] q;
+    logic signed [16:0] m;
+    logic signed [16:0] n;
+
+    p = block[0];
+    q = block[1];
+    m = block[2];
+    n = block[3];
+    butterfly[0][0] = 18'(p) + 18'(q);
+    butterfly[0][1] = 18'(m) - 18'(n);
+    butterfly[1][0] = 18'(m) + 18'(n);
+    butterfly[1][1] = 18'(p) - 18'(q);
+  endfunction
+
+  // Tail correlation sets, by (d, l): 0 = (2, 1), 1 = (1, 1), 2 = (0, 1),
+  // 3 = (1, 2), 4 = (0, 2) and 5 = (0, 3). Word 12 holds sets 4 and 5 in the
+  // first two places of its blocks, r01[0] and the tails of r01[0] in the
+  // others; word 13 holds sets 0 to 3.
+  logic [5:0][1:0][1:0][17:0] tail_set;
+  logic [5:4][1:0][1:0][17:0] tail_set_high;
+  logic [3:0][1:0][1:0][17:0] tail_set_low;
 
   always_ff @(posedge cross_clk) begin
     table_cross <= tap_word[47:32];
     tail_cross <= {tap_word[175:160], tap_word[127:112], tap_word[111:96], tap_word[63:48]};
+    tail_set_high[4] <= butterfly(partial[0]);
+    tail_set_high[5] <= butterfly(partial[1]);
   end
 
-  always_ff @(posedge high_clk) begin
-    for (int set = 4; set < 6; set++) begin
-      tail_set_high[set] <= high_turn ? butterfly(tail_set_high[set]) : spread(partial[set - 4]);
-    end
-  end
-
-  always_ff @(posedge low_clk) begin
+  always_ff @(posedge tail_clk) begin
     for (int set = 0; set < 4; set++) begin
-      tail_set_low[set] <= low_turn ? butterfly(tail_set_low[set]) : spread(partial[set]);
+      tail_set_low[set] <= butterfly(partial[set]);
     end
   end
 
   assign tail_set = {tail_set_high, tail_set_low};
+
+  // entries of the lag correlations
+  logic [3:0][1:0][1:0][17:0] lag_table;
+
+  for (genvar l = 0; l < 4; l++) begin : g_butterfly
+    assign lag_table[l] = butterfly(table_partial[l]);
+  end
 
   // next step of the round robin
   function automatic logic known_position(input int position);
