@@ -455,10 +455,16 @@ step after the one then waiting. The next step is decoded into registers once
 a window, and its single tables, interference entries, pair masks and ``z``
 go into the issue bank at the strobe, so no table build starts at the buffer's
 read data or at the step counter. The step's first cycle forms the increment
-constants from ``z``. The six tail correlation sets, the four tails of
-``r01[0]`` and the lag correlations are loaded from words 10 to 13 of the tap
-slot at the start of a burst. The search then enters RUN at a step's first
-cycle, and a burst takes 1,000 cycles in the bench, against 996 before.
+constants from ``z``. At the start of a burst the search reads words 10 to 13
+of the tap slot into a word register, one a cycle, and the burst word, the lag
+correlations, the six tail correlation sets and the four tails of ``r01[0]``
+load from that register a cycle later. The butterflies that build the tail
+correlation sets therefore start at a flip-flop and not at the tap RAM's read
+data, which arrives about 240 ps after the clock at SS. The search enters RUN
+at a step's first cycle once the last word has landed. The wait for that cycle
+takes up the extra cycle, so a burst still takes 1,000 cycles in the bench,
+against 996 with the RTL of the freeze. The word register adds 259
+flip-flops.
 
 ``M`` is a parameter of ``jmd_pkg``. The plan was 16, and 12 to 20 are
 accepted. The search maps to 41,735 cells at M = 16 and 33,730 at M = 12, and
