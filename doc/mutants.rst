@@ -13,9 +13,11 @@ On the RTL with forward ranking the check catches 27 of 30 drawn mutants and
 18 of 20 control mutants. Its five survivors are in the list below
 (``u_sort2``, ``g_clean[14]``, ``u_metrics``, ``buffer_landing`` and
 ``g_group[4]``), in the sort network, the list merge and the soft unit,
-which the forward ranking left as they were. The ``srch_z_rd`` row is from
-the RTL of the freeze. That read enable is now ``srch_mf_rd``, with other
-terms, and no draw has changed it yet.
+which the forward ranking left as they were. The draw on the RTL with the
+tap word register (``b96f793``) catches the same 27 of 30 and 18 of 20 and
+leaves the same five. The ``srch_z_rd`` row is from the RTL of the freeze.
+That read enable is now ``srch_mf_rd``, with other terms, and no draw has
+changed it yet.
 
 Equivalent changes
 ------------------
