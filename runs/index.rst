@@ -100,13 +100,13 @@ ideal clocks and estimated wire RC.
      - 86,056 instances
    * - :doc:`010 <010-forward-ranking-placement>`
      - ``9946068``
-     - forward-ranking RTL, synthesis to placement in the outline of the freeze
-     - -52.2 (placement)
-     - -1.81
-     - +26.2
+     - forward-ranking RTL, synthesis to placement in the outline of the freeze (last state ``b96f793`` on the flow of ``716b103``)
+     - -122.9 (placement; -52.2 for ``9946068`` on the flow of ``a053f68``)
+     - -11.53
+     - +28.2
      - n/a
      - n/a
-     - 101,575 placed cells, 66.2%
+     - 67.4% after placement
    * - :doc:`012 <012-eco-clock-move>`
      - ``6a30243``
      - ECO stage on run 008's detailed route with an early launch for ``final_merge``; stopped in repair

@@ -30,9 +30,12 @@ The block is **not signed off**, and it is not released.
   review row 15 as its reason. The search now ranks forward passes on the
   cost of the samples they have decided (forward ranking), so clean bursts
   with equal taps decode without error. That RTL passes the bench, coverage
-  and the mutant bars, and it has been placed once (run 010). It has 29% more
-  cells, and in the outline of the freeze it starts at 63.4% utilisation
-  against the specification's 52%, which is listed in `signoff/pending`.
+  and the mutant bars. It has 29% more cells, and in the outline of the
+  freeze it starts at 63.4% utilisation against the specification's 52%,
+  which is listed in `signoff/pending`. It has only been placed (run 010):
+  with the fitted estimates and the tap words registered it reads -122.9 ps
+  after placement, on the lookup stage, a counter and a reset path to a
+  port.
 * The flow's estimates were fixed at their cause after run 008, and the tree
   stage now moves late launchers such as `final_merge` onto their leaf. Run
   011 took the estimate fixes to detailed route on the RTL of the freeze,
