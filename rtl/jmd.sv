@@ -49,20 +49,25 @@ module jmd
 
   // resets
   logic core_rst;
+  logic core_run;
   logic axi_rst;
 
   jmd_rst_sync u_core_rst_sync (
     .clk      (core_clk),
     .rst_n_in (core_rst_n),
     .test_mode(test_mode),
-    .rst      (core_rst)
+    .rst      (core_rst),
+    .run      (core_run)
   );
 
-  jmd_rst_sync u_axi_rst_sync (
+  jmd_rst_sync #(
+    .RUN_GATE(1'b0)
+  ) u_axi_rst_sync (
     .clk      (axi_clk),
     .rst_n_in (axi_rst_n),
     .test_mode(test_mode),
-    .rst      (axi_rst)
+    .rst      (axi_rst),
+    .run      ()
   );
 
   // scan chains are stitched after placement
@@ -88,6 +93,7 @@ module jmd
   jmd_smp_in u_smp_in (
     .clk              (core_clk),
     .rst              (core_rst),
+    .run              (core_run),
     .s_axis_tvalid    (s_axis_smp_tvalid),
     .s_axis_tready    (s_axis_smp_tready),
     .s_axis_tdata     (s_axis_smp_tdata),
@@ -156,6 +162,7 @@ module jmd
   jmd_tap_in u_tap_in (
     .clk              (core_clk),
     .rst              (core_rst),
+    .run              (core_run),
     .s_axis_tvalid    (s_axis_tap_tvalid),
     .s_axis_tready    (s_axis_tap_tready),
     .s_axis_tdata     (s_axis_tap_tdata),
@@ -399,7 +406,7 @@ module jmd
   logic [31:0] count_drops;
   logic [31:0] count_saturations;
   logic [31:0] count_clipped;
-  logic [6:0][2:0] count_pending;
+  logic [6:0][3:0] count_pending;
 
   jmd_counters u_counters (
     .clk                (core_clk),

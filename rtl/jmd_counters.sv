@@ -1,5 +1,8 @@
 // Event counters in the core domain. The register file reads each count
 // together with the events still pending for it, and adds the two itself.
+// The clipped count's upper 29 bits take the carry out of its lower 3 bits a
+// cycle later, so that its increment starts from a register; the carry not
+// yet taken counts 8 among its pending events.
 module jmd_counters (
   input  logic        clk,
   input  logic        rst,
@@ -20,7 +23,7 @@ module jmd_counters (
   output logic [31:0] drops,
   output logic [31:0] saturations,
   output logic [31:0] clipped,
-  output logic [6:0][2:0] pending
+  output logic [6:0][3:0] pending
 );
 
   // The drop and saturation flags come straight from the matched filter's
@@ -40,13 +43,18 @@ module jmd_counters (
   end
 
   // events still to be counted, in register order
-  assign pending[0] = 3'(ev_burst_in);
-  assign pending[1] = 3'(ev_record_in);
-  assign pending[2] = 3'(ev_burst_out);
-  assign pending[3] = 3'(ev_smp_length_error) + 3'(ev_tap_length_error);
-  assign pending[4] = 3'(drop_seen);
-  assign pending[5] = 3'(saturations_seen);
-  assign pending[6] = ev_clipped;
+  logic clipped_carry;
+  logic [3:0] clipped_low_sum;
+
+  assign pending[0] = 4'(ev_burst_in);
+  assign pending[1] = 4'(ev_record_in);
+  assign pending[2] = 4'(ev_burst_out);
+  assign pending[3] = 4'(ev_smp_length_error) + 4'(ev_tap_length_error);
+  assign pending[4] = 4'(drop_seen);
+  assign pending[5] = 4'(saturations_seen);
+  // ev_clipped is below 8, so the carry's 8 joins it without an adder
+  assign pending[6] = {clipped_carry, 3'(ev_clipped)};
+  assign clipped_low_sum = 4'(clipped[2:0]) + 4'(ev_clipped);
 
   // A count register holds the events at edges before the previous one, and
   // its pending events complete it to the events at edges before the next.
@@ -59,6 +67,7 @@ module jmd_counters (
       drops <= '0;
       saturations <= '0;
       clipped <= '0;
+      clipped_carry <= 1'b0;
     end else begin
       bursts_in <= bursts_in + 32'(pending[0]);
       records_in <= records_in + 32'(pending[1]);
@@ -66,7 +75,8 @@ module jmd_counters (
       length_errors <= length_errors + 32'(pending[3]);
       drops <= drops + 32'(pending[4]);
       saturations <= saturations + 32'(pending[5]);
-      clipped <= clipped + 32'(pending[6]);
+      clipped <= {clipped[31:3] + 29'(clipped_carry), clipped_low_sum[2:0]};
+      clipped_carry <= clipped_low_sum[3];
     end
   end
 

@@ -30,7 +30,7 @@ module jmd_csr
   input  logic [31:0] count_drops,
   input  logic [31:0] count_saturations,
   input  logic [31:0] count_clipped,
-  input  logic [6:0][2:0] count_pending,
+  input  logic [6:0][3:0] count_pending,
 
   output logic [7:0]  cfg_gain,
   output logic [3:0]  cfg_shift,
@@ -105,8 +105,8 @@ module jmd_csr
   logic        read_fire;
   logic        read_adding;
   logic [31:0] read_value;
-  logic [2:0]  read_pending;
-  logic [2:0]  read_events;
+  logic [3:0]  read_pending;
+  logic [3:0]  read_events;
 
   assign read_fire = read_ready && s_axil_arvalid;
 
@@ -135,7 +135,7 @@ module jmd_csr
       6'h08:   read_pending = count_pending[4];
       6'h09:   read_pending = count_pending[5];
       6'h0A:   read_pending = count_pending[6];
-      default: read_pending = 3'b0;
+      default: read_pending = 4'b0;
     endcase
   end
 

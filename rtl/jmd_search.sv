@@ -727,45 +727,55 @@ module jmd_search
 
   // The other slots start from state 0, so nothing left from before the
   // pass's first step reaches the sort as an unknown.
+  //
+  // The read's selects are registered from the next cycle's phase and
+  // issue_first, one-hot, so that the group's states start from registers on
+  // their way into the table lookups. Each parent of the group has its own
+  // selects, and its state has its own from its metric and valid, so that no
+  // select drives more than a few gates. The next value of issue_first follows
+  // its clock gate, which test mode opens.
+  logic [1:0] phase_next;
+  logic       first_next;
+
+  assign phase_next = rst ? 2'd0 : phase + 2'd1;
+  assign first_next = (issue_load || test_mode) ? next_step == 6'd0 : issue_first;
+
   for (genvar i = 0; i < GROUP; i++) begin : g_read
+    logic [3:0]  state_select;
+    logic [3:0]  data_select;
+    logic        start_select;
     logic        stored_valid;
     logic [15:0] stored_metric;
     logic [7:0]  stored_state;
 
+    always_ff @(posedge clk) begin
+      for (int k = 0; k < 4; k++) begin
+        state_select[k] <= !first_next && phase_next == 2'(k);
+        data_select[k] <= !first_next && phase_next == 2'(k);
+      end
+      start_select <= first_next && phase_next == 2'd0;
+    end
+
     always_comb begin
-      case (phase)
-        2'd0: begin
-          stored_valid = padded_valid[i];
-          stored_metric = padded_metric[i];
-          stored_state = padded_state[i];
-        end
-        2'd1: begin
-          stored_valid = padded_valid[GROUP + i];
-          stored_metric = padded_metric[GROUP + i];
-          stored_state = padded_state[GROUP + i];
-        end
-        2'd2: begin
-          stored_valid = padded_valid[2*GROUP + i];
-          stored_metric = padded_metric[2*GROUP + i];
-          stored_state = padded_state[2*GROUP + i];
-        end
-        default: begin
-          stored_valid = padded_valid[3*GROUP + i];
-          stored_metric = padded_metric[3*GROUP + i];
-          stored_state = padded_state[3*GROUP + i];
-        end
-      endcase
+      stored_valid = 1'b0;
+      stored_metric = '0;
+      stored_state = '0;
+      for (int k = 0; k < 4; k++) begin
+        stored_valid |= data_select[k] && padded_valid[k*GROUP + i];
+        stored_metric |= data_select[k] ? padded_metric[k*GROUP + i] : 16'd0;
+        stored_state |= state_select[k] ? padded_state[k*GROUP + i] : 8'd0;
+      end
     end
 
     if (i == 0) begin : g_start
-      assign read_valid[i] = issue_first ? phase == 2'd0 : stored_valid;
-      assign read_state[i] = issue_first ? (phase == 2'd0 ? issue_state : 8'h00) : stored_state;
+      assign read_valid[i] = start_select || stored_valid;
+      assign read_state[i] = (start_select ? issue_state : 8'h00) | stored_state;
     end else begin : g_other
-      assign read_valid[i] = !issue_first && stored_valid;
-      assign read_state[i] = issue_first ? 8'h00 : stored_state;
+      assign read_valid[i] = stored_valid;
+      assign read_state[i] = stored_state;
     end
 
-    assign read_metric[i] = issue_first ? 16'd0 : stored_metric;
+    assign read_metric[i] = stored_metric;
   end
 
   // table lookups of the group
@@ -1290,6 +1300,32 @@ module jmd_search
         else $error("search: survivors of step %0d not in the bank when step %0d reads them", issue_index - 8'd4, issue_index);
       assert (!(survivor_load && stage3_active) || survivor_valid[0])
         else $error("search: step %0d kept no survivor", stage3_index);
+    end
+  end
+
+  // The registered read selects read as the phase and issue_first decode,
+  // once issue_first has been loaded after the reset.
+  logic issue_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_seen <= 1'b0;
+    end else if (issue_load) begin
+      issue_seen <= 1'b1;
+    end
+  end
+
+  for (genvar i = 0; i < GROUP; i++) begin : g_read_check
+    always_ff @(posedge clk) begin
+      if (!rst && reset_mark == RESET_MARK && issue_seen) begin
+        for (int k = 0; k < 4; k++) begin
+          assert (g_read[i].state_select[k] == (!issue_first && phase == 2'(k))
+                  && g_read[i].data_select[k] == g_read[i].state_select[k])
+            else $error("search: read select %0d of parent %0d differs from the decode", k, i);
+        end
+        assert (g_read[i].start_select == (issue_first && phase == 2'd0))
+          else $error("search: start select of parent %0d differs from the decode", i);
+      end
     end
   end
 

@@ -8,6 +8,7 @@ module jmd_smp_in
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        run,
 
   input  logic        s_axis_tvalid,
   output logic        s_axis_tready,
@@ -116,7 +117,7 @@ module jmd_smp_in
   logic buffer_free_next;
 
   assign buffer_free_next = complete ? full_count == 2'd0 : buffer_free;
-  assign s_axis_tready = !rst && (!hold_valid || consume) && (next_mode != IDLE || buffer_free_next);
+  assign s_axis_tready = run && (!hold_valid || consume) && (next_mode != IDLE || buffer_free_next);
 
 
   // holding register

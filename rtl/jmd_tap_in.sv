@@ -8,6 +8,7 @@ module jmd_tap_in
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         run,
 
   input  logic         s_axis_tvalid,
   output logic         s_axis_tready,
@@ -157,7 +158,7 @@ module jmd_tap_in
     endcase
   end
 
-  assign s_axis_tready = !rst && !hold_valid && (mode != IDLE || slot_free);
+  assign s_axis_tready = run && !hold_valid && (mode != IDLE || slot_free);
 
 
   // holding register
