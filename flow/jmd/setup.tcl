@@ -7,6 +7,12 @@ set platform_dir build/platform
 
 set core_period 1176
 
+# Cells are placed and legalised without padding. With one site on each side,
+# the forward ranking's 67% at placement held 94% of the sites, and
+# legalising the tree's and hold repair's cells took the tree stage from
+# -32.5 to -426.0 ps (9% more wire; run 013). JMD_PADDING sets it for a trial.
+set cell_padding [expr {[info exists ::env(JMD_PADDING)] ? $::env(JMD_PADDING) : 0}]
+
 # flops and their scan twins
 set flop_cell DFFHQNx1
 set flop_vt L

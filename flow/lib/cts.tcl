@@ -124,7 +124,7 @@ repair_timing -hold -hold_margin 10
 set_case_analysis 0 $test_pins
 elapsed repair_timing
 
-set_placement_padding -global -left 1 -right 1
+set_placement_padding -global -left $::cell_padding -right $::cell_padding
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -234,7 +234,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-set_placement_padding -global -left 1 -right 1
+set_placement_padding -global -left $::cell_padding -right $::cell_padding
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {

@@ -25,7 +25,7 @@ elapsed global_route
 # -end_incremental; started after the repairs, it left the guides of the
 # nets they changed stale, and the resizer could not build those nets from
 # them later (RSZ-0074, run 004).
-set_placement_padding -global -left 1 -right 1
+set_placement_padding -global -left $::cell_padding -right $::cell_padding
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement

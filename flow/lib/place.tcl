@@ -77,7 +77,7 @@ set_case_analysis 0 $test_pins
 
 # global placement
 set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.66}]
-global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
+global_placement -timing_driven -density $density -pad_left $::cell_padding -pad_right $::cell_padding
 elapsed global_placement
 
 # Synthesis left one tie cell of each kind for all the constants in the
@@ -218,7 +218,7 @@ global_connect
 elapsed repair_timing
 
 # legalisation
-set_placement_padding -global -left 1 -right 1
+set_placement_padding -global -left $::cell_padding -right $::cell_padding
 detailed_placement
 optimize_mirroring
 check_placement -verbose
