@@ -437,7 +437,14 @@ out of the tables. On a pass's first step every position before it is known,
 so the masks clear ``W``. Backward steps have no ``W``.
 
 The lookups fill the cycle in which the group is read, which held only the
-bank's 4:1 select before. There each family's four interference entries are
+bank's 4:1 select before. That select is one-hot and registered: each parent
+of the group has its own four select flip-flops for its state and four for
+its metric and valid, loaded from the next cycle's phase and
+``issue_first``, so the states enter the lookups from flip-flops and no
+select drives more than a few gates. Decoded from ``issue_first`` and the
+phase in the same cycle, the select took 650 ps of the lookup stage after
+placement (run 013); an assertion holds the registered selects to that
+decode. There each family's four interference entries are
 summed to two vectors and ``W`` to three. Expansion then adds the increment
 constant, ``W`` and the signed interference sum, six vectors, in three levels
 of 3:2 compressors before the carry-propagate add. Increments take 23 bits
@@ -763,12 +770,21 @@ Clocks, resets and modes
 the pins, and the constraints declare it as a generated clock on its port with
 ``core_clk`` as source. Paths between the domains are synchronous and timed,
 with no synchronisers. The counters count in the core domain and the register
-file reads them.
+file reads them. ``CLIPPED`` keeps its lowest 3 bits apart: their carry is
+registered and added to the upper 29 bits in the next cycle, and the register
+file counts that carry as 8 pending events, so a read returns the same value
+as with one 32-bit add. The single add had the event register's long wire
+and an eleven-gate carry chain in one cycle (-122.9 ps after placement, run
+013).
 
 Each reset goes through a two-flop synchroniser (``jmd_rst_sync``, kept out of
 scan) that asserts and releases on its clock, and the port handshakes are
 gated by its output, so a port and the logic behind it enter reset at the same
-edge. With ``test_mode`` at 1 the synchroniser is bypassed.
+edge. The core synchroniser's second output ``run``, the complement of its
+reset from a kit AO22 cell of its own, gates the two stream ready outputs:
+through the reset's buffer tree they missed their output budget by 104 ps
+after placement (run 013). With ``test_mode`` at 1 the synchroniser is
+bypassed.
 
 ``core_clk`` enters at the middle of the south edge. The tree builder roots
 each tree at the centre of its sinks, so the clock runs from the pin to
@@ -847,6 +863,13 @@ core of 34,264 um2 (run 006). Routed and filled, cells and macros cover
        ranking (211 of 232 soft bits right in the equal-taps burst, 2 of
        27,840 wrong in the noise-free set), the miss of *Design review*
        row 15
+   * - registered read selects, ``CLIPPED``'s registered carry, and the
+       stream ready outputs' own reset gate (commit ``2af3909``)
+     - search, counters and register file, reset synchroniser, sample and
+       tap ingest
+     - setup after placement of the forward ranking: -119.7, -122.9 and
+       -104.0 ps on these three paths (run 013); no change at the ports or
+       in any register's value
 
 The forward ranking is rebuilt through the whole flow from synthesis, with
 a new floorplan for the larger buffers (section "Floorplan"). It passes the
@@ -855,6 +878,17 @@ burst) and coverage (100% of 1,281 lines and 546 branches). Synthesis and a
 trial placement (run 010) are the stages it has been through so far, and
 section "Size" gives the estimate that follows from them. The figures of
 earlier runs in this plan are those of the frozen RTL.
+
+The timing changes of ``2af3909`` pass the bench (16 of 16), coverage (100%)
+and the mutant draw with the same five survivors, and an assertion on the
+registered read selects was seen to fail on a select loaded from the current
+phase instead of the next. With them and legalisation without cell padding
+(section "Flow library"), the forward ranking reads -51.2 ps after
+placement, against -122.9 ps (run 014). JMD pads no cell: with one free site
+on each side, the forward ranking's 67% of the core held about 94% of the
+sites, and legalising the tree stage's 4,509 hold buffers took that stage
+from -32.5 to -426.0 ps (run 013; -50.6 ps without padding on the same
+placement).
 
 
 Flow library
@@ -910,8 +944,9 @@ stage reports.
 The block supplies the rest:
 
 * ``flow/jmd/setup.tcl``: design name, build folder, flip-flop and scan
-  cells, the instances kept out of scan, the macro count, the flow's SDC,
-  clock ports and the names of the files below;
+  cells, the instances kept out of scan, the macro count, the cell padding
+  of placement and legalisation, the flow's SDC, clock ports and the names
+  of the files below;
 * ``floorplan.tcl``: the whole floorplan stage, with macro placement, rows,
   taps and pins;
 * ``clock.tcl``: the steps run on the built tree (clock gate clones, delay

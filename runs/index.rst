@@ -125,3 +125,12 @@ ideal clocks and estimated wire RC.
      - 0
      - 0 (router)
      - 89,208 instances, 53.8% after placement
+   * - :doc:`013 <013-forward-ranking-tree>`
+     - ``c5976b2``
+     - forward-ranking RTL, ``make signoff`` stopped in global route after the tree stage
+     - -426.0 (tree stage; -32.5 before legalisation, -50.6 legalised without padding)
+     - -19.41
+     - -5.7
+     - n/a
+     - n/a
+     - 117,659 instances, 71% after the tree
