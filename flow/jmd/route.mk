@@ -14,7 +14,7 @@ $(BUILD)/6_cts.odb: $(BUILD)/6_cts.stamp
 	@grep -E 'port registers beyond|mean insertion less' $(BUILD)/reports/6_cts.port_skew.txt
 
 $(BUILD)/7_groute.stamp: $(BUILD)/6_cts.odb FORCE
-	$(call stamp,$(BUILD)/6_cts.odb flow/lib/groute.tcl $(GROUTE_DENSITY_FILES) $(OPEN_FILES) $(SDC_FILES),openroad -version)
+	$(call stamp,$(BUILD)/6_cts.odb flow/lib/groute.tcl flow/jmd/layers.tcl $(GROUTE_DENSITY_FILES) $(OPEN_FILES) $(SDC_FILES),openroad -version)
 
 $(BUILD)/7_groute.odb: $(BUILD)/7_groute.stamp
 	$(call openroad_stage,7_groute,flow/lib/groute.tcl)
@@ -28,7 +28,7 @@ $(BUILD)/8_droute.odb: $(BUILD)/8_droute.stamp
 	@touch $@
 
 $(BUILD)/9_eco.stamp: $(BUILD)/8_droute.odb FORCE
-	$(call stamp,$(BUILD)/8_droute.odb flow/lib/eco.tcl flow/lib/merge_spef.py flow/lib/extract.tcl $(OPEN_FILES) $(SDC_FILES),openroad -version)
+	$(call stamp,$(BUILD)/8_droute.odb flow/lib/eco.tcl flow/jmd/layers.tcl flow/lib/merge_spef.py flow/lib/extract.tcl $(OPEN_FILES) $(SDC_FILES),openroad -version)
 
 $(BUILD)/9_eco.odb: $(BUILD)/9_eco.stamp
 	@mkdir -p $(LOGS)

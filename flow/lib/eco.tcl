@@ -1,6 +1,9 @@
 source flow/lib/open.tcl
 set ::clock_tree_built 1
 open_stage 8_droute {slow fast}
+if {[file exists flow/$design/layers.tcl]} {
+  source flow/$design/layers.tcl
+}
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 

@@ -13,6 +13,11 @@ proc elapsed {step} {
 set test_pins [get_ports {scan_en test_mode}]
 set_case_analysis 0 $test_pins
 
+# the block's own layer adjustments, if it has any
+if {[file exists flow/$design/layers.tcl]} {
+  source flow/$design/layers.tcl
+}
+
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $report_dir/7_groute.congestion.rpt
 estimate_parasitics -global_routing
