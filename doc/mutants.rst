@@ -15,7 +15,9 @@ On the RTL with forward ranking the check catches 27 of 30 drawn mutants and
 ``g_group[4]``), in the sort network, the list merge and the soft unit,
 which the forward ranking left as they were. The draw on the RTL with the
 tap word register (``b96f793``) catches the same 27 of 30 and 18 of 20 and
-leaves the same five. The ``srch_z_rd`` row is from the RTL of the freeze.
+leaves the same five. So does the draw on the RTL with the placement-path
+fixes (``2af3909``: registered read selects, the ``CLIPPED`` carry and the
+ready outputs' reset gate). The ``srch_z_rd`` row is from the RTL of the freeze.
 That read enable is now ``srch_mf_rd``, with other terms, and no draw has
 changed it yet.
 

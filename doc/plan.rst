@@ -749,6 +749,23 @@ has M5 straps over it that reach its M4 supply pins. The sources for static
 IR are the points on the M9 straps under the 16 um pads, 50 um apart per
 rail, with the rails staggered, as the integration notes state.
 
+In the freeze's outline the forward ranking does not route to timing. The
+fakeram macros block M1 to M4, and ``u_mf_ram1`` (84 um) on ``u_tap_ram``
+(46.8 um) leaves 15 um of the core's height free across x = 75 to 92 um,
+with M6 the only horizontal layer over the rest. Global route overflowed
+there at the platform's adjustment of 0.25 (3,175 gcells, 2,488 on M6; run
+014). The block therefore lowers the adjustment of M4 to M7, which carry no
+cell pins over the macros, to 0.10 (``flow/jmd/layers.tcl``), and global
+route then ends without overflow; but the whole core is congested, the
+search's nets lengthen, and setup after global route reads -157.3 ps where
+the tree stage read -16.6 ps. Moving the tap RAM to the north-east corner
+cleared the column and cost the search 231 ps at placement. On the same
+netlist, the outline of the specification's 52% start (core 259.20 x
+162.00 um) routes globally with no extra iteration and reads -53.7 ps
+(trials of run 014). The limits hold the die at the freeze's outline, so
+the flow keeps it, and the conflict is listed under ``utilisation`` in
+``signoff/pending``.
+
 
 Clocks, resets and modes
 ------------------------
@@ -951,6 +968,8 @@ The block supplies the rest:
   taps and pins;
 * ``clock.tcl``: the steps run on the built tree (clock gate clones, delay
   buffers, the SRAM clock buffers and the ``axi_clk`` root chain);
+* ``layers.tcl``: the block's global-route layer adjustments over the
+  platform's, read by the global-route and ECO stages;
 * ``groups.tcl`` and ``activity.tcl``: path groups of the placement report,
   and the activity and macro powers of the IR analysis;
 * ``margins.tcl``: each stage's setup margin, and ``rc_fit.tcl``, the layer

@@ -134,3 +134,12 @@ ideal clocks and estimated wire RC.
      - n/a
      - n/a
      - 117,659 instances, 71% after the tree
+   * - :doc:`014 <014-padding-groute>`
+     - ``d25b771``, global route ``1ffdb98``
+     - forward-ranking RTL with the placement-path fixes and no cell padding, to global route; detailed route not started
+     - -157.3 (global route, guide estimate; -16.6 after the tree, -51.2 after placement)
+     - -3.75
+     - -29.4
+     - 0 with M4 to M7 at 0.10 (3,175 at 0.25)
+     - n/a
+     - 117,950 instances, 71% after the tree

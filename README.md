@@ -26,21 +26,28 @@ The block is **not signed off**, and it is not released.
   listed in `signoff/pending`. Hold, the gate-level simulation, equivalence,
   the RTL comparison, IR drop, DRC and LVS pass, and the 62 own checks pass
   with their listed misses.
-* After run 008 the RTL changed once, with a failing model check and design
-  review row 15 as its reason. The search now ranks forward passes on the
-  cost of the samples they have decided (forward ranking), so clean bursts
-  with equal taps decode without error. That RTL passes the bench, coverage
-  and the mutant bars. It has 29% more cells, and in the outline of the
-  freeze it starts at 63.4% utilisation against the specification's 52%,
-  which is listed in `signoff/pending`. It has only been placed (run 010):
-  with the fitted estimates and the tap words registered it reads -122.9 ps
-  after placement, on the lookup stage, a counter and a reset path to a
-  port.
+* After run 008 the RTL changed twice. The search now ranks forward passes on
+  the cost of the samples they have decided (forward ranking), so clean
+  bursts with equal taps decode without error; a failing model check and
+  design review row 15 are its reason. Then three placement paths of that
+  RTL were fixed (registered read selects in the search, a registered carry
+  in the `CLIPPED` counter, and a reset gate of their own for the stream
+  ready outputs). The RTL passes the bench, coverage and the mutant bars.
+* The forward ranking has 29% more cells and 30% more wire, and in the
+  outline of the freeze it starts at 63.7% utilisation against the
+  specification's 52%. Run 013 found that the cell padding cost the tree
+  stage 393 ps in legalisation at that density (-426 ps after the tree); without it, run 014 read -51.2 ps after
+  placement and -16.6 ps after the tree, but global route needed the
+  block's layer adjustments to end without overflow and read -157.3 ps
+  after repair, so detailed route was not started. On the same netlist the
+  outline of a 52% start reads -53.7 ps after global route. The limits hold
+  the die at the freeze's outline, so the conflict is listed in
+  `signoff/pending` (`utilisation`), and no full run of the current RTL
+  exists.
 * The flow's estimates were fixed at their cause after run 008, and the tree
   stage now moves late launchers such as `final_merge` onto their leaf. Run
   011 took the estimate fixes to detailed route on the RTL of the freeze,
-  where setup read +7.0 ps before any ECO repair (run 008: -85.0 ps). No
-  full run of the current RTL and flow exists yet.
+  where setup read +7.0 ps before any ECO repair (run 008: -85.0 ps).
 
 ## Targets
 
@@ -48,7 +55,7 @@ Physical and sign-off figures are from run 008 (`runs/008-rebuild-flow-fixes.rst
 the RTL of the freeze and the flow of commit `c8099b2`), whose recorded
 figures are in `runs/signoff.csv`. Function figures are for the current RTL,
 from the sign-off command's bench, coverage and mutant checks on commit
-`cc8fdea`.
+`2af3909`.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -56,13 +63,13 @@ from the sign-off command's bench, coverage and mutant checks on commit
 | hold, every mode and corner | met | met: +2.9 ps at FF, both modes | run 008 |
 | scan shift, mode `shift` | 10 ns met | met: setup +3.06 ns at SS | run 008 |
 | slew | at most 320 ps at SS | 2 pins over, 326.1 ps worst | run 008 |
-| throughput | at most 1,021 cycles a burst | 1,000 cycles (`bench_cycles_per_burst`) | sign-off bench, `cc8fdea` |
-| function | bench bit-exact against the model; clean bursts decode without error | bench 16 of 16 items; coverage 100% of lines and branches; every model check passes, equal taps 232 of 232 | sign-off bench and coverage, `model/check_model.py`, `cc8fdea` |
-| mutants | 85% and 70% caught | 27 of 30 (90%) and 18 of 20 (90%); the survivors are explained in `doc/mutants.rst` | sign-off, `cc8fdea` |
-| size | 110,000 ± 5,500 placed instances at M = 12, estimated for the forward-ranking RTL (JMD plan, section Size) | 101,575 placed cells after placement (run 010); 82,062 placed instances finished on the RTL of the freeze (run 008) | `scripts/placement_figures.tcl`, runs 008 and 010 |
+| throughput | at most 1,021 cycles a burst | 1,000 cycles (`bench_cycles_per_burst`) | sign-off bench, `2af3909` |
+| function | bench bit-exact against the model; clean bursts decode without error | bench 16 of 16 items; coverage 100% of lines and branches; every model check passes, equal taps 232 of 232 | sign-off bench and coverage, `model/check_model.py`, `2af3909` |
+| mutants | 85% and 70% caught | 27 of 30 (90%) and 18 of 20 (90%); the survivors are explained in `doc/mutants.rst` | sign-off, `2af3909` |
+| size | 110,000 ± 5,500 placed instances at M = 12, estimated for the forward-ranking RTL (JMD plan, section Size) | 104,277 placed cells after placement and 116,519 instances after the tree (run 014); 82,062 placed instances finished on the RTL of the freeze (run 008) | `scripts/placement_figures.tcl` (run 008), stage reports (run 014) |
 | SLVT share | at most 35% of instances | 11.5% | `scripts/placement_figures.tcl`, run 008 |
 | static IR | within 2% per rail | 0.88% (6.2 mV) at 70.1 mW, fed at the bump-pad points of the grid | sign-off, run 008 |
-| utilisation and outline | 52% at the floorplan, about 1.6:1, die at most 35,926 um2 | die 237.60 x 151.20 um (1.57:1, 35,925 um2); 51.8% at the floorplan with the RTL of the freeze (run 008), 63.4% with the forward ranking (run 010, not met) | `flow/check_floorplan.tcl`, runs 008 and 010 |
+| utilisation and outline | 52% at the floorplan, about 1.6:1, die at most 35,926 um2 | die 237.60 x 151.20 um (1.57:1, 35,925 um2); 51.8% at the floorplan with the RTL of the freeze (run 008), 63.7% with the forward ranking (run 014, not met) | `flow/check_floorplan.tcl`, runs 008 and 014 |
 | scan chains | 8, one clock each | 8 chains of 1,698 to 1,699 flops on `core_clk` and 59 on `axi_clk`; shift simulation passes | `scripts/scan_shift.py`, run 008 |
 | reset | no control output unknown after reset | met: all 21 control output bits known at every edge after the release | `scripts/reset_sim.py`, run 008 |
 | clocks | sign-off's clock checks | met: skew 106.9 ps, port skew 37.3 ps, clock pin slew 43.8 ps, latency 340.9 ps | sign-off, run 008 |
@@ -112,8 +119,8 @@ change (the two port and scan findings were fixed in the floorplan and the
 chain order). An RTL change after the freeze, with a failing test or a
 design review finding as its reason, is rebuilt through the whole flow and
 recorded in the plan; it is not an ECO. Forward ranking in the matched
-filter and the search is the one such change so far (JMD plan, section RTL
-freeze). At the freeze the 52% starting
+filter and the search, and the fixes of three of its placement paths, are
+the two such changes so far (JMD plan, section RTL freeze). At the freeze the 52% starting
 utilisation gives a die of 237.60 x 151.20 um (35,925 um2) and a core of
 233.28 x 146.88 um (run 006), and the die stays at that outline.
 
