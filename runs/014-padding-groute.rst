@@ -97,10 +97,10 @@ all along the matched-filter RAM column and above it.
 
 The forward ranking has 30% more wire than the RTL of the freeze in the same
 core: 579,096 um of HPWL after placement against 440,989 um (run 011), and
-876,438 um of global-route wire on the placement against 688,057 um. On run
-014's placement, global route with the block's adjustments reads -248.1 ps
-against the placement estimate's -51.2 ps (a trial on the placement, not a
-flow stage).
+940,607 um of global-route wire after the tree against 688,057 um (run 011,
+at the platform's adjustments). On run 014's placement, global route with
+the block's adjustments reads -248.1 ps against the placement estimate's
+-51.2 ps (a trial on the placement, not a flow stage).
 
 Detailed route was not started: setup at global route is 157 ps short.
 
@@ -108,7 +108,9 @@ Trials on this run's netlist
 ----------------------------
 
 Each placed from the same synthesis and scan databases, with the files of
-``d25b771`` and one change:
+``d25b771`` and one change; the global-route column is
+``scripts/groute_check.tcl`` on the placed database with the adjustments of
+``1ffdb98``:
 
 .. list-table::
    :header-rows: 1

@@ -108,7 +108,9 @@ configuration match the floorplan's grid; the script also writes them). A failur
 global-route capacitance error into its length, capacitance per um and
 fan-out terms, and `scripts/density_fit.py` fits the global-route stage's
 capacitance per um and gcell use (`flow/jmd/groute_density.tsv`) to a routed
-run's extraction. The tree stage writes the port registers' insertion and
+run's extraction. `scripts/groute_check.tcl` routes a placed database
+globally with the block's adjustments and reports its congestion and the
+setup before and after, for judging a placement. The tree stage writes the port registers' insertion and
 skew (`scripts/port_clock_skew.tcl`) and each clock gate's spread to its
 reports, and `scripts/stage_paths.tcl` and `stage_paths.py` read a stage's
 paths and split the change between two readings into clock, cell and wire
