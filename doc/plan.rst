@@ -761,8 +761,9 @@ search's nets lengthen, and setup after global route reads -157.3 ps where
 the tree stage read -16.6 ps. Moving the tap RAM to the north-east corner
 cleared the column and cost the search 231 ps at placement. On the same
 netlist, the outline of the specification's 52% start (core 259.20 x
-162.00 um) routes globally with no extra iteration and reads -53.7 ps
-(trials of run 014). The limits hold the die at the freeze's outline, so
+162.00 um) routes globally with no extra iteration and reads -53.7 ps,
+and through the tree and global route stages it reads +17.3 ps after global
+route (trials of run 014). The limits hold the die at the freeze's outline, so
 the flow keeps it, and the conflict is listed under ``utilisation`` in
 ``signoff/pending``.
 

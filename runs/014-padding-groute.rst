@@ -156,6 +156,37 @@ reads -53.7 ps, against -248.1 ps in the freeze's outline. The limits hold
 the die at the freeze's 35,926 um2, so the flow keeps that outline and the
 conflict stays listed under ``utilisation`` in ``signoff/pending``.
 
+That trial's placement was taken on through the tree and global route
+stages of the same files (``make build/jmd/7_groute.odb`` in its worktree):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - freeze's outline, run 014 (ps)
+     - outline of 52%, trial (ps)
+   * - placement
+     - -51.2 (TNS -5.19 ns)
+     - -93.6 (TNS -1.20 ns)
+   * - clock tree
+     - -16.6 (TNS -0.28 ns), hold -2.1
+     - -35.7 (TNS -0.10 ns), hold -11.7
+   * - global route, before repair
+     - -306.2, after 25 extra iterations at M4 to M7 = 0.10
+     - -27.0, after 3 extra iterations
+   * - global route (guide estimate)
+     - -157.3 (TNS -3.75 ns), hold -29.4
+     - +17.3 (TNS 0), hold +1.5
+   * - global-route wire
+     - 940,607 um
+     - 789,851 um
+
+In the outline of 52% setup is met after global route, with 57% utilisation
+after the tree; in the freeze's outline it is 157 ps short.
+
+.. image:: img/014-trial-52-groute.png
+   :width: 600
+
 Routing congestion of global route on the placed database, with the block's
 adjustments, in the freeze's outline (first) and in the outline of 52%
 (second), on the same scale:

@@ -40,7 +40,7 @@ The block is **not signed off**, and it is not released.
   placement and -16.6 ps after the tree, but global route needed the
   block's layer adjustments to end without overflow and read -157.3 ps
   after repair, so detailed route was not started. On the same netlist the
-  outline of a 52% start reads -53.7 ps after global route. The limits hold
+  outline of a 52% start meets setup after global route (+17.3 ps). The limits hold
   the die at the freeze's outline, so the conflict is listed in
   `signoff/pending` (`utilisation`), and no full run of the current RTL
   exists.
