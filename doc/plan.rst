@@ -718,7 +718,8 @@ macros 8,578 um2, which gives a core of 233.28 x 146.88 um and a die of
      - the search: expansion west, merge network east
      -
    * - east-centre
-     - ``u_pstack_ram0..2`` side by side with 14 um logic channels, and a site
+     - ``u_pstack_ram0..2`` side by side with 18.36 um logic channels (14.04
+       um until run 014, too narrow for rows once the halos were cut), and a site
        kept for a fourth macro
      - R0, pins west toward the merge network
    * - east edge

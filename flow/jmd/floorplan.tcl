@@ -111,13 +111,20 @@ foreach inst $filter_rams {
 }
 place $tap_ram [snap_x [expr {$column_right - [width_of $tap_ram]}]] $core_bottom MY
 
-# Path stack east-centre with pins west. Sites are laid out for four macros so
-# that M above 16 needs no new floorplan. The pitch is set from static IR.
+# Path stack east-centre with pins west, 1.5 channels east of the filter
+# column. Sites are laid out for four macros so that M above 16 needs no new
+# floorplan. The gaps between them are logic channels as wide as the one
+# between the matched-filter buffers: rows there lose a halo on each side, and
+# with 14.04 um gaps (runs 004 to 014) the rows were cut and the two channels,
+# 2,360 um2 of the core, held no cells.
 set stack_sites 4
-set stack_gap 14.04
+set stack_gap $filter_channel
 set stack_width [width_of [lindex $stack_rams 0]]
 set stack_span [expr {$stack_sites * $stack_width + ($stack_sites - 1) * $stack_gap}]
-set x [snap_x [expr {$core_right - $channel - $stack_span}]]
+set x [snap_x [expr {$column_right + 1.5 * $channel}]]
+if {$x + $stack_span > $core_right} {
+  error "path-stack sites end at [expr {$x + $stack_span}] um, beyond the core's east edge at $core_right um"
+}
 set y [snap_y [expr {$core_middle - [height_of [lindex $stack_rams 0]] / 2}]]
 foreach inst $stack_rams {
   place $inst $x $y R0
