@@ -116,8 +116,12 @@ estimate_parasitics -placement
 # paths that had 8 ps of hold and 40 ps of setup to spare, and left them at
 # -62 ps of setup (run 005, first attempt).
 set test_pins [get_ports {scan_en test_mode}]
-set_case_analysis 0 $test_pins
+# Electrical repair with the test pins free, as at placement: held at 0 for
+# timing, their nets are constants whose slew no stage saw, and sign-off read
+# 52 pins over the slew limit at SS on the test_mode fan-out (run 015).
+unset_case_analysis $test_pins
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 $test_pins
 repair_timing -setup -setup_margin $setup_margin_ps(6_cts) -max_iterations 30
 unset_case_analysis $test_pins
 repair_timing -hold -hold_margin 10

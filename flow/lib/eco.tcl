@@ -105,7 +105,11 @@ proc try_repair {args} {
 # The slew margin is 10%: two pins ended 6 ps over the 320 ps limit at
 # sign-off after the reroute lengthened their nets, from a 5% margin (run 008).
 for {set round 1} {$round <= 3} {incr round} {
+  # with the test pins free: their nets are constants for timing, and no
+  # stage saw their slew (52 pins over at SS on the test_mode fan-out, run 015)
+  unset_case_analysis $test_pins
   try_repair repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 $test_pins
   try_repair repair_timing -setup -setup_margin 10 -max_iterations 10
   read_extracted
   puts "round $round: setup WNS [setup_wns] ps with the extraction read again"

@@ -32,7 +32,10 @@ elapsed global_route
 # them later (RSZ-0074, run 004).
 set_placement_padding -global -left $::cell_padding -right $::cell_padding
 global_route -start_incremental
+# with the test pins free, as at placement and in the tree stage
+unset_case_analysis $test_pins
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 $test_pins
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
