@@ -178,7 +178,7 @@ foreach buffer [$block getInsts] {
         set output_slack [expr {min($output_slack, $slack)}]
       }
     }
-    if {![string is double -strict $input_slack] || $output_slack >= $setup_margin_ps(6_cts)} continue
+    if {![string is double -strict $input_slack] || $output_slack >= $repair_aim_ps(6_cts)} continue
     if {$input_slack - $output_slack < 100} continue
     $iterm disconnect
     $iterm connect $leaf_net

@@ -122,7 +122,7 @@ set test_pins [get_ports {scan_en test_mode}]
 unset_case_analysis $test_pins
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 $test_pins
-repair_timing -setup -setup_margin $setup_margin_ps(6_cts) -max_iterations 30
+repair_timing -setup -setup_margin $repair_aim_ps(6_cts) -max_iterations 30
 unset_case_analysis $test_pins
 repair_timing -hold -hold_margin 10
 set_case_analysis 0 $test_pins

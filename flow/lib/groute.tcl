@@ -42,7 +42,7 @@ estimate_parasitics -global_routing
 elapsed repair_design
 
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin_ps(7_groute) -max_iterations 20
+repair_timing -setup -setup_margin $repair_aim_ps(7_groute) -max_iterations 20
 unset_case_analysis $test_pins
 repair_timing -hold -hold_margin 8
 set_case_analysis 0 $test_pins

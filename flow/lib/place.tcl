@@ -213,7 +213,7 @@ elapsed repair_design
 # Thirty tries an endpoint took the worst slack from -370 to -10 ps and left
 # 73 of 920 failing endpoints. An unbounded run spent most of its time on
 # those last few.
-repair_timing -setup -setup_margin $setup_margin_ps(5_place) -max_iterations 30
+repair_timing -setup -setup_margin $repair_aim_ps(5_place) -max_iterations 30
 global_connect
 elapsed repair_timing
 
