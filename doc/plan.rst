@@ -750,23 +750,26 @@ has M5 straps over it that reach its M4 supply pins. The sources for static
 IR are the points on the M9 straps under the 16 um pads, 50 um apart per
 rail, with the rails staggered, as the integration notes state.
 
-In the freeze's outline the forward ranking does not route to timing. The
+In the freeze's outline the forward ranking starts at 63.7% utilisation. The
 fakeram macros block M1 to M4, and ``u_mf_ram1`` (84 um) on ``u_tap_ram``
 (46.8 um) leaves 15 um of the core's height free across x = 75 to 92 um,
 with M6 the only horizontal layer over the rest. Global route overflowed
 there at the platform's adjustment of 0.25 (3,175 gcells, 2,488 on M6; run
-014). The block therefore lowers the adjustment of M4 to M7, which carry no
-cell pins over the macros, to 0.10 (``flow/jmd/layers.tcl``), and global
-route then ends without overflow; but the whole core is congested, the
-search's nets lengthen, and setup after global route reads -157.3 ps where
-the tree stage read -16.6 ps. Moving the tap RAM to the north-east corner
-cleared the column and cost the search 231 ps at placement. On the same
-netlist, the outline of the specification's 52% start (core 259.20 x
-162.00 um) routes globally with no extra iteration and reads -53.7 ps,
-and through the tree and global route stages it reads +17.3 ps after global
-route (trials of run 014). The limits hold the die at the freeze's outline, so
-the flow keeps it, and the conflict is listed under ``utilisation`` in
-``signoff/pending``.
+014), so the block lowers the adjustment of M4 to M7, which carry no cell
+pins over the macros, to 0.10 (``flow/jmd/layers.tcl``). Run 014 then ended
+global route without overflow but read -157.3 ps after repair. Its density
+map showed the cause of much of it: the two 14.04 um gaps between the
+path-stack macros held no rows once the halos were cut, so about 2,360 um2
+of the core, beside the merge network, took no cells. With those gaps at
+18.36 um (run 015) placement reads +4.1 ps against -51.2 ps, its wire falls
+by 10%, and global route reads -22.7 ps after repair, with 12 extra
+iterations at 0.10 (41 gcells still over at 0.25). Moving the tap RAM to the
+north-east corner had cleared the column and cost the search 231 ps at
+placement (a trial of run 014). The outline of the specification's 52%
+start (core 259.20 x 162.00 um) read +17.3 ps after global route on run
+014's netlist. The limits hold the die at the freeze's outline, so the flow
+keeps it, and the conflict with the 52% start is listed under
+``utilisation`` in ``signoff/pending``.
 
 
 Clocks, resets and modes

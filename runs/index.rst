@@ -143,3 +143,12 @@ ideal clocks and estimated wire RC.
      - 0 with M4 to M7 at 0.10 (3,175 at 0.25)
      - n/a
      - 117,950 instances, 71% after the tree
+   * - :doc:`015 <015-stack-channels>`
+     - ``edc9fd1``
+     - forward-ranking RTL with rows in the path-stack channels, ``make signoff``: synthesis to sign-off
+     - -8.5 (sign-off, extracted; SIGNOFF FAIL, 24 checks pass)
+     - -0.02
+     - +0.5
+     - 0 with M4 to M7 at 0.10
+     - 2 (sign-off, M1 spacing)
+     - 110,610 placed instances, 69.8% finished

@@ -10,22 +10,31 @@ clock, a 425 MHz AXI4-Lite register port and eight fakeram macros, and it is
 the first block of the program on ASAP7, so its flow is the one that later
 blocks start from.
 
-![Routed block: macros and cells](runs/img/008-final-cells.png)
+![Routed block: macros and cells](runs/img/015-final-cells.png)
 
-The finished block of run 008 without its power grid, signal wires and
+The finished block of run 015 without its power grid, signal wires and
 fill: 237.6 x 151.2 um, the three path-stack macros east of centre and the
-sample, matched-filter and tap RAMs in the west. It is the RTL of the freeze.
+sample, matched-filter and tap RAMs in the west. It is the current RTL.
 
 The block is **not signed off**, and it is not released.
 
-* Run 008 rebuilt the RTL of the freeze with `make signoff` from a clean
-  checkout (the flow of commit `c8099b2`) and ran the sign-off command and the
-  project's own checks on it. The verdict is SIGNOFF FAIL, with 25 checks
-  passing. Setup at SS in mode `func` misses by 43.6 ps on 139 endpoints of
-  the search recursion, and two pins are 6 ps over the slew limit. Both are
-  listed in `signoff/pending`. Hold, the gate-level simulation, equivalence,
-  the RTL comparison, IR drop, DRC and LVS pass, and the 62 own checks pass
-  with their listed misses.
+* Run 015 built the current RTL with `make signoff` from an empty build
+  folder (commit `edc9fd1`) and ran the sign-off command and the project's
+  own checks on it. The verdict is SIGNOFF FAIL, with 24 checks passing.
+  Setup at SS in mode `func` misses by 8.5 ps on 2 endpoints of the search
+  (`decoded_last` to `issue_single`); 52 pins at SS (46 at TT, 36 at FF) on
+  the `test_mode` fan-out are over the slew limit; 4 clock pins on one
+  clock-gate clone are over the clock slew limit at TT; one port register is
+  0.9 ps over the port skew limit at SS; and sign-off's rule deck finds 2 M1
+  spacing violations inside one cell where the router found none. Each is
+  listed with its cause in `signoff/pending`. Hold, the gate-level
+  simulation, equivalence, the RTL comparison, IR drop, DRC, LVS and the
+  views pass, and the 64 own checks pass with their listed misses.
+* After run 015 the flow repairs slew with the test pins free in every stage
+  (the cause of the slew misses; on run 015's database this leaves no pin
+  over), the M2 to M7 RC values are fitted to run 015's extraction, and the
+  stage margins are derived from run 015 and kept apart from the repair
+  aims. No full run has these yet.
 * After run 008 the RTL changed twice. The search now ranks forward passes on
   the cost of the samples they have decided (forward ranking), so clean
   bursts with equal taps decode without error; a failing model check and
@@ -33,50 +42,41 @@ The block is **not signed off**, and it is not released.
   RTL were fixed (registered read selects in the search, a registered carry
   in the `CLIPPED` counter, and a reset gate of their own for the stream
   ready outputs). The RTL passes the bench, coverage and the mutant bars.
-* The forward ranking has 29% more cells and 30% more wire, and in the
-  outline of the freeze it starts at 63.7% utilisation against the
-  specification's 52%. Run 013 found that the cell padding cost the tree
-  stage 393 ps in legalisation at that density (-426 ps after the tree); without it, run 014 read -51.2 ps after
-  placement and -16.6 ps after the tree, but global route needed the
-  block's layer adjustments to end without overflow and read -157.3 ps
-  after repair, so detailed route was not started. On the same netlist the
-  outline of a 52% start meets setup after global route (+17.3 ps). The limits hold
-  the die at the freeze's outline, so the conflict is listed in
-  `signoff/pending` (`utilisation`), and no full run of the current RTL
-  exists.
-* The flow's estimates were fixed at their cause after run 008, and the tree
-  stage now moves late launchers such as `final_merge` onto their leaf. Run
-  011 took the estimate fixes to detailed route on the RTL of the freeze,
-  where setup read +7.0 ps before any ECO repair (run 008: -85.0 ps).
+* The forward ranking has 29% more cells, and in the outline of the freeze
+  it starts at 63.7% utilisation against the specification's 52%. The limits
+  hold the die at the freeze's outline, so the conflict is listed in
+  `signoff/pending` (`utilisation`). In that die, run 014 read -157.3 ps
+  after global route; run 015 gave the path-stack channels rows (their
+  14.04 um gaps had lost them to the halos) and read +4.1 ps after placement
+  and -22.7 ps after global route.
 
 ## Targets
 
-Physical and sign-off figures are from run 008 (`runs/008-rebuild-flow-fixes.rst`,
-the RTL of the freeze and the flow of commit `c8099b2`), whose recorded
-figures are in `runs/signoff.csv`. Function figures are for the current RTL,
-from the sign-off command's bench, coverage and mutant checks on commit
-`2af3909`.
+Physical and sign-off figures are from run 015 (`runs/015-stack-channels.rst`,
+the current RTL and the flow of commit `edc9fd1`), whose recorded figures
+are in `runs/signoff.csv`. Function figures are from the same run's bench,
+coverage and mutant checks.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, mode `func`, SS | 1.176 ns met | WNS -43.6 ps, 139 endpoints, TNS -2.01 ns (sign-off, extracted); met at TT (+96.5 ps) and FF (+160.9 ps) | run 008 |
-| hold, every mode and corner | met | met: +2.9 ps at FF, both modes | run 008 |
-| scan shift, mode `shift` | 10 ns met | met: setup +3.06 ns at SS | run 008 |
-| slew | at most 320 ps at SS | 2 pins over, 326.1 ps worst | run 008 |
-| throughput | at most 1,021 cycles a burst | 1,000 cycles (`bench_cycles_per_burst`) | sign-off bench, `2af3909` |
-| function | bench bit-exact against the model; clean bursts decode without error | bench 16 of 16 items; coverage 100% of lines and branches; every model check passes, equal taps 232 of 232 | sign-off bench and coverage, `model/check_model.py`, `2af3909` |
-| mutants | 85% and 70% caught | 27 of 30 (90%) and 18 of 20 (90%); the survivors are explained in `doc/mutants.rst` | sign-off, `2af3909` |
-| size | 110,000 ± 5,500 placed instances at M = 12, estimated for the forward-ranking RTL (JMD plan, section Size) | 104,277 placed cells after placement and 116,519 instances after the tree (run 014); 82,062 placed instances finished on the RTL of the freeze (run 008) | `scripts/placement_figures.tcl` (run 008), stage reports (run 014) |
-| SLVT share | at most 35% of instances | 11.5% | `scripts/placement_figures.tcl`, run 008 |
-| static IR | within 2% per rail | 0.88% (6.2 mV) at 70.1 mW, fed at the bump-pad points of the grid | sign-off, run 008 |
-| utilisation and outline | 52% at the floorplan, about 1.6:1, die at most 35,926 um2 | die 237.60 x 151.20 um (1.57:1, 35,925 um2); 51.8% at the floorplan with the RTL of the freeze (run 008), 63.7% with the forward ranking (run 014, not met) | `flow/check_floorplan.tcl`, runs 008 and 014 |
-| scan chains | 8, one clock each | 8 chains of 1,698 to 1,699 flops on `core_clk` and 59 on `axi_clk`; shift simulation passes | `scripts/scan_shift.py`, run 008 |
-| reset | no control output unknown after reset | met: all 21 control output bits known at every edge after the release | `scripts/reset_sim.py`, run 008 |
-| clocks | sign-off's clock checks | met: skew 106.9 ps, port skew 37.3 ps, clock pin slew 43.8 ps, latency 340.9 ps | sign-off, run 008 |
-| M2 to M7 RC fit | within 5% of extraction | M2 to M6 within 1.0%; M7 capacitance +5.0% | `scripts/rc_fit.py`, run 008 |
-| global-route capacitance | within 10% for 90% of nets over 20 um | not met: 73.0% of 6,642 nets within 10% | `scripts/groute_cap.py`, run 008 |
-| stage margins | 0 to 30 ps pessimistic | global route met (+26.5 ps); placement +32.6 ps and clock tree -30.8 ps | `scripts/stage_margins.py`, run 008 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; slack open, electrical failed on the two slew pins (both now listed) | run 008 |
+| core clock, mode `func`, SS | 1.176 ns met | WNS -8.5 ps, 2 endpoints, TNS -16.9 ps (sign-off, extracted); met at TT (+121.6 ps) and FF (+169.9 ps) | run 015 |
+| hold, every mode and corner | met | met: +0.5 ps at FF, both modes | run 015 |
+| scan shift, mode `shift` | 10 ns met | met: setup +2.89 ns at SS | run 015 |
+| slew | at most 320 ps | 52 pins over at SS (751.3 ps worst), 46 at TT, 36 at FF, all on the `test_mode` fan-out | run 015 |
+| throughput | at most 1,021 cycles a burst | 1,000 cycles (`bench_cycles_per_burst`) | sign-off bench, run 015 |
+| function | bench bit-exact against the model; clean bursts decode without error | bench 16 of 16 items; coverage 100% of lines and branches; every model check passes, equal taps 232 of 232 | sign-off bench and coverage, `model/check_model.py`, run 015 |
+| mutants | 85% and 70% caught | 27 of 30 (90%) and 18 of 20 (90%); the survivors are explained in `doc/mutants.rst` | sign-off, run 015 |
+| size | 110,000 ± 5,500 placed instances at M = 12, estimated for the forward-ranking RTL (JMD plan, section Size) | 110,610 placed instances finished | `scripts/placement_figures.tcl`, run 015 |
+| SLVT share | at most 35% of instances | 14.6% | `scripts/placement_figures.tcl`, run 015 |
+| static IR | within 2% per rail | 0.91% (6.4 mV) at 80.2 mW, fed at the bump-pad points of the grid | sign-off, run 015 |
+| utilisation and outline | 52% at the floorplan, about 1.6:1, die at most 35,926 um2 | die 237.60 x 151.20 um (1.57:1, 35,925 um2); 63.7% at the floorplan with the forward ranking (not met; 51.8% with the RTL of the freeze, run 008) | `flow/check_floorplan.tcl`, run 015 |
+| scan chains | 8, one clock each | 8 chains of 2,104 to 2,105 flops on `core_clk` and 60 on `axi_clk`; shift simulation passes | `scripts/scan_shift.py`, run 015 |
+| reset | no control output unknown after reset | met: all 21 control output bits known at every edge after the release | `scripts/reset_sim.py`, run 015 |
+| clocks | sign-off's clock checks | not met: port skew 59.7 ps at SS against 58.8 ps (1 register), clock pin slew 115.1 ps at TT against 60 ps (4 pins); skew 133.4 ps, latency 341.4 ps | sign-off, run 015 |
+| M2 to M7 RC fit | within 5% of extraction | not met with the fit of run 007: M3 to M6 capacitance 5.2 to 15.6% low, M2 and M7 within 1.4%; fitted again from run 015, not yet run | `scripts/rc_fit.py`, run 015 |
+| global-route capacitance | within 10% for 90% of nets over 20 um | not met: 72.1% of 8,548 nets within 10% | `scripts/groute_cap.py`, run 015 |
+| stage margins | 0 to 30 ps pessimistic | not met with the margins of run 006: placement +32.4, tree +98.2, global route +74.2 ps; derived again from run 015, not yet run | `scripts/stage_margins.py`, run 015 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; slack open, electrical, clocks and routing failed (all now listed) | run 015 |
 
 The correlation between the flow's estimates and sign-off is in the
 correlation note (`doc/correlation.rst`).
@@ -89,7 +89,7 @@ correlation note (`doc/correlation.rst`).
 | `make` | the whole flow to `build/jmd/final.gds` and the hand-off views in `build/views/` (LEF, netlists, Liberty and SPEF for each corner, SDC for each mode) with their checks |
 | `make platform synth scan floorplan pdn place cts groute droute final gds` | the flow stage by stage; each stage saves a database in `build/jmd/` and reruns only when the content of its inputs changes |
 | `make eco` | the ECO stage on the routed database: repairs timed on its extraction, with the nets that a repair changed estimated, hold repair checked for setup, then every net routed again along the kept global-route guides |
-| `make signoff` | everything from a clean checkout to GDS and views, then the sign-off run and the project's own checks; it takes about three hours |
+| `make signoff` | everything from a clean checkout to GDS and views, then the sign-off run and the project's own checks; it takes about four hours |
 | `make ir-floorplan` | static IR at the floorplan with the bump model of the integration notes |
 | `python3 model/gen_cases.py` | writes the test vectors in `tests/cases/` |
 | `python3 model/check_model.py` | checks the reference model against the mathematics |
