@@ -104,7 +104,11 @@ proc try_repair {args} {
 }
 # The slew margin is 10%: two pins ended 6 ps over the 320 ps limit at
 # sign-off after the reroute lengthened their nets, from a 5% margin (run 008).
-for {set round 1} {$round <= 3} {incr round} {
+# Up to six rounds while each gains at least 2 ps: run 015's three rounds
+# read -50.6, -35.0 and -13.8 ps and were still gaining when the count ran
+# out.
+set last_wns {}
+for {set round 1} {$round <= 6} {incr round} {
   # with the test pins free: their nets are constants for timing, and no
   # stage saw their slew (52 pins over at SS on the test_mode fan-out, run 015)
   unset_case_analysis $test_pins
@@ -114,6 +118,11 @@ for {set round 1} {$round <= 3} {incr round} {
   read_extracted
   puts "round $round: setup WNS [setup_wns] ps with the extraction read again"
   if {[setup_wns] >= 5} break
+  if {$last_wns ne {} && [setup_wns] < $last_wns + 2} {
+    puts "round $round gained less than 2 ps: setup repair stops"
+    break
+  }
+  set last_wns [setup_wns]
 }
 # Hold repair, then setup with the new cells in. A hold buffer that breaks
 # setup is taken out again and the net that it was put on is closed to the
