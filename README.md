@@ -112,7 +112,10 @@ run's extraction. `scripts/groute_check.tcl` routes a placed database
 globally with the block's adjustments and reports its congestion and the
 setup before and after, for judging a placement. The tree stage writes the port registers' insertion and
 skew (`scripts/port_clock_skew.tcl`) and each clock gate's spread to its
-reports, and `scripts/stage_paths.tcl` and `stage_paths.py` read a stage's
+reports, `scripts/clock_pin_slew.tcl` lists the register clock pins with the
+largest transition at one corner with their net's driver, loads and span
+(`CLOCK_DB`, `CLOCK_SPEF`, `CLOCK_CORNER`; it exits 1 on a missing database),
+and `scripts/stage_paths.tcl` and `stage_paths.py` read a stage's
 paths and split the change between two readings into clock, cell and wire
 delay.
 
