@@ -9,7 +9,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 
 PLATFORM_FILES := $(addprefix $(PLATFORM)/,platform.tcl dont_use.tcl rc.tcl layers.tcl cells.txt clock_cells.txt physical_cells.txt)
 OPEN_FILES := flow/lib/open.tcl flow/jmd/setup.tcl flow/jmd/rc_fit.tcl flow/jmd/wire_rc.tcl flow/jmd/margins.tcl $(PLATFORM_FILES)
-SDC_FILES := $(addprefix constraints/,jmd_flow.sdc jmd_common.sdc jmd_board.sdc jmd_ports.sdc jmd_resets.sdc)
+SDC_FILES := $(addprefix constraints/,jmd_flow.sdc jmd_common.sdc jmd_board.sdc jmd_ports.sdc jmd_resets.sdc jmd_paths.sdc)
 
 OPENROAD := openroad -exit -no_init -no_splash -threads 4
 

@@ -15,6 +15,7 @@ set_input_delay {*}$core -max $test_delay [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 
 source constraints/jmd_resets.sdc
+source constraints/jmd_paths.sdc
 
 # Drivers take at most 16 loads in the flow. On run 006's worst paths, the
 # nets of 16 loads or more held most of the wire delay that detailed route

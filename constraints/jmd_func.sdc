@@ -13,3 +13,4 @@ source constraints/jmd_common.sdc
 source constraints/jmd_board.sdc
 source constraints/jmd_ports.sdc
 source constraints/jmd_resets.sdc
+source constraints/jmd_paths.sdc

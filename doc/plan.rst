@@ -826,7 +826,17 @@ enables, which now reach every clone, get buffer trees by location. The
 ungated registers on each leaf get BUFx4 delay buffers of their own, in groups
 of 12, so that they too sit one cell below the leaf; without them they ran a
 gate delay ahead of the gated ones, and 33 port registers lay 39 to 59 ps
-ahead of the mean (run 004).
+ahead of the mean (run 004). A group of a gate or a delay buffer whose
+loads spread wider plus higher than 20 um is cut again at its widest gap: a
+clone with nine flops beside it and one 31 um off read 115 ps of clock slew
+at TT at sign-off (run 015), and at global route a clone with seven flops
+beside it and five 22 um off read 129 ps (run 016). In a trial of the tree
+and global route on run 016's placement with the cut, the worst clock pin
+read 31.4 ps at TT on the global-route estimate (1,385 clones against
+1,252). Last, a ``core_clk`` port register more than 25 ps later than the
+port registers' mean comes off its delay buffer onto the leaf; sign-off holds
+them within 5% of the period of that mean, and the last flop of chain 3,
+which drives ``scan_out[3]``, read 59.7 ps against 58.8 ps (run 015).
 
 The SRAM clock pins are taken off the net before the tree is built, because
 the tree builder would otherwise give them a macro tree of their own, clocked
@@ -892,6 +902,15 @@ core of 34,264 um2 (run 006). Routed and filled, cells and macros cover
      - setup after placement of the forward ranking: -119.7, -122.9 and
        -104.0 ps on these three paths (run 013); no change at the ports or
        in any register's value
+   * - the search's decode enable named ``decode_enable``, and an assertion
+       that it is low at the two edges before each issue load
+     - search
+     - the multicycle path from the decoded registers to the issue bank
+       (``constraints/jmd_paths.sdc``), which needs the assertion; the path
+       ``decoded_last`` to ``issue_single`` was the worst at sign-off in
+       run 015 (-8.5 ps) and after global route in a tree trial on run 016's
+       placement (-72.4 ps). No logic changes: synthesis drops the check's
+       two registers with it
 
 The forward ranking is rebuilt through the whole flow from synthesis, with
 a new floorplan for the larger buffers (section "Floorplan"). It passes the
@@ -900,6 +919,10 @@ burst) and coverage (100% of 1,281 lines and 546 branches). Synthesis and a
 trial placement (run 010) are the stages it has been through so far, and
 section "Size" gives the estimate that follows from them. The figures of
 earlier runs in this plan are those of the frozen RTL.
+
+The assertion passes the bench (16 of 16) and fails in every test on a
+decode gate enabled in phase 2 instead of phase 0, one cycle before the
+issue load.
 
 The timing changes of ``2af3909`` pass the bench (16 of 16), coverage (100%)
 and the mutant draw with the same five survivors, and an assertion on the

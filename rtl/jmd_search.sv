@@ -415,9 +415,13 @@ module jmd_search
   logic [3:0] decoded_single_mask;
   logic [5:0] decoded_pair_mask;
 
+  logic       decode_enable;
+
+  assign decode_enable = phase == 2'd0;
+
   jmd_clk_gate u_decode_gate (
     .clk        (clk),
-    .enable     (phase == 2'd0),
+    .enable     (decode_enable),
     .test_enable(test_mode),
     .gated_clk  (decode_clk)
   );
@@ -1289,8 +1293,19 @@ module jmd_search
     end
   end
 
+  // The constraints give the paths from the decoded registers to the issue
+  // bank three cycles: the decode gate's enable is low at the two edges
+  // before each issue load.
+  logic [1:0] decode_enables;
+
+  always_ff @(posedge clk) begin
+    decode_enables <= {decode_enables[0], decode_enable || test_mode};
+  end
+
   always_ff @(posedge clk) begin
     if (!rst && reset_mark == RESET_MARK) begin
+      assert (!issue_load || decode_enables == 2'b00)
+        else $error("search: decoded registers loaded within two cycles of the issue load of step %0d", step_index);
       assert (M >= 5 && M <= 16)
         else $error("search: the group sort and merge schedule hold only M from 5 to 16, not %0d", M);
       assert (!table_load || !(issue_load || (issue_active && (phase == 2'd0 || issue_pair_mask != '0))))

@@ -3,8 +3,8 @@
 # so they ran a gate delay ahead of the gated ones: 33 of 220 core_clk port
 # registers lay 39 to 59 ps ahead of the mean insertion at SS (run 004). On
 # each core_clk leaf, the ungated registers get a delay buffer of their own,
-# for groups of at most 12 by location, so that they too sit one cell below
-# the leaf.
+# for groups of at most 12 by location and at most 20 um wide plus high, so
+# that they too sit one cell below the leaf.
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set delay_buffers 0
 set delayed_registers 0
@@ -19,7 +19,7 @@ foreach leaf [$block getInsts] {
     lappend pins [pin_at $iterm]
   }
   if {[llength $pins] == 0} continue
-  foreach group [split_by_location $pins $gate_group] {
+  foreach group [split_by_location $pins $gate_group $gate_span] {
     set buffer [odb::dbInst_create $block $delay_master clkdelay_$delay_buffers]
     set net [odb::dbNet_create $block clkdelay_net_$delay_buffers]
     $net setSigType CLOCK
@@ -186,13 +186,111 @@ foreach buffer [$block getInsts] {
     incr early_registers
   }
 }
-foreach buffer [$block getInsts] {
-  if {[string match clkdelay_* [$buffer getName]] && [llength [[[$buffer findITerm Y] getNet] getITerms]] == 1} {
-    set net [[$buffer findITerm Y] getNet]
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
+# delay buffers left with no register below them go
+proc remove_empty_delay_buffers {} {
+  foreach buffer [$::block getInsts] {
+    if {[string match clkdelay_* [$buffer getName]] && [llength [[[$buffer findITerm Y] getNet] getITerms]] == 1} {
+      set net [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
   }
 }
+remove_empty_delay_buffers
 estimate_parasitics -placement
 puts "$early_registers ungated registers moved from their delay buffers to the leaf"
 elapsed useful_skew
+
+# Sign-off holds each register on a port path to within 5% of the period of
+# the port registers' mean clock arrival. u_counters.drops[17], the last flop
+# of scan chain 3 and so the register of scan_out[3], hung below a delay
+# buffer on a slow leaf and read 59.7 ps late against 58.8 ps (run 015, SS).
+# A core_clk port register more than 25 ps later than the port registers'
+# mean at this stage comes off its delay buffer onto the leaf, one cell
+# earlier.
+set port_late_ps 25.0
+set input_ports {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni [concat $clock_ports {scan_en test_mode}]} {
+    lappend input_ports $port
+  }
+}
+# The paths of one search are gone after the next, so each is read at once.
+proc add_port_registers {paths side} {
+  foreach path $paths {
+    set pin [get_property $path $side]
+    if {[string first / [get_full_name $pin]] < 0} continue
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    dict set ::port_registers [$inst getName] $inst
+  }
+}
+# with the test pins at 0, as sign-off times mode func: free, test_mode's
+# reset bypass puts every reset register on a path from the reset ports
+set test_ports [get_ports {scan_en test_mode}]
+set_case_analysis 0 $test_ports
+set port_registers {}
+add_port_registers [find_timing_paths -from $input_ports -path_delay max -group_path_count 100000 \
+  -endpoint_path_count 1] endpoint
+add_port_registers [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+  -endpoint_path_count 1000 -unique_paths_to_endpoint] startpoint
+unset_case_analysis $test_ports
+proc clock_insertion {inst} {
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return {}
+  }
+  set pin [get_pins -quiet [$inst getName]/CLK]
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late]} {
+    return {}
+  }
+  return [list $iterm [expr {($early + $late) / 2.0}]]
+}
+set core_registers {}
+foreach cell [all_registers -clock core_clk -cells] {
+  dict set core_registers [[sta::sta_to_db_inst $cell] getName] 1
+}
+set core_ports {}
+dict for {name inst} $port_registers {
+  set found [clock_insertion $inst]
+  if {$found eq ""} continue
+  lassign $found iterm insertion
+  set leaf_net [$iterm getNet]
+  set driver ""
+  foreach load [$leaf_net getITerms] {
+    if {[$load isOutputSignal]} {
+      set driver [$load getInst]
+    }
+  }
+  if {![dict exists $core_registers $name]} continue
+  lappend core_ports [list $inst $iterm $insertion $driver]
+}
+if {[llength $core_ports] == 0} {
+  error "no core_clk register on a port path"
+}
+set total 0.0
+foreach entry $core_ports {
+  set total [expr {$total + [lindex $entry 2]}]
+}
+set port_mean [expr {$total / [llength $core_ports]}]
+set late_moved 0
+foreach entry $core_ports {
+  lassign $entry inst iterm insertion driver
+  set offset [expr {$insertion - $port_mean}]
+  if {$offset <= $port_late_ps} continue
+  if {$driver eq "" || ![string match clkdelay_* [$driver getName]]} {
+    puts [format "%s %+.1f ps against the port registers' mean, not below a delay buffer" [$inst getName] $offset]
+    continue
+  }
+  $iterm disconnect
+  $iterm connect [[$driver findITerm A] getNet]
+  puts [format "%s %+.1f ps against the port registers' mean, off %s onto the leaf" [$inst getName] $offset [$driver getName]]
+  incr late_moved
+}
+remove_empty_delay_buffers
+estimate_parasitics -placement
+puts [format "%d core_clk port registers, mean insertion %.1f ps; %d late ones moved onto their leaf" \
+  [llength $core_ports] $port_mean $late_moved]
+elapsed late_port_registers

@@ -31,6 +31,12 @@ foreach inst [$block getInsts] {
 # worst 90 ps on a group of 16 flops and 22.6 fF (run 004). Groups of 12 on
 # ICGx5 take the load down by a quarter and the drive up by two thirds.
 set gate_group 12
+# A group of 12 may still spread far. A clone that drove nine flops beside it
+# and one 31 um away read 115 ps of clock slew at TT on four pins at sign-off
+# (run 015), and at global route a clone with seven flops beside it and five
+# 22 um off read 129 ps (run 016). A group wider plus higher than 20 um is cut
+# at its widest gap.
+set gate_span [expr {round(20 * $dbu)}]
 set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
 source flow/lib/fanout.tcl
 set clones 0
@@ -43,8 +49,8 @@ foreach gate [$block getInsts] {
     lappend pins [pin_at $iterm]
   }
   $gate swapMaster $gate_master
-  if {[llength $pins] <= $gate_group} continue
-  set groups [split_by_location $pins $gate_group]
+  set groups [split_by_location $pins $gate_group $gate_span]
+  if {[llength $groups] <= 1} continue
   set index 0
   foreach group $groups {
     if {$index == 0} {

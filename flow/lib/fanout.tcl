@@ -1,19 +1,36 @@
 # Buffer trees for high-fanout nets, built from the placed loads
 
-# halves along the longer side until no group has more than limit pins
-proc split_by_location {pins limit} {
-  if {[llength $pins] <= $limit} {
+# halves along the longer side until no group has more than limit pins; with
+# span (dbu), a group whose bounding box is wider plus higher than span is cut
+# again at its widest gap
+proc split_by_location {pins limit {span 0}} {
+  if {[llength $pins] <= 1} {
     return [list $pins]
   }
   set xs [lmap pin $pins {lindex $pin 1}]
   set ys [lmap pin $pins {lindex $pin 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $pins]
+  if {[llength $pins] <= $limit && ($span <= 0 || $width + $height <= $span)} {
+    return [list $pins]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $pins]
   set half [expr {[llength $sorted] / 2}]
+  if {[llength $pins] <= $limit} {
+    # few enough pins but spread too far: cut at the widest gap
+    set widest -1
+    for {set index 1} {$index < [llength $sorted]} {incr index} {
+      set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set half $index
+      }
+    }
+  }
   return [concat \
-    [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_by_location [lrange $sorted $half end] $limit]]
+    [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_by_location [lrange $sorted $half end] $limit $span]]
 }
 
 # A pin with the centre of its instance: {iterm x y}, for split_by_location.

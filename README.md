@@ -125,7 +125,9 @@ chain order). An RTL change after the freeze, with a failing test or a
 design review finding as its reason, is rebuilt through the whole flow and
 recorded in the plan; it is not an ECO. Forward ranking in the matched
 filter and the search, and the fixes of three of its placement paths, are
-the two such changes so far (JMD plan, section RTL freeze). At the freeze the 52% starting
+two such changes; the third names the search's decode enable and adds an
+assertion for the multicycle path from the decoded registers to the issue
+bank, and changes no logic (JMD plan, section RTL freeze). At the freeze the 52% starting
 utilisation gives a die of 237.60 x 151.20 um (35,925 um2) and a core of
 233.28 x 146.88 um (run 006), and the die stays at that outline.
 
