@@ -3,86 +3,97 @@ JMD correlation note
 
 The flow's stages judge timing on estimates, and sign-off on the extraction
 of the finished layout. This note gives how far the two agree for JMD, layer
-by layer and stage by stage. Figures are from run 008 (the freeze's RTL,
-flow of commit ``c8099b2``) unless a line names another run. In short, the
-RC fit holds on M2 to M6 and misses by a hair on M7, global route's
-capacitance is within 10% for 73% of the nets against 90% asked, and only
-global route's setup margin holds.
+by layer and stage by stage. Figures are from run 016 (``make signoff`` of
+commit ``1d91e8a`` from a clean checkout) unless a line names another run.
+In short: the RC fit is met on every layer, global route's capacitance is
+within 10% for 72.4% of the nets against 90% asked (not met), and of the
+stage setup margins the tree's and global route's hold while placement's
+misses the band by 0.5 ps (not met).
 
 Layer RC
 --------
 
 The flow takes M2 to M7 resistance and capacitance per um from a fit to
-sign-off's extraction (TT) of an earlier routed run (``flow/jmd/rc_fit.tcl``,
-written by ``scripts/rc_fit.py`` from run 007). Run 008 checks them against
-its own extraction.
+sign-off's extraction (TT) of an earlier routed run: ``flow/jmd/rc_fit.tcl``,
+written by ``scripts/rc_fit.py`` from run 015 (commit ``c37e6b8``). The fit
+is a least-squares fit of each net's extracted R and C to its routed length
+per layer, over the signal nets of at least 10 um without a non-default
+rule (14,721 nets in run 016). Run 016 checks the values against its own
+extraction; the bar is 5%.
 
 .. list-table::
    :header-rows: 1
 
    * - layer
      - R in the flow (ohm/um)
-     - R fitted to run 008
+     - R fitted to run 016
      - C in the flow (fF/um)
-     - C fitted to run 008
+     - C fitted to run 016
      - C error
+     - C error with run 007's fit, on run 015
    * - M2
-     - 29.71
-     - 29.71
-     - 0.1800
-     - 0.1815
-     - -0.8%
+     - 29.72
+     - 29.72
+     - 0.1820
+     - 0.1810
+     - +0.5%
+     - -1.0%
    * - M3
      - 31.27
      - 31.28
-     - 0.1529
-     - 0.1531
+     - 0.1613
+     - 0.1616
      - -0.2%
+     - -5.2%
    * - M4
      - 18.01
-     - 18.00
-     - 0.1914
-     - 0.1928
-     - -0.7%
+     - 18.01
+     - 0.2074
+     - 0.2072
+     - +0.1%
+     - -7.7%
    * - M5
      - 18.98
-     - 18.98
-     - 0.1497
-     - 0.1483
-     - +1.0%
+     - 18.97
+     - 0.1743
+     - 0.1742
+     - +0.1%
+     - -14.1%
    * - M6
-     - 11.87
-     - 11.87
-     - 0.1638
-     - 0.1624
-     - +0.8%
+     - 11.86
+     - 11.86
+     - 0.1940
+     - 0.1943
+     - -0.2%
+     - -15.6%
    * - M7
      - 12.50
      - 12.50
-     - 0.1948
-     - 0.1855
-     - +5.0%
+     - 0.1920
+     - 0.1972
+     - -2.6%
+     - +1.4%
 
-Every resistance agrees within 0.1%. M7 misses the 5% bar by a rounding,
-because it carries 2,723 um of run 008's 543,335 um of signal wire and its
-capacitance per um moves with the few nets routed there (0.1818 fitted to
-run 004, 0.1948 to run 007, 0.1855 to run 008).
-
-The placement estimate does not use these layers. It takes one signal wire
-for every net (``set_wire_rc -signal``), which the kit sets at 0.173 fF/um.
-On the 698 nets of run 006's worst paths the extraction carries 0.214 fF per
-um of Steiner length, 23% more, and ``flow/jmd/wire_rc.tcl`` now sets that
-value. No full run has it yet; run 011 reached global route with it.
+Met: every resistance agrees within 0.1% and every capacitance within 2.6%.
+Run 007's values, fitted to the RTL of the freeze, read M3 to M6 5 to 16%
+low on run 015: the forward ranking routes denser, so more of each wire's
+capacitance is to its neighbours. The fit's residual per net is 12 to 18%
+RMS in C (0.1% in R); that spread is the neighbours', which the next
+section takes up. Via resistance is not fitted: the flow's 17.2 ohm on V1
+to V3 reads 17.6 to 17.7 ohm in the extraction, and its 11.8 ohm on V4 and
+V5 reads 12.2 ohm (2 to 4% more).
 
 Global-route capacitance
 ------------------------
 
 ``scripts/groute_cap.py`` compares, for every net with more than 20 um of
-routed wire, the wire capacitance that global route's final estimate gives
-with sign-off's extraction. In run 008 that estimate takes each net's
-capacitance per um from its guide lengths per layer and from how full each
-gcell is with other nets' guides on the same and the next layers
-(``flow/jmd/groute_density.tsv``, fitted to run 007).
+routed wire, the wire capacitance of global route's final estimate with
+sign-off's extraction. That estimate takes each net's capacitance per um
+from its guide lengths per layer and from how full each gcell is with other
+nets' guides on the same and the next layers
+(``flow/jmd/groute_density.tsv``, fitted to run 007). Estimate and
+extraction count the same things: wire only, coupling as capacitance to
+ground, no pin capacitance.
 
 .. list-table::
    :header-rows: 1
@@ -101,25 +112,41 @@ gcell is with other nets' guides on the same and the next layers
      - capacitance per um from the gcells' use
      - 6,642
      - 73.0%
-     - -17.9% to +16.4% (median -2.0%)
+     - -17.9% to +16.4%
+   * - 015
+     - the same, forward-ranking RTL
+     - 8,548
+     - 72.1%
+     -
+   * - 016
+     - the same, RC fitted to run 015
+     - 8,573
+     - 72.4%
+     - -16.7% to +18.1% (median -0.4%)
 
-Clock nets reach 86.6% and signal nets 72.0%. The target of 90% is not met.
-On run 007 the error splits as follows (``scripts/groute_split.py``): with
-each net's routed length at the flow's capacitance per um, 57.6% of nets
-fall within 10%, and with each net's true capacitance per um on its guide
-lengths, 88.0%. So most of the error is the capacitance per um, which
-follows how many of the next tracks carry another net's wire. Only detailed
-route places those neighbours, and the best model built from the global
-route reached 72.6% on run 007. Estimate and extraction count the same
-things (wire only, coupling as capacitance to ground, no pin capacitance);
-vias add nothing measurable.
+Not met. In run 016 clock nets reach 80.1% (533 nets) and signal nets
+71.9% (8,040); 40 of 8,613 nets had no global-route entry (at most 5%
+allowed). The error was split on run 007 (``scripts/groute_split.py``):
+with each net's routed length at the flow's capacitance per um, 57.6% of
+nets fall within 10%, and with each net's true capacitance per um on its
+guide lengths, 88.0%. So most of the error is the capacitance per um,
+which follows how many of the next tracks carry another net's wire. Only
+detailed route places those neighbours, and the best model built from the
+global route reached 72.6% on run 007. The two attempts so far were one
+value a layer and the gcells' use by other guides; vias add nothing
+measurable.
 
 Setup margins
 -------------
 
 A stage's WNS less its margin predicts sign-off's setup WNS at SS in mode
-``func``, and should be 0 to 30 ps pessimistic
-(``scripts/stage_margins.py``).
+``func``, and should lie 0 to 30 ps below it (``scripts/stage_margins.py``).
+The margins in ``flow/jmd/margins.tcl`` were derived from run 015 as each
+stage's WNS less sign-off's, plus 15 ps: placement +4.1 - (-8.5) + 15 =
+27.6, the tree -91.7 + 8.5 + 15 = -68.2, global route -22.7 + 8.5 + 15 =
+0.8 ps, rounded to 28, -68 and 1 ps. They are kept apart from the repair
+aims (45, 15 and 60 ps), so that deriving them changes nothing that the
+flow builds. Run 016 confirms them on the flow that run 015 led to:
 
 .. list-table::
    :header-rows: 1
@@ -131,48 +158,40 @@ A stage's WNS less its margin predicts sign-off's setup WNS at SS in mode
      - sign-off (ps)
      - sign-off above prediction
    * - placement
-     - -31.2
-     - 45
-     - -76.2
-     - -43.6
-     - +32.6 (not met)
+     - +4.1
+     - 28
+     - -23.9
+     - +6.6
+     - +30.5 (not met)
    * - clock tree
-     - +2.2
-     - 15
-     - -12.8
-     - -43.6
-     - -30.8 (not met)
+     - -63.1
+     - -68
+     - +4.9
+     - +6.6
+     - +1.7 (met)
    * - global route
-     - -10.1
-     - 60
-     - -70.1
-     - -43.6
-     - +26.5 (met)
+     - +2.2
+     - 1
+     - +1.2
+     - +6.6
+     - +5.4 (met)
 
-The margins were derived from run 005 as each stage's optimism plus about
-15 ps. Reading every stage of run 006 on the same netlist path by path
-(``scripts/stage_paths.tcl`` and ``stage_paths.py``) shows where the
-optimism sits:
+Placement misses the band by 0.5 ps, because sign-off moved from -8.5 ps
+(run 015) to +6.6 ps while placement gave the same database; the ECO stage's
+first round now ends above 5 ps, where run 015's three rounds did not. The
+negative tree margin says that the tree stage is pessimistic: it reads its
+hold buffers' legalisation, which global route's repair takes back.
 
-* From the tree to global route, register paths lost 78 ps, 74 of them in
-  cell delay: weak gates driving wire capacitance that the placement
-  estimate put 20 to 23% low.
-* From global route to detailed route they lost 42 ps, 32 to 35 of them in
-  wire delay on nets with four loads or more. A BUFx5 with 48 loads over
-  106 um read 54 ps to its farthest load in the estimate and 94 ps in the
-  extraction, in vias and pin access that the estimate leaves out.
-* OpenROAD's extraction and sign-off read every register path alike. Input
-  port paths read 26 ps worse at sign-off, because the stages took the input
-  delays' reference register before the wires were loaded.
+Stage by stage in run 016, on the worst endpoint: global route +2.2 ps,
+detailed route -3.4 ps (extracted), the ECO stage +6.6 ps (extracted, one
+round), sign-off +6.6 ps. OpenROAD's extraction and sign-off read the same
+WNS, as in run 015 (-8.5 ps both).
 
-Carried through to sign-off, that is 54 ps of optimism at global route,
-86 ps at the tree and about 107 ps at placement. Margins that large would
-ask each stage's repair for more than it reaches (the tree reached -11.6 ps
-of a 15 ps target in run 006), so the flow now fixes the estimates at their
-cause instead: the fitted signal wire, drivers held to 16 loads, and the
-constraints read again once the parasitics are in. With them, run 011's tree
-read -36.7 ps and global route -32.8 ps before its repair, where run 008
-read +2.2 ps and -88.0 ps, and detailed route lost 25.5 ps against global
-route (+32.5 to +7.0 ps) where run 008 lost 75 ps. The margins are to be derived again from a full
-run with these estimates and confirmed by the run after it, so the stage
-margins stay open.
+Earlier readings of where the optimism sits (run 006, path by path with
+``scripts/stage_paths.tcl``): from the tree to global route, cell delay of
+weak gates driving wire that the placement estimate put 20 to 23% low; from
+global route to detailed route, wire delay on nets of four loads or more,
+in vias and pin access that the estimate leaves out. The flow fixes these
+at their cause (the fitted signal wire, drivers held to 16 loads, the
+constraints read again once the parasitics are in) rather than with larger
+margins.

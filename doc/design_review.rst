@@ -8,6 +8,10 @@ covers it. Rows 15 to 19 came from a second reading of the plan, after the
 first rows were fixed, and rows 20 to 25 from a review of the architecture
 after the search was time-multiplexed.
 
+Every cover below passes on the current RTL: the bench's 16 runs in run
+016's sign-off (``bench``, 16 of 16, with the RTL's assertions), and the six
+model checks of ``model/check_model.py`` in the same run's own checks.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 40 8 28 20

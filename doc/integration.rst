@@ -8,23 +8,16 @@ layers it takes, how it is powered, clocked, reset and tested, and which
 views it comes with. Ports, formats and registers are in the JMD interface
 document, and the design itself in the JMD plan.
 
-Figures below name the run that made them. Runs 006 and 007 share one
-database up to the detailed route, and run 007's ECO stage finished it, so
-every figure here is from run 007. Where a cell reads *release run*, the
-figure will be taken from the release run and may move.
+Figures below name the run that made them: run 016, ``make signoff`` of
+commit ``1d91e8a`` from a clean checkout, with the forward-ranking RTL.
 
-Run 007 is the RTL of the freeze. The forward ranking added after it makes
-the two matched-filter RAMs fakeram_256x128, which sit side by side on the
-tap RAM, and moves the tap RAM east, so the free stretch of the south side
-and with it the south pins' positions change. Pin sides, order and layers
-stay as given here, and the positions will be taken from the release run.
+.. figure:: ../runs/img/016-final-cells.png
 
-.. figure:: ../runs/img/007-final-cells.png
-
-   The finished block of run 007 without its grid, signal wires and fill:
+   The finished block of run 016 without its grid, signal wires and fill:
    the sample RAMs at the west edge, the tap RAM on the south edge with the
-   matched-filter RAMs above it, and the three path-stack RAMs east of
-   centre. Written by the finished stage as ``final_cells.png``.
+   two matched-filter RAMs side by side above it, and the three path-stack
+   RAMs east of centre. Written by the finished stage as
+   ``final_cells.png``.
 
 Pins
 ----
@@ -49,7 +42,7 @@ macro flush with it. Within a group, bus bits run in ascending order.
      - from the south: ``s_axis_tap_tdata[0..63]``, ``tlast``, ``tready``,
        ``tvalid``, then ``s_axis_smp_tdata[0..63]``, ``tlast``, ``tready``,
        ``tvalid``
-     - y = 1.2 to 32.1 and 121.8 to 150.0, about 0.45 apart (the sample RAMs
+     - y = 1.2 to 32.1 and 121.8 to 150.0, about 0.43 apart (the sample RAMs
        lie between)
    * - east
      - M4
@@ -64,9 +57,9 @@ macro flush with it. Within a group, bus bits run in ascending order.
        ``rdata``, ``rready``, ``rresp``, ``rvalid``, ``wdata``, ``wready``,
        ``wstrb``, ``wvalid``), ``core_clk`` between ``rdata[19]`` and
        ``rdata[20]``, and ``core_rst_n`` last
-     - x = 1.8 to 37.8 and 76.8 to 215.4 (the tap RAM lies between);
-       ``core_clk`` at 118.812, the middle of the side, and ``core_rst_n``
-       at 215.436
+     - x = 1.8 to 54.9 and 93.9 to 215.4, about 1.7 apart (the tap RAM
+       lies between); ``core_clk`` at 118.812, the middle of the side, and
+       ``core_rst_n`` at 215.436
    * - north
      - M5
      - from the west: ``scan_en``, ``test_mode``, ``scan_in[0..7]``,
@@ -76,7 +69,7 @@ macro flush with it. Within a group, bus bits run in ascending order.
 ``core_rst_n`` enters 20 um from the core's south-east corner, because the
 core reset gates ``m_axis_llr_tvalid`` at the east edge combinationally and
 a pin at mid-south missed timing on that path. Positions are centres in
-block coordinates and come from run 007's abstract. The floorplan script
+block coordinates and come from run 016's abstract. The floorplan script
 places the pins, so they stay where they are as long as the outline and the
 macro positions do.
 
@@ -143,17 +136,13 @@ supply to the bumps comes on top.
    :header-rows: 1
 
    * - figure
-     - run 007
-     - release
+     - run 016
    * - power at TT, workload of the bench
-     - 70.1 mW (macros 45.6, clock 8.7, leakage 1.1 mW)
-     - release run
+     - 80.4 mW (macros 48.7, clock 10.9, leakage 1.2 mW)
    * - static drop, ``VDD``
-     - 0.40% (2.79 mV)
-     - release run
+     - 0.50% (3.47 mV)
    * - static drop, ``VSS``
-     - 0.88% (6.16 mV)
-     - release run
+     - 0.91% (6.39 mV)
 
 Clocks
 ------
@@ -180,30 +169,25 @@ deliver both clocks with the insertion that the timing views state:
      - SS
      - TT
      - FF
-     - release
    * - ``core_clk`` insertion in the views (ps)
-     - 232.4 to 356.5
-     - 177.6 to 276.7
-     - 145.8 to 230.3
-     - release run
+     - 222.0 to 387.9
+     - 170.5 to 309.0
+     - 140.5 to 265.3
    * - ``axi_clk`` insertion in the views (ps)
-     - 310.7 to 340.2
-     - 222.3 to 242.4
-     - 173.4 to 188.3
-     - release run
+     - 298.4 to 357.6
+     - 216.9 to 261.5
+     - 171.3 to 208.2
    * - mean insertion at the registers, ``core_clk`` / ``axi_clk`` (ps)
-     - 334.5 / 324.9
-     - 247.5 / 232.2
-     - 198.9 / 180.5
-     - release run
+     - 349.9 / 316.5
+     - 258.6 / 230.1
+     - 207.1 / 181.5
    * - clock to output in the views (ps)
-     - 372.3 to 843.2
-     - 281.2 to 601.6
-     - 226.5 to 469.8
-     - release run
+     - 319.6 to 837.2
+     - 240.8 to 593.8
+     - 194.6 to 456.7
 
-The insertion and clock-to-output figures are from run 007's views, and the
-mean insertion from run 007's sign-off run.
+The insertion and clock-to-output figures are from run 016's views, and the
+mean insertion from run 016's sign-off run.
 
 Resets
 ------
@@ -308,22 +292,18 @@ never changes clock and needs no lockup latch.
 
    * - chain
      - clock
-     - flip-flops, run 007
-     - release
+     - flip-flops, run 016
    * - 0, 3
      - ``core_clk``
-     - 1,698 each
-     - release run
+     - 2,104 each
    * - 1, 2, 4, 5, 6
      - ``core_clk``
-     - 1,699 each
-     - release run
+     - 2,105 each
    * - 7
      - ``axi_clk``
-     - 59
-     - release run
+     - 60
 
-A full load therefore takes 1,699 shift cycles. The chains are stitched by
+A full load therefore takes 2,105 shift cycles. The chains are stitched by
 location after placement: each of chains 0 to 6 takes a stripe of the die
 along x, chain 0 the westmost, and runs as a serpentine from the north
 edge, where its scan pins are. The kit's scan flip-flop has only an
@@ -401,7 +381,7 @@ and are estimates until characterised memories replace the fakeram views:
 * timing of every path into or out of a macro at SS and FF, including its
   setup and hold. Those paths take twice the cells' derate, 10% instead of
   5%, to allow for it;
-* the macros' power, and with it the block's power (45.6 of 70.1 mW at TT in
-  run 007 is macro power, from the fakeram views and the specification's
+* the macros' power, and with it the block's power (48.7 of 80.4 mW at TT in
+  run 016 is macro power, from the fakeram views and the specification's
   assumed power for each macro);
 * the static drop, which is taken at that power.

@@ -152,3 +152,12 @@ ideal clocks and estimated wire RC.
      - 0 with M4 to M7 at 0.10
      - 2 (sign-off, M1 spacing)
      - 110,610 placed instances, 69.8% finished
+   * - :doc:`016 <016-clean-checkout>`
+     - ``1d91e8a``
+     - ``make signoff`` of a clean checkout: synthesis to sign-off
+     - +6.6 (sign-off, extracted; SIGNOFF FAIL, 23 checks pass, the one failed item the pending row of setup, now met)
+     - 0
+     - +2.8
+     - 0 with M4 to M7 at 0.10
+     - 4 (sign-off, M1 spacing)
+     - 110,938 placed instances, 69.9% finished
