@@ -5,10 +5,12 @@ The flow's stages judge timing on estimates, and sign-off on the extraction
 of the finished layout. This note gives how far the two agree for JMD, layer
 by layer and stage by stage. Figures are from run 016 (``make signoff`` of
 commit ``1d91e8a`` from a clean checkout) unless a line names another run.
-In short: the RC fit is met on every layer, global route's capacitance is
-within 10% for 72.4% of the nets against 90% asked (not met), and of the
-stage setup margins the tree's and global route's hold while placement's
-misses the band by 0.5 ps (not met).
+In short: on the release run the RC fit is met on every layer, global
+route's capacitance is within 10% for 72.4% of the nets against 90% asked
+(not met), and of the stage setup margins the tree's and global route's hold
+while placement's misses the band by 0.5 ps (not met). Run 017, after the
+release, reads M7 capacitance 5.5% off, 72.1% and two margins outside their
+band, so neither the fit nor the margins hold from run to run yet.
 
 Layer RC
 --------
@@ -74,7 +76,11 @@ extraction; the bar is 5%.
      - -2.6%
      - +1.4%
 
-Met: every resistance agrees within 0.1% and every capacitance within 2.6%.
+Met on run 016: every resistance agrees within 0.1% and every capacitance
+within 2.6%. On run 017 (commit ``685e802``) M2 to M6 read within 1.1% and
+M7 -5.5% (0.1920 against 0.2031 fF/um): M7 carries 27,265 um there and
+21,511 um in run 016, so its capacitance per um follows the few nets routed
+on it.
 Run 007's values, fitted to the RTL of the freeze, read M3 to M6 5 to 16%
 low on run 015: the forward ranking routes denser, so more of each wire's
 capacitance is to its neighbours. The fit's residual per net is 12 to 18%
@@ -123,6 +129,11 @@ ground, no pin capacitance.
      - 8,573
      - 72.4%
      - -16.7% to +18.1% (median -0.4%)
+   * - 017
+     - the same
+     - 8,753
+     - 72.1%
+     - -16.4% to +17.8% (median -0.4%)
 
 Not met. In run 016 clock nets reach 80.1% (533 nets) and signal nets
 71.9% (8,040); 40 of 8,613 nets had no global-route entry (at most 5%
@@ -176,7 +187,12 @@ flow builds. Run 016 confirms them on the flow that run 015 led to:
      - +6.6
      - +5.4 (met)
 
-Placement misses the band by 0.5 ps, because sign-off moved from -8.5 ps
+In run 017 sign-off reads -15.7 ps, and the predictions lie -19.1 ps (tree)
+and -6.5 ps (global route) from it, outside the band, and +10.0 ps
+(placement), inside: the ECO stage's reroute lost 26.3 ps there, which no
+earlier stage foresees.
+
+In run 016 placement misses the band by 0.5 ps, because sign-off moved from -8.5 ps
 (run 015) to +6.6 ps while placement gave the same database; the ECO stage's
 first round now ends above 5 ps, where run 015's three rounds did not. The
 negative tree margin says that the tree stage is pessimistic: it reads its

@@ -33,6 +33,24 @@ stages overlap on successive bursts.
      - ``jmd_soft``, ``jmd_axis_out``
      - about 330 for the traceback, then 58 output beats
 
+Status
+------
+
+Release 1.0 is commit ``1d91e8a``, built from a clean checkout by run 016,
+and the block is **not signed off**. Sign-off's verdict on run 016 is
+SIGNOFF FAIL with 23 checks passing: setup and hold are met at every corner
+in both modes (setup +6.6 ps at SS, hold +2.8 ps at FF), and the one failed
+item is the pending row of setup, which the commit still held. What stays
+open is in ``signoff/pending`` with its best figure and cause: slew on 14
+data pins at SS, clock slew at TT on two-cluster clock-gate clones, port
+skew at SS 0.3 ps over, four M1 spacing markers, the starting utilisation
+of the forward ranking (63.7% against 52%), global route's capacitance
+(72.4% of nets within 10%) and placement's setup margin (0.5 ps outside its
+band). Run 017, of commit ``685e802`` after the release, passes clock slew
+and has no M1 marker, but misses setup by 15.7 ps after the ECO stage's
+reroute and fails the port skew on its early side; ``signoff/pending``
+describes that run. The runs are in ``runs/``.
+
 Detection
 ---------
 

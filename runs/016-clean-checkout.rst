@@ -10,7 +10,8 @@ stages (``4778bf0``), the M2 to M7 RC fitted to run 015's extraction and
 the stage margins derived from run 015 (``c37e6b8``), and an ECO stage that
 repairs setup for up to six rounds while each gains 2 ps (``91412df``). The
 RTL, floorplan and placement are those of run 015; placement gives the same
-database to the last figure. The whole run took 1 h 53 min.
+database to the last figure. The whole run took 1 h 55 min, with a trial of
+the tree and global route (below) beside it.
 
 .. list-table::
    :header-rows: 1
@@ -167,7 +168,14 @@ The misses:
   The stages' own reports carry it all along: 449.3 ps at global route,
   418.4 ps after detailed route, and 431.1 ps after the ECO stage, whose
   slew repair on the detailed route's extraction fixed 60 other nets (47
-  buffers) but not this one. Why the repair leaves it is not yet found.
+  buffers) but not this one. Its global-route guides run 288 um (106
+  guides) for 74 um between the two pins, so the net detours about four
+  times its length. Run on this database with sign-off's extraction,
+  ``repair_design`` finds 15 slew violations, inserts 2 buffers, resizes 2
+  cells and leaves this pin at 431.1 ps: the repair judges a net by its own
+  estimate of the wire between the pins, not by the detoured route, so the
+  flow needs a repair of its own for nets whose route runs far beyond
+  their pins' span.
 * Clock slew at TT, 13 pins over 60 ps, worst 149.8 ps on the net of
   ``u_sort1_gate.u_icg_clone_17``: the two-cluster clone groups that global
   route already showed (above).

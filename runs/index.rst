@@ -161,3 +161,12 @@ ideal clocks and estimated wire RC.
      - 0 with M4 to M7 at 0.10
      - 4 (sign-off, M1 spacing)
      - 110,938 placed instances, 69.9% finished
+   * - :doc:`017 <017-tree-groups>`
+     - ``685e802``
+     - ``make signoff`` of a clean checkout with clock-gate groups cut by span, late port registers moved and the decode multicycle path
+     - -15.7 (sign-off, extracted; SIGNOFF FAIL, 23 checks pass; clock slew and M1 pass, their rows stale)
+     - -0.05
+     - +5.1
+     - 0 with M4 to M7 at 0.10
+     - 0
+     - 111,231 placed instances, 70.2% finished
