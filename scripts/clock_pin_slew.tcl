@@ -58,13 +58,31 @@ if {$spef ne ""} {
   set parasitics "placement estimate"
 }
 
-# routed wire of a net in um, 0 when it has none
+# routed wire of a net in um, 0 when it has none. The wire's own length call
+# returns a pointer in this build's Tcl binding, so the segments are summed.
+set decoder [odb::dbWireDecoder]
 proc wire_um {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     return 0.0
   }
-  return [expr {[$wire getLength] / 1000.0}]
+  set length 0
+  set last {}
+  $::decoder begin $wire
+  while {1} {
+    set opcode [$::decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+    if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$::decoder getPoint] 0 1]
+      if {$last ne ""} {
+        incr length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+      }
+      set last $point
+    } elseif {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      set last {}
+    }
+  }
+  return [expr {double($length) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
 set pins {}

@@ -154,6 +154,39 @@ puts [format "axi_clk root: %d buffers of %.1f ps; mean insertion at SS core_clk
   $count $stage $core_mean $axi_mean $final_mean]
 elapsed tree_balance
 
+# The registers on port paths. Sign-off holds each of them to within 5% of
+# the period of their mean clock arrival, so the useful-skew step below
+# leaves them where the tree put them (it moved the east output registers of
+# m_axis_llr_* onto their leaf, and m_axis_llr_tuser[2] read 60.5 ps early
+# against 58.8 ps at sign-off, run 017), and the step after it brings late
+# ones back towards the mean.
+set port_late_ps 25.0
+set input_ports {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni [concat $clock_ports {scan_en test_mode}]} {
+    lappend input_ports $port
+  }
+}
+# The paths of one search are gone after the next, so each is read at once.
+proc add_port_registers {paths side} {
+  foreach path $paths {
+    set pin [get_property $path $side]
+    if {[string first / [get_full_name $pin]] < 0} continue
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    dict set ::port_registers [$inst getName] $inst
+  }
+}
+# with the test pins at 0, as sign-off times mode func: free, test_mode's
+# reset bypass puts every reset register on a path from the reset ports
+set test_ports [get_ports {scan_en test_mode}]
+set_case_analysis 0 $test_ports
+set port_registers {}
+add_port_registers [find_timing_paths -from $input_ports -path_delay max -group_path_count 100000 \
+  -endpoint_path_count 1] endpoint
+add_port_registers [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+  -endpoint_path_count 1000 -unique_paths_to_endpoint] startpoint
+unset_case_analysis $test_ports
 # An ungated register that launches a failing path, with 100 ps more slack at
 # its own input, comes off its delay buffer onto the leaf, and so launches one
 # cell earlier. The search's final_merge flag, which selects the merge of the
@@ -169,6 +202,7 @@ foreach buffer [$block getInsts] {
   foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
     if {![$iterm isInputSignal]} continue
     set register [$iterm getInst]
+    if {[dict exists $port_registers [$register getName]]} continue
     set input_slack [get_property [get_pins -quiet [$register getName]/D] slack_max]
     set output_slack 1e9
     foreach output [$register getITerms] {
@@ -201,53 +235,32 @@ estimate_parasitics -placement
 puts "$early_registers ungated registers moved from their delay buffers to the leaf"
 elapsed useful_skew
 
-# Sign-off holds each register on a port path to within 5% of the period of
-# the port registers' mean clock arrival. u_counters.drops[17], the last flop
-# of scan chain 3 and so the register of scan_out[3], hung below a delay
-# buffer on a slow leaf and read 59.7 ps late against 58.8 ps (run 015, SS).
-# A core_clk port register more than 25 ps later than the port registers'
-# mean at this stage comes off its delay buffer onto the leaf, one cell
-# earlier.
-set port_late_ps 25.0
-set input_ports {}
-foreach port [all_inputs] {
-  if {[get_full_name $port] ni [concat $clock_ports {scan_en test_mode}]} {
-    lappend input_ports $port
-  }
-}
-# The paths of one search are gone after the next, so each is read at once.
-proc add_port_registers {paths side} {
-  foreach path $paths {
-    set pin [get_property $path $side]
-    if {[string first / [get_full_name $pin]] < 0} continue
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    if {[[$inst getMaster] isBlock]} continue
-    dict set ::port_registers [$inst getName] $inst
-  }
-}
-# with the test pins at 0, as sign-off times mode func: free, test_mode's
-# reset bypass puts every reset register on a path from the reset ports
-set test_ports [get_ports {scan_en test_mode}]
-set_case_analysis 0 $test_ports
-set port_registers {}
-add_port_registers [find_timing_paths -from $input_ports -path_delay max -group_path_count 100000 \
-  -endpoint_path_count 1] endpoint
-add_port_registers [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
-  -endpoint_path_count 1000 -unique_paths_to_endpoint] startpoint
-unset_case_analysis $test_ports
+# u_counters.drops[17], the last flop of scan chain 3 and so the register of
+# scan_out[3], hung below a delay buffer on a slow leaf and read 59.7 ps late
+# against 58.8 ps (run 015, SS). A core_clk port register more than 25 ps
+# later than the port registers' mean at this stage comes off its delay
+# buffer onto the leaf, one cell earlier.
+# Insertion at the slow corner, midway between early and late arrival, as the
+# tree stage's port-skew report and sign-off at SS take it. With both corners
+# loaded, the early arrival is the fast corner's, and the midway point put
+# u_smp_in.hold_data[50] within 25 ps of the mean here and 43.0 ps late in the
+# stage's report (trial on run 017's placement).
 proc clock_insertion {inst} {
   set iterm [$inst findITerm CLK]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     return {}
   }
   set pin [get_pins -quiet [$inst getName]/CLK]
-  set early [get_property $pin arrival_min_rise]
-  set late [get_property $pin arrival_max_rise]
-  if {![string is double -strict $early] || ![string is double -strict $late]} {
+  if {$pin eq ""} {
     return {}
   }
-  return [list $iterm [expr {($early + $late) / 2.0}]]
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $found core_clk slow]} {
+    return {}
+  }
+  return [list $iterm [sta::time_sta_ui [dict get $found core_clk slow]]]
 }
+sta::worst_slack_cmd max
 set core_registers {}
 foreach cell [all_registers -clock core_clk -cells] {
   dict set core_registers [[sta::sta_to_db_inst $cell] getName] 1

@@ -106,7 +106,9 @@ proc try_repair {args} {
 # sign-off after the reroute lengthened their nets, from a 5% margin (run 008).
 # Up to six rounds while each gains at least 2 ps: run 015's three rounds
 # read -50.6, -35.0 and -13.8 ps and were still gaining when the count ran
-# out.
+# out. The rounds aim at 30 ps: the reroute below moves paths by up to that
+# much, which no reading before it shows (a round read +10.6 ps, sign-off
+# -15.7 ps on paths of u_search.issue_deferred, run 017).
 set last_wns {}
 for {set round 1} {$round <= 6} {incr round} {
   # with the test pins free: their nets are constants for timing, and no
@@ -114,16 +116,165 @@ for {set round 1} {$round <= 6} {incr round} {
   unset_case_analysis $test_pins
   try_repair repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 $test_pins
-  try_repair repair_timing -setup -setup_margin 10 -max_iterations 10
+  try_repair repair_timing -setup -setup_margin 30 -max_iterations 10
   read_extracted
   puts "round $round: setup WNS [setup_wns] ps with the extraction read again"
-  if {[setup_wns] >= 5} break
+  if {[setup_wns] >= 25} break
   if {$last_wns ne {} && [setup_wns] < $last_wns + 2} {
     puts "round $round gained less than 2 ps: setup repair stops"
     break
   }
   set last_wns [setup_wns]
 }
+# Slew on nets routed far beyond their pins' span. repair_design judges a
+# net by its own estimate of the wire between the pins, so it leaves a net
+# that routing took round a crowded region: sum_increment[127] of the search
+# read 468.2 ps at sign-off on 250 um of wire and 103 vias between pins 86 um
+# apart (run 017; 17 pins over the 320 ps limit). Each net with a pin at more
+# than 90% of the limit on the extraction is repaired here: a net with one
+# load gets a buffer midway between its pins, which halves the wire that each
+# cell drives, and a wider net gets its driver one size up, or a buffer at
+# the driver where the driver has no larger size. Hold buffers and clock
+# nets are left alone and listed.
+set slew_aim_ps 288.0
+set slew_buffer BUFx4_ASAP7_75t_R
+set approved_cells {}
+set handle [open $::platform_dir/cells.txt]
+foreach name [split [read $handle] \n] {
+  if {$name ne ""} {
+    dict set approved_cells $name 1
+  }
+}
+close $handle
+# the drive strength in an ASAP7 cell name: xp33 is 0.33, x1p5 1.5, x12f 12
+proc drive_of {name} {
+  if {![regexp {^([A-Za-z0-9]*?)x(p?)([0-9]+)(p[0-9]+)?(f?)_(ASAP7_.*)$} $name -> family point whole fraction suffix kit]} {
+    return {}
+  }
+  set value [expr {$point eq "p" ? double("0.$whole") : double($whole)}]
+  if {$fraction ne ""} {
+    set value [expr {$value + double("0.[string range $fraction 1 end]")}]
+  }
+  return [list $family $value $suffix $kit]
+}
+proc next_size {master} {
+  set own [drive_of $master]
+  if {$own eq ""} {
+    return {}
+  }
+  lassign $own family value suffix kit
+  set best {}
+  set best_value 1e9
+  foreach name [dict keys $::approved_cells] {
+    set other [drive_of $name]
+    if {$other eq ""} continue
+    lassign $other other_family other_value other_suffix other_kit
+    if {$other_family ne $family || $other_kit ne $kit || $other_suffix ne $suffix} continue
+    if {$other_value > $value && $other_value < $best_value} {
+      set best $name
+      set best_value $other_value
+    }
+  }
+  return $best
+}
+proc slew_nets {aim} {
+  set nets {}
+  foreach pin [get_pins -hierarchical -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew < $aim} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] ne "SIGNAL"} continue
+    set name [$db_net getName]
+    if {![dict exists $nets $name] || [lindex [dict get $nets $name] 0] < $slew} {
+      dict set nets $name [list $slew]
+    }
+  }
+  return $nets
+}
+# A buffer driving the given loads of a net, placed at (x, y) in database
+# units, by the resizer. Drivers are swapped one size up on the database
+# itself: the resizer's replace_cell stopped on the extracted database with
+# an inconsistent parasitics state (EST-0104, trial on run 018's routed
+# database). Not understood yet: with the extraction read again, the load
+# pin behind each new buffer reads the slew that it had before the buffer
+# (the same trial), so the summary below overstates what is left; the
+# extraction after the reroute is the measure.
+proc slew_buffer {net loads x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set pins {}
+  foreach iterm $loads {
+    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  if {[catch {insert_buffer -buffer_cell $::slew_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name slewbuf_$::slew_repaired} message]} {
+    lappend ::slew_left "[$net getName] ($message)"
+    return
+  }
+  incr ::slew_repaired
+}
+set dbu [$block getDbUnitsPerMicron]
+unset_case_analysis $test_pins
+set slew_repaired 0
+set slew_left {}
+dict for {name found} [slew_nets $slew_aim_ps] {
+  set slew [lindex $found 0]
+  set net [$block findNet $name]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] == 0} {
+    lappend slew_left "$name (no driving cell)"
+    continue
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match HB* $master] && [llength $loads] > 1} {
+    lappend slew_left "$name (hold buffer $master)"
+    continue
+  }
+  lassign [$driver getAvgXY] ok x0 y0
+  if {[llength $loads] == 1} {
+    lassign [[lindex $loads 0] getAvgXY] ok x1 y1
+    set span [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    if {$span >= 20 || [string match HB* $master]} {
+      slew_buffer $net $loads [expr {round(($x0 + $x1) / 2.0)}] [expr {round(($y0 + $y1) / 2.0)}]
+      puts [format "%s: %.1f ps, %s to one load %.1f um away: buffer midway" $name $slew $master $span]
+      continue
+    }
+  }
+  set bigger [next_size $master]
+  if {$bigger ne ""} {
+    if {![$inst swapMaster [[ord::get_db] findMaster $bigger]]} {
+      lappend slew_left "$name (no swap to $bigger)"
+      continue
+    }
+    puts [format "%s: %.1f ps, %d loads: %s to %s" $name $slew [llength $loads] $master $bigger]
+    incr slew_repaired
+  } else {
+    slew_buffer $net $loads $x0 $y0
+    puts [format "%s: %.1f ps, %d loads: %s has no larger size, buffer at the driver" $name $slew [llength $loads] $master]
+  }
+}
+set_case_analysis 0 $test_pins
+read_extracted
+unset_case_analysis $test_pins
+set left_over {}
+dict for {name found} [slew_nets 320.0] {
+  lappend left_over [format "%s %.1f ps" $name [lindex $found 0]]
+}
+set_case_analysis 0 $test_pins
+puts "slew: $slew_repaired nets repaired, [llength $slew_left] left ([join $slew_left {, }]); [llength $left_over] nets with a pin over 320 ps on the estimate ([join $left_over {, }])"
+puts "after slew repair: setup WNS [setup_wns] ps"
+
 # Hold repair, then setup with the new cells in. A hold buffer that breaks
 # setup is taken out again and the net that it was put on is closed to the
 # next round, which must then delay the paths nearer their registers: the
