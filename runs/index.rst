@@ -170,3 +170,12 @@ ideal clocks and estimated wire RC.
      - 0 with M4 to M7 at 0.10
      - 0
      - 111,231 placed instances, 70.2% finished
+   * - :doc:`018 <018-repeat>`
+     - ``6de30f7``
+     - ``make signoff`` of a clean checkout of run 017's flow, to see whether a run repeats
+     - -27.3 (sign-off, extracted; SIGNOFF OPEN, 24 checks pass, every failure on the pending list)
+     - -0.08
+     - +2.4
+     - 0 with M4 to M7 at 0.10
+     - 0
+     - 111,411 placed instances, 70.2% finished
