@@ -197,10 +197,11 @@ proc slew_nets {aim} {
 # units, by the resizer. Drivers are swapped one size up on the database
 # itself: the resizer's replace_cell stopped on the extracted database with
 # an inconsistent parasitics state (EST-0104, trial on run 018's routed
-# database). Not understood yet: with the extraction read again, the load
-# pin behind each new buffer reads the slew that it had before the buffer
-# (the same trial), so the summary below overstates what is left; the
-# extraction after the reroute is the measure.
+# database). Not understood yet: the summary below reads, at the load pin
+# behind a new buffer, the slew that it had before the buffer (424.2 ps on
+# sum_increment[127]/D in a trial on run 018's routed database), and after
+# hold repair the same pin reads 52.1 ps; the extraction after the reroute
+# is the measure.
 proc slew_buffer {net loads x y} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set pins {}
@@ -219,6 +220,7 @@ set dbu [$block getDbUnitsPerMicron]
 unset_case_analysis $test_pins
 set slew_repaired 0
 set slew_left {}
+set swaps {}
 dict for {name found} [slew_nets $slew_aim_ps] {
   set slew [lindex $found 0]
   set net [$block findNet $name]
@@ -253,16 +255,23 @@ dict for {name found} [slew_nets $slew_aim_ps] {
   }
   set bigger [next_size $master]
   if {$bigger ne ""} {
-    if {![$inst swapMaster [[ord::get_db] findMaster $bigger]]} {
-      lappend slew_left "$name (no swap to $bigger)"
-      continue
-    }
-    puts [format "%s: %.1f ps, %d loads: %s to %s" $name $slew [llength $loads] $master $bigger]
-    incr slew_repaired
+    lappend swaps [list $name $inst $master $bigger $slew [llength $loads]]
   } else {
     slew_buffer $net $loads $x0 $y0
     puts [format "%s: %.1f ps, %d loads: %s has no larger size, buffer at the driver" $name $slew [llength $loads] $master]
   }
+}
+# Drivers are swapped after every buffer is in: after a swap on the
+# database the resizer finds its parasitics inconsistent, and 11 of the 24
+# buffers that came after swaps stopped there (EST-0104, run 019).
+foreach swap $swaps {
+  lassign $swap name inst master bigger slew count
+  if {![$inst swapMaster [[ord::get_db] findMaster $bigger]]} {
+    lappend slew_left "$name (no swap to $bigger)"
+    continue
+  }
+  puts [format "%s: %.1f ps, %d loads: %s to %s" $name $slew $count $master $bigger]
+  incr slew_repaired
 }
 set_case_analysis 0 $test_pins
 read_extracted
