@@ -179,3 +179,12 @@ ideal clocks and estimated wire RC.
      - 0 with M4 to M7 at 0.10
      - 0
      - 111,411 placed instances, 70.2% finished
+   * - :doc:`019 <019-eco-slew>`
+     - ``cd45b25``
+     - ``make signoff`` of a clean checkout with the ECO stage's slew repair and 30 ps aim, port registers out of the useful-skew step and run 017's RC fit
+     - +16.3 (sign-off, extracted; SIGNOFF FAIL, 24 checks pass; setup met under its stale row, port skew 78.7 ps late side)
+     - 0
+     - +2.6
+     - 0 with M4 to M7 at 0.10
+     - 0
+     - 111,383 placed instances, 70.2% finished
