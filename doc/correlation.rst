@@ -80,7 +80,10 @@ Met on run 016: every resistance agrees within 0.1% and every capacitance
 within 2.6%. On run 017 (commit ``685e802``) M2 to M6 read within 1.1% and
 M7 -5.5% (0.1920 against 0.2031 fF/um): M7 carries 27,265 um there and
 21,511 um in run 016, so its capacitance per um follows the few nets routed
-on it.
+on it. Run 018 (commit ``6de30f7``, the flow of run 017) read M7 at 0.2034
+fF/um, so the flow took the fit of run 017 (``flow/jmd/rc_fit.tcl``, commit
+``cd45b25``). With it, run 019 reads every layer within 0.9% and run 020
+within 1.3% (M7 +1.3%, M2 -1.3%): met on the run of record.
 Run 007's values, fitted to the RTL of the freeze, read M3 to M6 5 to 16%
 low on run 015: the forward ranking routes denser, so more of each wire's
 capacitance is to its neighbours. The fit's residual per net is 12 to 18%
@@ -135,7 +138,8 @@ ground, no pin capacitance.
      - 72.1%
      - -16.4% to +17.8% (median -0.4%)
 
-Not met. In run 016 clock nets reach 80.1% (533 nets) and signal nets
+Not met. Run 020 reads 71.4% of 8,777 nets (clock nets 80.1%, signal nets
+71.0%), run 019 72.0%, run 018 71.6%. In run 016 clock nets reach 80.1% (533 nets) and signal nets
 71.9% (8,040); 40 of 8,613 nets had no global-route entry (at most 5%
 allowed). The error was split on run 007 (``scripts/groute_split.py``):
 with each net's routed length at the flow's capacitance per um, 57.6% of
@@ -191,6 +195,16 @@ In run 017 sign-off reads -15.7 ps, and the predictions lie -19.1 ps (tree)
 and -6.5 ps (global route) from it, outside the band, and +10.0 ps
 (placement), inside: the ECO stage's reroute lost 26.3 ps there, which no
 earlier stage foresees.
+
+In runs 018 to 020, on the same margins: run 018 read -27.3 ps at sign-off
+(placement -1.6, tree -30.7, global route -13.4 ps from their predictions,
+all outside), run 019 +16.3 ps (tree +12.8 ps inside; placement +42.0 and
+global route -5.6 ps outside) and run 020 +25.6 ps on run 019's stages
+(tree +22.1 and global route +3.7 ps inside, placement +51.3 ps outside).
+Placement read +2.3 ps in all four runs 017 to 020 while sign-off ranged
+over 53 ps: the tree's long branches (``runs/018-repeat.rst``) and the ECO
+stage's reroute, which lost 4.5 to 40.3 ps, spread the outcome wider than
+the band, and no margin at placement can hold that.
 
 In run 016 placement misses the band by 0.5 ps, because sign-off moved from -8.5 ps
 (run 015) to +6.6 ps while placement gave the same database; the ECO stage's

@@ -38,18 +38,25 @@ Status
 
 Release 1.0 is commit ``1d91e8a``, built from a clean checkout by run 016,
 and the block is **not signed off**. Sign-off's verdict on run 016 is
-SIGNOFF FAIL with 23 checks passing: setup and hold are met at every corner
-in both modes (setup +6.6 ps at SS, hold +2.8 ps at FF), and the one failed
-item is the pending row of setup, which the commit still held. What stays
-open is in ``signoff/pending`` with its best figure and cause: slew on 14
-data pins at SS, clock slew at TT on two-cluster clock-gate clones, port
-skew at SS 0.3 ps over, four M1 spacing markers, the starting utilisation
-of the forward ranking (63.7% against 52%), global route's capacitance
-(72.4% of nets within 10%) and placement's setup margin (0.5 ps outside its
-band). Run 017, of commit ``685e802`` after the release, passes clock slew
-and has no M1 marker, but misses setup by 15.7 ps after the ECO stage's
-reroute and fails the port skew on its early side; ``signoff/pending``
-describes that run. The runs are in ``runs/``.
+SIGNOFF FAIL with 23 checks passing, the one failed item its stale pending
+row of setup.
+
+The run of record is run 020: ``make signoff`` of commit ``8fb68f5``
+restarted from the ECO stage on the databases of run 019 (``make signoff``
+of ``cd45b25`` from a clean checkout). Setup and hold are met at every
+corner in both modes (setup +25.6 ps at SS, hold +4.9 ps at FF), slew is met
+at every corner (318.3 ps worst at SS), and the RC fit holds on every layer.
+Sign-off's one miss is the port skew of ``core_clk``: 76.8 ps at SS against
+58.8 ps, on 82 port registers below a branch whose branching buffer sits
+87 um from its leaves. With the pending list of commit ``0653433``, written
+from that outcome, a second sign-off run on run 020's databases gives the
+verdict in the run record. What stays open is in ``signoff/pending`` with
+its best figure and cause: the port skew at three corners, the starting
+utilisation of the forward ranking (63.9% against 52%), global route's
+capacitance (71.4% of nets within 10%) and placement's setup margin
+(+51.3 ps against a band of 0 to 30 ps). Two runs of one flow (017 and 018)
+parted at global route, so a run's pending list is written from its own
+outcome. The runs are in ``runs/``.
 
 Detection
 ---------

@@ -188,3 +188,12 @@ ideal clocks and estimated wire RC.
      - 0 with M4 to M7 at 0.10
      - 0
      - 111,383 placed instances, 70.2% finished
+   * - :doc:`020 <020-eco-order>`
+     - ``8fb68f5``
+     - ``make signoff`` restarted from the ECO stage on run 019's databases, slew buffers before driver swaps
+     - +25.6 (sign-off, extracted; SIGNOFF OPEN with the pending list of ``0653433``, 27 checks pass, port skew open)
+     - 0
+     - +4.9
+     - 0 with M4 to M7 at 0.10
+     - 0
+     - 111,394 placed instances, 70.2% finished

@@ -10,40 +10,38 @@ clock, a 425 MHz AXI4-Lite register port and eight fakeram macros, and it is
 the first block of the program on ASAP7, so its flow is the one that later
 blocks start from.
 
-![Routed block: macros and cells](runs/img/016-final-cells.png)
+![Routed block: macros and cells](runs/img/020-final-cells.png)
 
-The finished block of run 016 without its power grid, signal wires and
+The finished block of run 020 without its power grid, signal wires and
 fill: 237.6 x 151.2 um, the three path-stack macros east of centre and the
-sample, matched-filter and tap RAMs in the west. Its RTL is the current one but for the decode assertion of `685e802`, which changes no logic.
+sample, matched-filter and tap RAMs in the west.
 
-**Release 1.0** is commit `1d91e8a` (tag `v1.0`). Its `make signoff` from
-a clean checkout is run 016, and every figure in the targets table below is
-that run's. The block is **not signed off**.
+**The block is not signed off.** No run has reached SIGNOFF PASS: the port
+skew of `core_clk` at sign-off fails at every corner, and the starting
+utilisation, global route's capacitance estimate and placement's stage
+margin miss the project's own bars. Each is a row of `signoff/pending`
+with its best figure and cause (Open items, below).
 
-* Run 016 built commit `1d91e8a` with `make signoff` from a clean checkout
-  and ran the sign-off command and the project's own checks on it. Setup
-  and hold are met at every corner in both modes (setup +6.6 ps at SS in
-  mode `func`, hold +2.8 ps at FF). The verdict is SIGNOFF FAIL with 23
-  checks passing: the one failed item is the pending row of setup, which
-  the commit still held although setup now passes. Open, each listed in
-  the commit's pending list: 14 data pins over the slew limit at SS (8 at
-  TT and FF); 13 clock pins over the clock slew limit at TT, on clock-gate
-  clones whose flops fall in two clusters; 5 port registers over the port
-  skew limit at SS by up to 0.3 ps; 4 M1 spacing markers that the router
-  did not see; and the starting utilisation. Hold, the gate-level
-  simulation, equivalence, the RTL comparison, IR drop, DRC, LVS, the
-  constraints and exceptions checks and the views pass, and the 64 own
-  checks pass with their listed misses.
-* After the release, commit `685e802` cuts clock-gate clone groups that
-  spread wider plus higher than 20 um, moves late port registers onto their
-  leaf, and gives the search's decoded registers a multicycle path to the
-  issue bank with an RTL assertion. Its run 017 passes clock slew (26.3 ps
-  worst at TT) and the late side of the port skew and has no M1 marker, but
-  misses setup by 15.7 ps after the ECO stage's reroute, has 17 slew pins at
-  SS, and fails the port skew on the early side (60.5 ps). Its verdict is
-  SIGNOFF FAIL, on the stale rows of clock slew and M1 spacing beside the
-  listed misses. `signoff/pending` now describes run 017, the current flow.
-
+* **Release 1.0** is commit `1d91e8a` (tag `v1.0`); its `make signoff`
+  from a clean checkout is run 016 (SIGNOFF FAIL, 23 checks passing, the
+  one failed item its stale pending row of setup).
+* **Run of record: run 020** (`runs/020-eco-order.rst`), the figures of the
+  targets table below. It is `make signoff` of commit `8fb68f5` restarted
+  from the ECO stage in run 019's build folder; run 019 is `make signoff`
+  of commit `cd45b25` from a clean checkout, and `8fb68f5` changes only the
+  ECO stage. Setup and hold are met at every corner in both modes (setup
+  +25.6 ps at SS, hold +4.9 ps at FF), slew is met at every corner, and the
+  RC fit holds on every layer. Sign-off's one miss is the port skew: 76.8 ps
+  at SS against 58.8 ps, on 82 registers below a branch of the clock tree
+  whose branching buffer sits 87 um from its leaves. With the pending list
+  of commit `0653433`, written from this run's outcome, sign-off on the
+  run's finished database gives SIGNOFF OPEN (a second sign-off run on the
+  same databases; see the run record).
+* A `make signoff` of one commit is not repeated exactly here: run 018
+  built run 017's flow again from a clean checkout, and the two parted at
+  global route (-8.2 and -12.9 ps) from placement databases whose figures
+  are equal. Run 018 met its pending list exactly and gave SIGNOFF OPEN
+  with setup at -27.3 ps.
 * After run 008 the RTL changed three times. The search now ranks forward
   passes on the cost of the samples they have decided (forward ranking), so
   clean bursts with equal taps decode without error; a failing model check
@@ -54,56 +52,65 @@ that run's. The block is **not signed off**.
   given an assertion, with no logic change. The RTL passes the bench,
   coverage and the mutant bars.
 * The forward ranking has 29% more cells, and in the outline of the freeze
-  it starts at 63.7% utilisation against the specification's 52%. The limits
+  it starts at 63.9% utilisation against the specification's 52%. The limits
   hold the die at the freeze's outline, so the conflict is listed in
-  `signoff/pending` (`utilisation`). In that die, timing closes: run 016
-  meets setup and hold.
+  `signoff/pending` (`utilisation`). In that die, timing closes: runs 016,
+  019 and 020 meet setup and hold at sign-off.
 
 ## Targets
 
-Physical and sign-off figures are from run 016 (`runs/016-clean-checkout.rst`,
-`make signoff` of commit `1d91e8a` from a clean checkout), whose recorded
-figures are in `runs/signoff.csv`. Function figures are from the same run's
-bench, coverage and mutant checks.
+Physical and sign-off figures are from run 020 (`runs/020-eco-order.rst`,
+`make signoff` of commit `8fb68f5` restarted from the ECO stage on run 019's
+databases, which are `make signoff` of `cd45b25` from a clean checkout);
+its recorded figures are in `runs/signoff.csv`. Function figures are from
+the same run's bench, coverage, mutant and model checks.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, mode `func`, SS | 1.176 ns met | met: WNS +6.6 ps (sign-off, extracted); TT +122.8 ps, FF +168.4 ps | run 016 |
-| hold, every mode and corner | met | met: +2.8 ps at FF, +8.7 ps at TT, +20.2 ps at SS, both modes | run 016 |
-| scan shift, mode `shift` | 10 ns met | met: setup +3.05 ns at SS | run 016 |
-| slew | at most 320 ps | not met: 14 pins over at SS (431.1 ps worst, on a net that global route detours), 8 at TT and FF | run 016 |
-| throughput | at most 1,021 cycles a burst | 1,000 cycles (`bench_cycles_per_burst`) | sign-off bench, run 016 |
-| function | bench bit-exact against the model; clean bursts decode without error; BER within 1 dB of a joint Viterbi detector | bench 16 of 16 items; coverage 100% of 1,289 lines and 542 branches; every model check passes: equal taps 232 of 232, 120 noise-free random bursts without a wrong sign, 0.10 dB from Viterbi at a BER of 1e-2 | sign-off bench and coverage, `model/check_model.py`, run 016 |
-| mutants | 85% and 70% caught | 27 of 30 (90%) and 18 of 20 (90%); the survivors are explained in `doc/mutants.rst` | sign-off, run 016 |
-| size | 110,000 ± 5,500 placed instances at M = 12, estimated for the forward-ranking RTL (JMD plan, section Size) | 110,938 placed instances finished | `scripts/placement_figures.tcl`, run 016 |
-| SLVT share | at most 35% of instances | 14.3% | `scripts/placement_figures.tcl`, run 016 |
-| static IR | within 2% per rail | VSS 0.91% (6.39 mV), VDD 0.50% (3.47 mV) at 80.4 mW, fed at the bump-pad points of the grid | sign-off, run 016 |
-| utilisation and outline | 52% at the floorplan, about 1.6:1, die at most 35,926 um2 | die 237.60 x 151.20 um (1.57:1, 35,925 um2); 63.7% at the floorplan with the forward ranking (not met; 51.8% with the RTL of the freeze, run 008) | `flow/check_floorplan.tcl`, run 016 |
-| scan chains | 8, one clock each | 8 chains of 2,104 to 2,105 flops on `core_clk` and 60 on `axi_clk`; shift simulation passes | `scripts/scan_shift.py`, run 016 |
-| reset | no control output unknown after reset | met: all 21 control output bits known at every edge after the release | `scripts/reset_sim.py`, run 016 |
-| clocks | sign-off's clock checks | not met: port skew 59.1 ps at SS against 58.8 ps (5 registers), clock pin slew 149.8 ps at TT against 60 ps (13 pins); skew 128.9 ps, latency 349.9 ps | sign-off, run 016 |
-| M2 to M7 RC fit | within 5% of extraction | met: C within 2.6% (M7), R within 0.1%, with the fit of run 015 | `scripts/rc_fit.py`, run 016 |
-| global-route capacitance | within 10% for 90% of nets over 20 um | not met: 72.4% of 8,573 nets within 10% | `scripts/groute_cap.py`, run 016 |
-| stage margins | 0 to 30 ps pessimistic | tree +1.7 and global route +5.4 ps met; placement +30.5 ps (not met) | `scripts/stage_margins.py`, run 016 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; slack failed on its stale pending row only; electrical, clocks and routing open (listed) | run 016 |
+| core clock, mode `func`, SS | 1.176 ns met | met: WNS +25.6 ps (sign-off, extracted); TT +124.1 ps, FF +162.5 ps | run 020 |
+| hold, every mode and corner | met | met: +4.9 ps at FF, +9.5 ps at TT, +14.7 ps at SS, both modes | run 020 |
+| scan shift, mode `shift` | 10 ns met | met: setup +2.99 ns at SS | run 020 |
+| slew | at most 320 ps | met: 318.3 ps worst at SS, 266.7 ps at TT, 266.1 ps at FF | run 020 |
+| throughput | at most 1,021 cycles a burst | 1,000 cycles (`bench_cycles_per_burst`) | sign-off bench, run 020 |
+| function | bench bit-exact against the model; clean bursts decode without error; BER within 1 dB of a joint Viterbi detector | bench 16 of 16 items; coverage 100% of 1,291 lines and 542 branches; every model check passes: equal taps 232 of 232, 120 noise-free random bursts without a wrong sign, 0.10 dB from Viterbi at a BER of 1e-2 | sign-off bench and coverage, `model/check_model.py`, run 020 |
+| mutants | 85% and 70% caught | 27 of 30 (90%) and 18 of 20 (90%); the survivors are explained in `doc/mutants.rst` | sign-off, run 020 |
+| size | 110,000 ± 5,500 placed instances at M = 12, estimated for the forward-ranking RTL (JMD plan, section Size) | 111,394 placed instances finished | `scripts/placement_figures.tcl`, run 020 |
+| SLVT share | at most 35% of instances | 13.8% | `scripts/placement_figures.tcl`, run 020 |
+| static IR | within 2% per rail | VSS 0.91% (6.40 mV), VDD 0.59% (4.11 mV) at 81.1 mW, fed at the bump-pad points of the grid | sign-off, run 020 |
+| utilisation and outline | 52% at the floorplan, about 1.6:1, die at most 35,926 um2 | die 237.60 x 151.20 um (1.57:1, 35,925 um2); 63.9% at the floorplan with the forward ranking (not met; 51.8% with the RTL of the freeze, run 008) | `flow/check_floorplan.tcl`, run 020 |
+| scan chains | 8, one clock each | 8 chains of 2,104 to 2,105 flops on `core_clk` and 60 on `axi_clk`; shift simulation passes | `scripts/scan_shift.py`, run 020 |
+| reset | no control output unknown after reset | met: all 21 control output bits known at every edge after the release | `scripts/reset_sim.py`, run 020 |
+| clocks | sign-off's clock checks | not met: port skew 76.8 ps at SS against 58.8 ps (82 registers late), 72.1 ps at TT, 69.8 ps at FF; clock pin slew 27.6 ps at TT (met); skew 143.5 ps, latency 361.4 ps | sign-off, run 020 |
+| M2 to M7 RC fit | within 5% of extraction | met: C within 1.3% on every layer, R within 0.1%, with the fit of run 017 | `scripts/rc_fit.py`, run 020 |
+| global-route capacitance | within 10% for 90% of nets over 20 um | not met: 71.4% of 8,777 nets within 10% | `scripts/groute_cap.py`, run 020 |
+| stage margins | 0 to 30 ps pessimistic | tree +22.1 and global route +3.7 ps met; placement +51.3 ps (not met) | `scripts/stage_margins.py`, run 020 |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN with the pending list of `0653433` (a second sign-off run on run 020's databases): 27 checks pass, clocks open on the port skew (listed); with the pending list of `8fb68f5` SIGNOFF FAIL on its stale setup and slew rows | run 020 |
 
 ### Open items
 
-Each row of `signoff/pending`, with its best figure and its cause (runs 016
-and 017; the full text is in that file):
+Each row of `signoff/pending`, with its best figure and its cause (the full
+text is in that file):
 
 | row | best figure | cause |
 | --- | --- | --- |
-| `jmd:slack:setup/func/SS` | met, +6.6 ps (run 016); -15.7 ps in run 017 | run 017's ECO reroute lost 26.3 ps on `issue_deferred` to `base[18]`, which its repair round did not see |
-| `jmd:electrical:slew/{func,shift}/{SS,TT,FF}` | 14 pins at SS, 431.1 ps worst (run 016) | nets that global route detours (288 um of guides for 74 um between the pins); `repair_design` judges a net by the span of its pins and leaves them |
-| `jmd:clocks:port_skew/func/SS/core_clk` | 59.1 ps against 58.8 ps, late side (run 016); 60.5 ps, early side (run 017) | late: ungated registers below delay buffers (fixed in `685e802`); early: the tree stage's useful-skew step puts the east output registers a cell ahead |
-| `utilisation` | 63.7% at the floorplan against 52 ± 1 (run 016) | the limits hold the freeze's die, and the forward ranking adds 29% to the cells; 52% would need a die of about 43,829 um2 |
-| `groute_cap` | 72.4% of nets within 10% against 90% (run 016) | the neighbours on the next tracks, which only detailed route places; two attempts |
-| `rc_fit` | every layer within 2.6% (run 016); M7 -5.5% in run 017 | M7 carries little wire (21,511 to 27,265 um), so its capacitance per um moves from run to run |
-| `stage_margins` | tree +1.7 and global route +5.4 ps met, placement +30.5 ps (run 016) | sign-off moved 22.3 ps between runs 016 and 017 with the tree's reading unchanged: the margins do not yet predict the ECO stage's reroute |
+| `jmd:clocks:port_skew/func/{SS,TT,FF}/core_clk` | 59.1 ps against 58.8 ps (run 016); 76.8 ps at SS in run 020 | twenty of the 64 last branching buffers of `core_clk` sit 55 to 124 um from their leaves, where the tree's branch points fall on the macros, and the tree stage's estimate does not show the long branches; keeping port registers out of the useful-skew step (commit `cd45b25`) moved the miss from 8 early registers (run 018) to 82 late ones (runs 019 and 020) |
+| `utilisation` | 63.9% at the floorplan against 52 ± 1 (runs 017 to 020) | the limits hold the freeze's die, and the forward ranking adds 29% to the cells; 52% would need a die of about 43,829 um2 |
+| `groute_cap` | 72.4% of nets within 10% against 90% (run 016); 71.4% in run 020 | the neighbours on the next tracks, which only detailed route places; two attempts |
+| `stage_margins` | placement +51.3 ps against 0 to 30 ps (run 020; tree +22.1 and global route +3.7 ps hold) | placement read +2.3 ps in runs 017 to 020 while sign-off read -15.7 to +25.6 ps: the tree's long branches and the ECO stage's reroute spread the outcome more than the band |
 
-Clock pin slew at TT and M1 spacing were open in run 016 and pass in run
-017, so their rows are gone.
+Slew, open in runs 016 to 019, is met in run 020 (the ECO stage's slew
+repair); setup at SS, missed in runs 017 and 018, is met in runs 019 and
+020 (the ECO stage's 30 ps aim); the RC fit of run 017 holds on every
+layer in runs 019 and 020; clock pin slew at TT and M1 spacing have passed
+since run 017.
+
+Weaknesses found and not yet fixed: the ECO stage's summary of slew after
+its repair reads, at the load pin behind each new buffer, the slew that the
+pin had before the buffer (the pin reads the new value after hold repair);
+run 020's worst slew pin, 318.3 ps, lies 1.7 ps inside the limit on a flop
+output that the ECO stage's 288 ps threshold did not reach before the
+reroute; the ECO stage's reroute moved setup by -4.5 to -40.3 ps in runs 016
+to 020.
 
 The correlation between the flow's estimates and sign-off is in the
 correlation note (`doc/correlation.rst`).
@@ -116,7 +123,7 @@ correlation note (`doc/correlation.rst`).
 | `make` | the whole flow to `build/jmd/final.gds` and the hand-off views in `build/views/` (LEF, netlists, Liberty and SPEF for each corner, SDC for each mode) with their checks |
 | `make platform synth scan floorplan pdn place cts groute droute final gds` | the flow stage by stage; each stage saves a database in `build/jmd/` and reruns only when the content of its inputs changes |
 | `make eco` | the ECO stage on the routed database: repairs timed on its extraction, with the nets that a repair changed estimated, hold repair checked for setup, then every net routed again along the kept global-route guides |
-| `make signoff` | everything from a clean checkout to GDS and views, then the sign-off run and the project's own checks; it takes about two hours (run 016: 1 h 55 min) |
+| `make signoff` | everything from a clean checkout to GDS and views, then the sign-off run and the project's own checks; it takes about two to two and a half hours (run 016: 1 h 55 min; run 019: 2 h 30 min) |
 | `make ir-floorplan` | static IR at the floorplan with the bump model of the integration notes |
 | `python3 model/gen_cases.py` | writes the test vectors in `tests/cases/` |
 | `python3 model/check_model.py` | checks the reference model against the mathematics |
