@@ -124,7 +124,7 @@ is not signed off: the port skew is open at all three corners.
 Not run
 -------
 
-No ``make signoff`` of ``0653433`` from a clean checkout was run in this
-session: runs 017 and 018 of one flow parted at global route, so such a run
+No ``make signoff`` of ``0653433`` from a clean checkout was run: runs 017
+and 018 of one flow parted at global route, so such a run
 would have to be read on its own outcome, and it would take about two and a
 half hours.
