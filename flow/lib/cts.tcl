@@ -98,12 +98,25 @@ elapsed gate_clones
 # Clock buffers in LVT, the flops' own flavour. The builder roots each tree at
 # the centre of its sinks, so a clock from a pin on the die's edge runs to
 # mid-die before it branches.
+#
+# The builder's obstruction handling is off. With it, every branch point that
+# fell on an SRAM went to the SRAM's edge: 30 tree buffers stood 64 to 124 um
+# from the centre of their loads, most of them in one column east of the
+# matched-filter and tap RAMs, and their nets crossed the RAMs round detours
+# that the tree stage's estimate did not see (clknet_6_0__leaf_core_clk: 199
+# um routed for 107 um of bounding box). The port registers below them read
+# 21 ps late at the tree stage and 77 ps late at sign-off (run 020). Without
+# it the buffers go where the tree's branch points are, over the SRAMs too,
+# and are legalised at once, so that the steps below see where they stand:
+# none then stood more than 39 um from its loads' centre, and the tree stage
+# read -1.1 ps of setup against -64.5 (trial on run 019's placement).
 set tree_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set port_nets [lmap port $clock_ports {[$block findBTerm $port] getNet}]
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_L \
   -clk_nets [lmap net $port_nets {$net getName}] \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none -no_insertion_delay
+  -sink_clustering_enable -no_obstruction_aware -repair_clock_nets -apply_ndr none -no_insertion_delay
 set_propagated_clock [all_clocks]
+detailed_placement
 estimate_parasitics -placement
 elapsed clock_tree
 
