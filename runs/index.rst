@@ -197,3 +197,12 @@ ideal clocks and estimated wire RC.
      - 0 with M4 to M7 at 0.10
      - 0
      - 111,394 placed instances, 70.2% finished
+   * - :doc:`021 <021-tree-trials>`
+     - ``4f66be3`` with one flow file changed
+     - three trials of the tree stage and global route on run 019's placement
+     - -1.1 (tree), -49.5 (global route) for trial 021b; port registers within 31.1 ps of the mean on global route's estimate
+     - -0.002 (tree)
+     - +6.4 (tree)
+     - 0
+     - n/a
+     - 114,583 instances after the tree (021b)
