@@ -298,11 +298,21 @@ proc new_cells {before} {
   }
   return $cells
 }
+#
+# The repair ends at its margin on its own reading of the nets it changed;
+# read again, with those nets estimated and every other one extracted, the
+# same database read 5 ps less, and the reroute took 2 ps more: the repair
+# read +6.0 ps, the reading after it +1.1 ps and the extraction after the
+# reroute -0.9 ps, on an input of the matched-filter RAM (run 022). So the
+# repair aims at 10 ps, and a round whose reading stays under 4 ps is
+# followed by another.
+set hold_margin_ps 10
+set hold_aim_ps 4
 set closed_nets {}
 for {set round 1} {$round <= 3} {incr round} {
   set before_hold [snapshot]
   unset_case_analysis $test_pins
-  try_repair repair_timing -hold -hold_margin 6 -setup_margin 20
+  try_repair repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 20
   set_case_analysis 0 $test_pins
   read_extracted
   set breaking {}
@@ -314,8 +324,9 @@ for {set round 1} {$round <= 3} {incr round} {
       lappend breaking $inst
     }
   }
-  puts "hold round $round: setup WNS [setup_wns] ps, hold WNS [sta::format_time [sta::worst_slack_cmd min] 1] ps, [llength $breaking] hold cells below 5 ps of setup slack"
-  if {[llength $breaking] == 0} break
+  set hold_wns [sta::format_time [sta::worst_slack_cmd min] 1]
+  puts "hold round $round: setup WNS [setup_wns] ps, hold WNS $hold_wns ps, [llength $breaking] hold cells below 5 ps of setup slack"
+  if {[llength $breaking] == 0 && $hold_wns >= $hold_aim_ps} break
   foreach inst $breaking {
     set input [[$inst findITerm A] getNet]
     set output [[$inst findITerm Y] getNet]
