@@ -130,13 +130,20 @@ for {set round 1} {$round <= 6} {incr round} {
 # net by its own estimate of the wire between the pins, so it leaves a net
 # that routing took round a crowded region: sum_increment[127] of the search
 # read 468.2 ps at sign-off on 250 um of wire and 103 vias between pins 86 um
-# apart (run 017; 17 pins over the 320 ps limit). Each net with a pin at more
-# than 90% of the limit on the extraction is repaired here: a net with one
-# load gets a buffer midway between its pins, which halves the wire that each
-# cell drives, and a wider net gets its driver one size up, or a buffer at
-# the driver where the driver has no larger size. Hold buffers and clock
-# nets are left alone and listed.
-set slew_aim_ps 288.0
+# apart (run 017; 17 pins over the 320 ps limit). Each net with a pin over
+# the aim on the extraction is repaired here: a net whose loads lie within
+# 10 um of each other, 20 um or more from the driver, gets a buffer midway,
+# which halves the wire that each cell drives, and a wider net gets its
+# driver one size up, or a buffer at the driver where the driver has no
+# larger size. Hold buffers and clock nets are left alone and listed.
+#
+# In run 022 two misses were left at sign-off: net33907, whose two loads
+# stand 0.2 um apart and 132 um from their driver, got only the driver's
+# next size (339.5 ps at SS, since only a net with one load was buffered
+# midway), and net32386, 13 loads over 45 um, read under the aim of 288 ps
+# before the reroute and 320.9 ps after it. So loads that lie together count
+# as one, and the aim is 270 ps (84% of the limit).
+set slew_aim_ps 270.0
 set slew_buffer BUFx4_ASAP7_75t_R
 set approved_cells {}
 set handle [open $::platform_dir/cells.txt]
@@ -244,12 +251,23 @@ dict for {name found} [slew_nets $slew_aim_ps] {
     continue
   }
   lassign [$driver getAvgXY] ok x0 y0
-  if {[llength $loads] == 1} {
-    lassign [[lindex $loads 0] getAvgXY] ok x1 y1
+  # loads that lie together, within 10 um: their centre, and its distance
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] ok x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set cluster [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {$cluster <= 10} {
+    set x1 [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0}]
+    set y1 [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0}]
     set span [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
-    if {$span >= 20 || [string match HB* $master]} {
+    if {$span >= 20 || ([string match HB* $master] && [llength $loads] == 1)} {
       slew_buffer $net $loads [expr {round(($x0 + $x1) / 2.0)}] [expr {round(($y0 + $y1) / 2.0)}]
-      puts [format "%s: %.1f ps, %s to one load %.1f um away: buffer midway" $name $slew $master $span]
+      puts [format "%s: %.1f ps, %s to %d loads %.1f um away: buffer midway" $name $slew $master [llength $loads] $span]
       continue
     }
   }
