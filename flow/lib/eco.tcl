@@ -73,6 +73,59 @@ read_constraints_again
 set test_pins [get_ports {scan_en test_mode}]
 set_case_analysis 0 $test_pins
 
+# Hold cells in scan_en's own buffer tree come out, and the repairs below
+# leave hold paths from scan_en alone. Sign-off holds scan_en at 0 in mode
+# func and at 1 in mode shift, so no mode times a path from it. The flow's
+# hold repairs run with it free, so that the shift paths along the chains
+# get their cells, and global route's repair put a delay cell in its tree
+# ahead of 231 flops (hold39788, HB4xp67, run 022), where
+# flow/check_floorplan.tcl reads a cell that is not a buffer on the enable.
+proc enable_tree_hold_cells {port} {
+  set found {}
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  set seen {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![string match BUF* $master] && ![string match HB* $master]} continue
+      # the resizer names its hold cells hold*; HB cells of a fan-out tree stay
+      if {[string match HB* $master] && [string match hold* [$inst getName]]} {
+        lappend found $inst
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend nets $output
+      }
+    }
+  }
+  return $found
+}
+set enable_cells 0
+foreach inst [enable_tree_hold_cells scan_en] {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  foreach iterm [$output getITerms] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  foreach bterm [$output getBTerms] {
+    $bterm connect $input
+  }
+  odb::dbNet_destroy $output
+  incr enable_cells
+}
+puts "$enable_cells hold cells taken out of scan_en's buffer tree"
+read_extracted
+# scan_en is held constant in every sign-off mode (see above)
+set_false_path -hold -from [get_ports scan_en]
+
 # what each instance is and where, to find what the repairs touch
 proc snapshot {} {
   set state {}
