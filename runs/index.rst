@@ -206,3 +206,12 @@ ideal clocks and estimated wire RC.
      - 0
      - n/a
      - 114,583 instances after the tree (021b)
+   * - :doc:`022 <022-clean-tree>`
+     - ``cc79760``
+     - ``make signoff`` from a clean checkout, the tree without obstruction handling
+     - +26.4 (sign-off, extracted; SIGNOFF FAIL, 25 checks pass; port skew met, 43.3 ps; hold -0.9 ps at FF, slew 339.5 ps)
+     - 0
+     - -0.9
+     - 0 with M4 to M7 at 0.10
+     - 0
+     - 109,695 placed instances, 69.7% finished

@@ -2,24 +2,26 @@
 # prediction of the sign-off WNS at SS in mode func, and is meant to be
 # pessimistic by 0 to 30 ps (scripts/stage_margins.py checks it on the
 # signed-off run). Each margin is the stage's reading less sign-off's in an
-# earlier run, plus 15 ps.
+# earlier run, plus 15 ps, from run 022 (make signoff of commit cc79760 from
+# a clean checkout, the first full run with the tree built without the
+# builder's obstruction handling):
 #
-#   stage        run  WNS (ps)  sign-off (ps)  difference  margin
-#   placement    020    +2.3       +25.6          -23.3        -8
-#   clock tree   015   -91.7        -8.5          -83.2       -68
-#   global route 015   -22.7        -8.5          -14.2         1
+#   stage        WNS (ps)  sign-off (ps)  difference  margin
+#   placement      +2.3       +26.4          -24.1        -9
+#   clock tree     -1.1       +26.4          -27.5       -12
+#   global route  -49.5       +26.4          -75.9       -61
 #
-# Placement's margin comes from run 020, whose placement is run 019's, with
-# the RC fit and placement flow that the flow has now. The tree and global
-# route keep run 015's margins: the tree stage now builds its branches
-# without the builder's obstruction handling and routes the nets above the
-# leaves on M5 to M7, which moves both stages' readings (the tree stage
-# read -64.5 ps in run 019 and -1.1 ps in the trial of that change on run
-# 019's placement), so no earlier run holds their margins; the next full
-# run gives them.
-set setup_margin_ps(5_place) -8
-set setup_margin_ps(6_cts) -68
-set setup_margin_ps(7_groute) 1
+# Run 022 checked the margins before these (placement -8 from run 020, tree
+# -68 and global route 1 from run 015): placement's held (+16.1 ps), the
+# tree's (-40.5 ps) and global route's (+76.9 ps) missed, since the tree
+# change moved both stages' readings. Global route reads pessimistic: its
+# worst path launches from a branch that still crosses the matched-filter
+# RAM, and the ECO stage's repairs on the extraction gain the rest. Run 023
+# restarted the ECO stage on run 022's databases, so its stages read as run
+# 022's and it does not confirm these; the next full run does.
+set setup_margin_ps(5_place) -9
+set setup_margin_ps(6_cts) -12
+set setup_margin_ps(7_groute) -61
 
 # Setup repair aims by stage, in ps: each stage's setup repair works until
 # its WNS reaches the aim. These are the margins of run 006 (placement 45,
