@@ -82,8 +82,10 @@ M7 -5.5% (0.1920 against 0.2031 fF/um): M7 carries 27,265 um there and
 21,511 um in run 016, so its capacitance per um follows the few nets routed
 on it. Run 018 (commit ``6de30f7``, the flow of run 017) read M7 at 0.2034
 fF/um, so the flow took the fit of run 017 (``flow/jmd/rc_fit.tcl``, commit
-``cd45b25``). With it, run 019 reads every layer within 0.9% and run 020
-within 1.3% (M7 +1.3%, M2 -1.3%): met on the run of record.
+``cd45b25``). With it, run 019 reads every layer within 0.9%, run 020
+within 1.3% (M7 +1.3%, M2 -1.3%) and run 022, the first full run with the
+tree built without the builder's obstruction handling, within 0.9% (M6
++0.9%, M7 +0.8%).
 Run 007's values, fitted to the RTL of the freeze, read M3 to M6 5 to 16%
 low on run 015: the forward ranking routes denser, so more of each wire's
 capacitance is to its neighbours. The fit's residual per net is 12 to 18%
@@ -138,8 +140,11 @@ ground, no pin capacitance.
      - 72.1%
      - -16.4% to +17.8% (median -0.4%)
 
-Not met. Run 020 reads 71.4% of 8,777 nets (clock nets 80.1%, signal nets
-71.0%), run 019 72.0%, run 018 71.6%. In run 016 clock nets reach 80.1% (533 nets) and signal nets
+Not met. Run 022 reads 72.5% of 8,785 nets (clock nets 87.6% of 356,
+signal nets 71.9%); run 020 71.4% of 8,777 (clock nets 80.1%, signal nets
+71.0%), run 019 72.0%, run 018 71.6%. The new tree raised the clock nets'
+share (their detours round the RAMs are gone) and left the signal nets'
+where it was. No third attempt was made. In run 016 clock nets reach 80.1% (533 nets) and signal nets
 71.9% (8,040); 40 of 8,613 nets had no global-route entry (at most 5%
 allowed). The error was split on run 007 (``scripts/groute_split.py``):
 with each net's routed length at the flow's capacitance per um, 57.6% of
@@ -205,6 +210,19 @@ Placement read +2.3 ps in all four runs 017 to 020 while sign-off ranged
 over 53 ps: the tree's long branches (``runs/018-repeat.rst``) and the ECO
 stage's reroute, which lost 4.5 to 40.3 ps, spread the outcome wider than
 the band, and no margin at placement can hold that.
+
+Run 022 built the tree without the builder's obstruction handling, with
+placement's margin from run 020 (-8 ps) and the tree's and global route's
+from run 015. Sign-off read +26.4 ps: placement's prediction (+10.3 ps)
+holds (+16.1 ps), the tree's (+66.9 ps) and global route's (-50.5 ps) miss
+(-40.5 and +76.9 ps), since the new tree moved both stages' readings (the
+tree stage -1.1 ps against -64.5 in run 019, global route -49.5 against
++22.9). ``flow/jmd/margins.tcl`` now holds margins derived from run 022
+(placement -9, tree -12, global route -61 ps). Run 023 restarted the ECO
+stage on run 022's databases, so its stages read as run 022's and it does
+not confirm them; its reroute lost 49.9 ps (+25.6 ps before it, -24.3 ps
+after), which no stage before the ECO stage foresees. The next full run
+confirms them or gives them again.
 
 In run 016 placement misses the band by 0.5 ps, because sign-off moved from -8.5 ps
 (run 015) to +6.6 ps while placement gave the same database; the ECO stage's
