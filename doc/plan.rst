@@ -41,22 +41,25 @@ and the block is **not signed off**. Sign-off's verdict on run 016 is
 SIGNOFF FAIL with 23 checks passing, the one failed item its stale pending
 row of setup.
 
-The run of record is run 020: ``make signoff`` of commit ``8fb68f5``
-restarted from the ECO stage on the databases of run 019 (``make signoff``
-of ``cd45b25`` from a clean checkout). Setup and hold are met at every
-corner in both modes (setup +25.6 ps at SS, hold +4.9 ps at FF), slew is met
-at every corner (318.3 ps worst at SS), and the RC fit holds on every layer.
-Sign-off's one miss is the port skew of ``core_clk``: 76.8 ps at SS against
-58.8 ps, on 82 port registers below a branch whose branching buffer sits
-87 um from its leaves. With the pending list of commit ``0653433``, written
-from that outcome, a second sign-off run on run 020's databases gives the
-verdict in the run record. What stays open is in ``signoff/pending`` with
-its best figure and cause: the port skew at three corners, the starting
-utilisation of the forward ranking (63.9% against 52%), global route's
-capacitance (71.4% of nets within 10%) and placement's setup margin
-(+51.3 ps against a band of 0 to 30 ps). Two runs of one flow (017 and 018)
-parted at global route, so a run's pending list is written from its own
-outcome. The runs are in ``runs/``.
+The run of record is run 023: ``make signoff`` of commit ``830f46c``
+restarted from the ECO stage on the databases of run 022 (``make signoff``
+of ``cc79760`` from a clean checkout). The tree is built without the tree
+builder's obstruction handling, and port skew is met at every corner (42.5
+ps at SS against 58.8 ps); hold is met at every corner, the RC fit holds on
+every layer and the scan-enable check passes. Sign-off's misses are setup
+at SS (-24.3 ps, through the ECO stage's midway slew buffer on a net that
+crosses the matched-filter RAM) and slew at SS on one net (338.9 ps, a hold
+cell put in after the slew repair); run 022 met setup (+26.4 ps) and missed
+hold by 0.9 ps and slew on two nets. With the pending list of commit
+``337e154``, written from run 023's outcome, a second sign-off run on its
+databases gives the verdict in the run record. What stays open is in
+``signoff/pending`` with its best figure and cause: setup and slew at SS,
+the starting utilisation of the forward ranking (63.9% against 52%), global
+route's capacitance (72.6% of nets within 10%) and the stage margins
+(derived from run 022, not yet confirmed by a full run). Runs of one flow
+part at global route or keep equal figures on databases that differ, so a
+run's pending list is written from its own outcome. The runs are in
+``runs/``.
 
 Detection
 ---------

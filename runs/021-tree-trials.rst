@@ -32,9 +32,9 @@ the stage script stopped straight after ``clock_tree_synthesis`` on run
 019's placement read 30 buffers over 30 um from the centre of their loads,
 and 30 again after ``detailed_placement``. On the stage's saved databases
 (``scripts/clock_buffer_spread.tcl``, distance from the centre of each
-buffer's loads, buffer position, load centre, loads)::
+buffer's loads, buffer position, load centre, loads; database paths shortened)::
 
-    == .../jmd-run019/build/jmd/6_cts.odb: 927 clock buffers, 29 over 30 um from their loads' centre
+    == run 019 6_cts.odb: 927 clock buffers, 29 over 30 um from their loads' centre
        123.3 clkbuf_6_21__f_core_clk 95.9,85.2 14.3,126.9 13
        111.3 clkbuf_6_23__f_core_clk 95.8,57.9 61.4,134.8 10
 
@@ -47,7 +47,7 @@ of the west half ended in one column east of them. With
 over the RAMs too, and the legaliser moves them to the nearest free site
 (trial 021b's tree stage)::
 
-    == .../jmd-exp22/build/jmd/6_cts.odb: 927 clock buffers, 2 over 30 um from their loads' centre
+    == trial 021b 6_cts.odb: 927 clock buffers, 2 over 30 um from their loads' centre
         38.6 clkbuf_1_1_0_core_clk 146.5,74.9 180.7,79.4 2
         31.1 clkbuf_1_0_0_core_clk 93.2,75.5 64.6,73.0 2
 

@@ -215,3 +215,12 @@ ideal clocks and estimated wire RC.
      - 0 with M4 to M7 at 0.10
      - 0
      - 109,695 placed instances, 69.7% finished
+   * - :doc:`023 <023-eco-restart>`
+     - ``830f46c``
+     - ``make signoff`` restarted from the ECO stage on run 022's databases
+     - -24.3 (sign-off, extracted; SIGNOFF FAIL, 25 checks pass; setup and slew at SS)
+     - -0.122
+     - +2.6
+     - 0 with M4 to M7 at 0.10
+     - 0
+     - 110,232 placed instances, 69.9% finished

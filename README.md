@@ -10,38 +10,43 @@ clock, a 425 MHz AXI4-Lite register port and eight fakeram macros, and it is
 the first block of the program on ASAP7, so its flow is the one that later
 blocks start from.
 
-![Routed block: macros and cells](runs/img/020-final-cells.png)
+![Routed block: macros and cells](runs/img/023-final-cells.png)
 
-The finished block of run 020 without its power grid, signal wires and
+The finished block of run 023 without its power grid, signal wires and
 fill: 237.6 x 151.2 um, the three path-stack macros east of centre and the
 sample, matched-filter and tap RAMs in the west.
 
-**The block is not signed off.** No run has reached SIGNOFF PASS: the port
-skew of `core_clk` at sign-off fails at every corner, and the starting
-utilisation, global route's capacitance estimate and placement's stage
-margin miss the project's own bars. Each is a row of `signoff/pending`
-with its best figure and cause (Open items, below).
+**The block is not signed off.** No run has reached SIGNOFF PASS. The run
+of record misses setup at SS by 24.3 ps and slew at SS on one net, both
+from the ECO stage; the starting utilisation, global route's capacitance
+estimate and the stage margins miss the project's own bars. Each is a row
+of `signoff/pending` with its best figure and cause (Open items, below).
 
 * **Release 1.0** is commit `1d91e8a` (tag `v1.0`); its `make signoff`
   from a clean checkout is run 016 (SIGNOFF FAIL, 23 checks passing, the
   one failed item its stale pending row of setup).
-* **Run of record: run 020** (`runs/020-eco-order.rst`), the figures of the
-  targets table below. It is `make signoff` of commit `8fb68f5` restarted
-  from the ECO stage in run 019's build folder; run 019 is `make signoff`
-  of commit `cd45b25` from a clean checkout, and `8fb68f5` changes only the
-  ECO stage. Setup and hold are met at every corner in both modes (setup
-  +25.6 ps at SS, hold +4.9 ps at FF), slew is met at every corner, and the
-  RC fit holds on every layer. Sign-off's one miss is the port skew: 76.8 ps
-  at SS against 58.8 ps, on 82 registers below a branch of the clock tree
-  whose branching buffer sits 87 um from its leaves. With the pending list
-  of commit `0653433`, written from this run's outcome, sign-off on the
-  run's finished database gives SIGNOFF OPEN (a second sign-off run on the
-  same databases; see the run record).
-* A `make signoff` of one commit is not repeated exactly here: run 018
-  built run 017's flow again from a clean checkout, and the two parted at
-  global route (-8.2 and -12.9 ps) from placement databases whose figures
-  are equal. Run 018 met its pending list exactly and gave SIGNOFF OPEN
-  with setup at -27.3 ps.
+* **Port skew is met.** The tree stage builds the clock tree without the
+  tree builder's obstruction handling, which had put 30 tree buffers 64 to
+  124 um from their loads at the RAMs' edges (runs 021 and 022). Run 022,
+  `make signoff` of commit `cc79760` from a clean checkout, met port skew at
+  every corner (43.3 ps at SS against 58.8 ps) and setup (+26.4 ps at SS),
+  and failed on hold (-0.9 ps at FF on one RAM input) and slew (two nets,
+  339.5 ps worst).
+* **Run of record: run 023** (`runs/023-eco-restart.rst`), the figures of
+  the targets table below. It is `make signoff` of commit `830f46c`
+  restarted from the ECO stage in run 022's build folder; `830f46c` changes
+  only the ECO stage against `cc79760` (hold repair aimed higher, loads that
+  lie together buffered midway, hold cells kept out of `scan_en`'s tree).
+  Hold, port skew and the scan-enable check pass; the ECO stage's new slew
+  buffer on a net that crosses the matched-filter RAM costs setup at SS
+  (-24.3 ps), and a hold cell put in after the slew repair misses slew
+  (338.9 ps). With the pending list of commit `337e154`, written from this
+  run's outcome, sign-off on the run's finished database gives the verdict
+  in the run record (a second sign-off run on the same databases).
+* A `make signoff` of one commit is not repeated exactly here: runs 017
+  and 018 of one flow parted at global route, and the placement databases
+  of runs 019 and 022 differ in content with equal figures. A run's pending
+  list is written from its own outcome.
 * After run 008 the RTL changed three times. The search now ranks forward
   passes on the cost of the samples they have decided (forward ranking), so
   clean bursts with equal taps decode without error; a failing model check
@@ -55,36 +60,36 @@ with its best figure and cause (Open items, below).
   it starts at 63.9% utilisation against the specification's 52%. The limits
   hold the die at the freeze's outline, so the conflict is listed in
   `signoff/pending` (`utilisation`). In that die, timing closes: runs 016,
-  019 and 020 meet setup and hold at sign-off.
+  019, 020 and 022 meet setup at sign-off.
 
 ## Targets
 
-Physical and sign-off figures are from run 020 (`runs/020-eco-order.rst`,
-`make signoff` of commit `8fb68f5` restarted from the ECO stage on run 019's
-databases, which are `make signoff` of `cd45b25` from a clean checkout);
+Physical and sign-off figures are from run 023 (`runs/023-eco-restart.rst`,
+`make signoff` of commit `830f46c` restarted from the ECO stage on run 022's
+databases, which are `make signoff` of `cc79760` from a clean checkout);
 its recorded figures are in `runs/signoff.csv`. Function figures are from
 the same run's bench, coverage, mutant and model checks.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, mode `func`, SS | 1.176 ns met | met: WNS +25.6 ps (sign-off, extracted); TT +124.1 ps, FF +162.5 ps | run 020 |
-| hold, every mode and corner | met | met: +4.9 ps at FF, +9.5 ps at TT, +14.7 ps at SS, both modes | run 020 |
-| scan shift, mode `shift` | 10 ns met | met: setup +2.99 ns at SS | run 020 |
-| slew | at most 320 ps | met: 318.3 ps worst at SS, 266.7 ps at TT, 266.1 ps at FF | run 020 |
-| throughput | at most 1,021 cycles a burst | 1,000 cycles (`bench_cycles_per_burst`) | sign-off bench, run 020 |
-| function | bench bit-exact against the model; clean bursts decode without error; BER within 1 dB of a joint Viterbi detector | bench 16 of 16 items; coverage 100% of 1,291 lines and 542 branches; every model check passes: equal taps 232 of 232, 120 noise-free random bursts without a wrong sign, 0.10 dB from Viterbi at a BER of 1e-2 | sign-off bench and coverage, `model/check_model.py`, run 020 |
-| mutants | 85% and 70% caught | 27 of 30 (90%) and 18 of 20 (90%); the survivors are explained in `doc/mutants.rst` | sign-off, run 020 |
-| size | 110,000 ± 5,500 placed instances at M = 12, estimated for the forward-ranking RTL (JMD plan, section Size) | 111,394 placed instances finished | `scripts/placement_figures.tcl`, run 020 |
-| SLVT share | at most 35% of instances | 13.8% | `scripts/placement_figures.tcl`, run 020 |
-| static IR | within 2% per rail | VSS 0.91% (6.40 mV), VDD 0.59% (4.11 mV) at 81.1 mW, fed at the bump-pad points of the grid | sign-off, run 020 |
-| utilisation and outline | 52% at the floorplan, about 1.6:1, die at most 35,926 um2 | die 237.60 x 151.20 um (1.57:1, 35,925 um2); 63.9% at the floorplan with the forward ranking (not met; 51.8% with the RTL of the freeze, run 008) | `flow/check_floorplan.tcl`, run 020 |
-| scan chains | 8, one clock each | 8 chains of 2,104 to 2,105 flops on `core_clk` and 60 on `axi_clk`; shift simulation passes | `scripts/scan_shift.py`, run 020 |
-| reset | no control output unknown after reset | met: all 21 control output bits known at every edge after the release | `scripts/reset_sim.py`, run 020 |
-| clocks | sign-off's clock checks | not met: port skew 76.8 ps at SS against 58.8 ps (82 registers late), 72.1 ps at TT, 69.8 ps at FF; clock pin slew 27.6 ps at TT (met); skew 143.5 ps, latency 361.4 ps | sign-off, run 020 |
-| M2 to M7 RC fit | within 5% of extraction | met: C within 1.3% on every layer, R within 0.1%, with the fit of run 017 | `scripts/rc_fit.py`, run 020 |
-| global-route capacitance | within 10% for 90% of nets over 20 um | not met: 71.4% of 8,777 nets within 10% | `scripts/groute_cap.py`, run 020 |
-| stage margins | 0 to 30 ps pessimistic | tree +22.1 and global route +3.7 ps met; placement +51.3 ps (not met) | `scripts/stage_margins.py`, run 020 |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN with the pending list of `0653433` (a second sign-off run on run 020's databases): 27 checks pass, clocks open on the port skew (listed); with the pending list of `8fb68f5` SIGNOFF FAIL on its stale setup and slew rows | run 020 |
+| core clock, mode `func`, SS | 1.176 ns met | not met: WNS -24.3 ps (sign-off, extracted; 11 endpoints); TT +122.7 ps, FF +162.6 ps; run 022 +26.4 ps at SS | run 023 |
+| hold, every mode and corner | met | met: +2.6 ps at FF, +14.3 ps at TT, +23.4 ps at SS, both modes | run 023 |
+| scan shift, mode `shift` | 10 ns met | met: setup +2.98 ns at SS | run 023 |
+| slew | at most 320 ps | not met at SS: 2 pins, 338.9 ps worst; met at TT and FF | run 023 |
+| throughput | at most 1,021 cycles a burst | 1,000 cycles (`bench_cycles_per_burst`) | sign-off bench, run 023 |
+| function | bench bit-exact against the model; clean bursts decode without error; BER within 1 dB of a joint Viterbi detector | bench 16 of 16 items; coverage 100% of lines and branches; every model check passes: equal taps 232 of 232, 120 noise-free random bursts without a wrong sign, 0.10 dB from Viterbi at a BER of 1e-2 (decaying), 0.38 dB (equal taps) | sign-off bench and coverage, `model/check_model.py`, run 023 |
+| mutants | 85% and 70% caught | 27 of 30 (90%) and 18 of 20 (90%); the survivors are explained in `doc/mutants.rst` | sign-off, run 023 |
+| size | 110,000 ± 5,500 placed instances at M = 12, estimated for the forward-ranking RTL (JMD plan, section Size) | 110,232 placed instances finished | `scripts/placement_figures.tcl`, run 023 |
+| SLVT share | at most 35% of instances | 13.6% | `scripts/placement_figures.tcl`, run 023 |
+| static IR | within 2% per rail | VSS 1.40% (9.83 mV), VDD 0.50% (3.51 mV) at 80.3 mW, fed at the bump-pad points of the grid | sign-off, run 023 |
+| utilisation and outline | 52% at the floorplan, about 1.6:1, die at most 35,926 um2 | die 237.60 x 151.20 um (1.57:1, 35,925 um2); 63.9% at the floorplan with the forward ranking (not met; 51.8% with the RTL of the freeze, run 008) | `flow/check_floorplan.tcl`, run 023 |
+| scan chains | 8, one clock each | 8 chains of 2,104 to 2,105 flops on `core_clk` and 60 on `axi_clk`; every scan flop on `scan_en` through buffers; shift simulation passes | `flow/check_floorplan.tcl`, `scripts/scan_shift.py`, run 023 |
+| reset | no control output unknown after reset | met: all 21 control output bits known at every edge after the release | `scripts/reset_sim.py`, run 023 |
+| clocks | sign-off's clock checks | met: port skew 42.5 ps at SS, 36.7 ps at TT, 33.0 ps at FF against 58.8 ps; clock pin slew 26.3 ps at TT; skew 224.4 ps, latency 359.6 ps | sign-off, run 023 |
+| M2 to M7 RC fit | within 5% of extraction | met: C within 0.9% on every layer, R within 0.1%, with the fit of run 017 | `scripts/rc_fit.py`, run 023 |
+| global-route capacitance | within 10% for 90% of nets over 20 um | not met: 72.6% of 8,767 nets within 10% (run 022: 72.5%, clock nets 87.6%) | `scripts/groute_cap.py`, run 023 |
+| stage margins | 0 to 30 ps pessimistic | not met: with the margins derived from run 022, sign-off lies 35.1 to 35.8 ps below every stage's prediction; run 022 on the earlier margins: placement +16.1 ps (met), tree -40.5 and global route +76.9 ps | `scripts/stage_margins.py`, runs 022 and 023 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL with the commit's pending list (setup and slew at SS); with the pending list of `337e154`, see the run record | run 023 |
 
 ### Open items
 
@@ -93,24 +98,27 @@ text is in that file):
 
 | row | best figure | cause |
 | --- | --- | --- |
-| `jmd:clocks:port_skew/func/{SS,TT,FF}/core_clk` | 59.1 ps against 58.8 ps (run 016); 76.8 ps at SS in run 020 | twenty of the 64 last branching buffers of `core_clk` sit 55 to 124 um from their leaves, where the tree's branch points fall on the macros, and the tree stage's estimate does not show the long branches; keeping port registers out of the useful-skew step (commit `cd45b25`) moved the miss from 8 early registers (run 018) to 82 late ones (runs 019 and 020) |
-| `utilisation` | 63.9% at the floorplan against 52 ± 1 (runs 017 to 020) | the limits hold the freeze's die, and the forward ranking adds 29% to the cells; 52% would need a die of about 43,829 um2 |
-| `groute_cap` | 72.4% of nets within 10% against 90% (run 016); 71.4% in run 020 | the neighbours on the next tracks, which only detailed route places; two attempts |
-| `stage_margins` | placement +51.3 ps against 0 to 30 ps (run 020; tree +22.1 and global route +3.7 ps hold) | placement read +2.3 ps in runs 017 to 020 while sign-off read -15.7 to +25.6 ps: the tree's long branches and the ECO stage's reroute spread the outcome more than the band |
+| `jmd:slack:setup/func/SS` | -24.3 ps (run 023); met at +26.4 ps in run 022 | the ECO stage's midway slew buffer on `net33907`, a `BUFx4` in RVT legalised beside the path-stack RAM, drives 25.2 fF across the matched-filter RAM (184.0 ps); the stage read +25.6 ps before its reroute. Next: size such a buffer for its load and keep it where its net need not cross a RAM, and read setup on the rerouted nets before the stage ends |
+| `jmd:electrical:slew/{func,shift}/SS` | 338.9 ps on one net (run 023) | a hold cell that the ECO stage's hold repair put in after its slew repair drives one load across a path-stack RAM; the slew repair should run after hold repair too |
+| `utilisation` | 63.9% at the floorplan against 52 ± 1 (runs 017 to 023) | the limits hold the freeze's die, and the forward ranking adds 29% to the cells; 52% would need a die of about 43,829 um2 |
+| `groute_cap` | 72.6% of nets within 10% against 90% (run 023) | the neighbours on the next tracks, which only detailed route places; two attempts, no third made |
+| `stage_margins` | run 022: placement +16.1 ps inside the band | margins now derived from run 022 and not yet confirmed by a full run; run 023's ECO reroute lost 49.9 ps, which no earlier stage sees |
 
-Slew, open in runs 016 to 019, is met in run 020 (the ECO stage's slew
-repair); setup at SS, missed in runs 017 and 018, is met in runs 019 and
-020 (the ECO stage's 30 ps aim); the RC fit of run 017 holds on every
-layer in runs 019 and 020; clock pin slew at TT and M1 spacing have passed
-since run 017.
+Port skew, open in runs 017 to 020, is met in runs 022 and 023 (the tree
+built without the builder's obstruction handling); hold, missed by 0.9 ps in
+run 022, is met in run 023 (the ECO stage's hold aim); the scan-enable
+check, failed in run 022 by a hold cell in `scan_en`'s tree, passes in run
+023; the RC fit of run 017 holds on every layer in runs 019 to 023.
 
-Weaknesses found and not yet fixed: the ECO stage's summary of slew after
-its repair reads, at the load pin behind each new buffer, the slew that the
-pin had before the buffer (the pin reads the new value after hold repair);
-run 020's worst slew pin, 318.3 ps, lies 1.7 ps inside the limit on a flop
-output that the ECO stage's 288 ps threshold did not reach before the
-reroute; the ECO stage's reroute moved setup by -4.5 to -40.3 ps in runs 016
-to 020.
+Weaknesses found and not yet fixed: the ECO stage's repairs read new nets
+on a straight-wire estimate, so a buffer placed across a RAM from its loads
+looks fast until the reroute (run 023 lost 49.9 ps there; runs 016 to 022
+lost 4.5 to 40.3 ps); its summary of slew after the repair reads, at the
+load pin behind each new buffer, the slew that the pin had before the
+buffer; its hold repair comes after its slew repair; global route's hold
+repair still puts hold cells on `scan_en`'s tree (the ECO stage takes them
+out); and the tree's worst launching branch at global route still crosses
+the matched-filter RAM (-49.5 ps there in run 022).
 
 The correlation between the flow's estimates and sign-off is in the
 correlation note (`doc/correlation.rst`).
@@ -123,7 +131,7 @@ correlation note (`doc/correlation.rst`).
 | `make` | the whole flow to `build/jmd/final.gds` and the hand-off views in `build/views/` (LEF, netlists, Liberty and SPEF for each corner, SDC for each mode) with their checks |
 | `make platform synth scan floorplan pdn place cts groute droute final gds` | the flow stage by stage; each stage saves a database in `build/jmd/` and reruns only when the content of its inputs changes |
 | `make eco` | the ECO stage on the routed database: repairs timed on its extraction, with the nets that a repair changed estimated, hold repair checked for setup, then every net routed again along the kept global-route guides |
-| `make signoff` | everything from a clean checkout to GDS and views, then the sign-off run and the project's own checks; it takes about two to two and a half hours (run 016: 1 h 55 min; run 019: 2 h 30 min) |
+| `make signoff` | everything from a clean checkout to GDS and views, then the sign-off run and the project's own checks; it takes about two to two and a half hours (run 016: 1 h 55 min; run 019: 2 h 30 min; run 022: 2 h 06 min) |
 | `make ir-floorplan` | static IR at the floorplan with the bump model of the integration notes |
 | `python3 model/gen_cases.py` | writes the test vectors in `tests/cases/` |
 | `python3 model/check_model.py` | checks the reference model against the mathematics |
