@@ -28,7 +28,7 @@ $(BUILD)/8_droute.odb: $(BUILD)/8_droute.stamp
 	@touch $@
 
 $(BUILD)/9_eco.stamp: $(BUILD)/8_droute.odb FORCE
-	$(call stamp,$(BUILD)/8_droute.odb flow/lib/eco.tcl flow/jmd/layers.tcl flow/lib/merge_spef.py flow/lib/extract.tcl $(OPEN_FILES) $(SDC_FILES),openroad -version)
+	$(call stamp,$(BUILD)/8_droute.odb flow/lib/eco.tcl flow/jmd/layers.tcl flow/lib/merge_spef.py flow/lib/extract.tcl $(GROUTE_DENSITY_FILES) $(OPEN_FILES) $(SDC_FILES),openroad -version)
 
 $(BUILD)/9_eco.odb: $(BUILD)/9_eco.stamp
 	@mkdir -p $(LOGS)

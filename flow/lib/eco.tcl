@@ -50,7 +50,16 @@ proc net_pins {} {
   return $pins
 }
 set extracted_pins [net_pins]
-proc read_extracted {} {
+source flow/lib/groute_density.tcl
+# After the ECO stage's global route (-end_incremental) the nets that the
+# repairs changed have guides of their own, and the reading takes their
+# estimate from those guides, at the global-route stage's capacitance per um
+# (flow/lib/groute_density.tcl), since the placement estimate puts a
+# straight wire where routing goes round a RAM: the midway slew buffer on
+# net33907 read +25.6 ps of setup on the placement estimate and -24.3 ps on
+# the extraction after the reroute, its 57.5 um to its loads routed in
+# 136 um (run 023).
+proc read_extracted {{source placement}} {
   set changed {}
   dict for {name pins} [net_pins] {
     if {![dict exists $::extracted_pins $name] || [dict get $::extracted_pins $name] ne $pins} {
@@ -60,13 +69,28 @@ proc read_extracted {} {
   set handle [open $::build_dir/9_eco.changed.txt w]
   puts $handle [join $changed \n]
   close $handle
-  estimate_parasitics -placement -spef_file $::build_dir/9_eco.estimate.spef
-  foreach corner {slow fast} {
-    exec python3 flow/lib/merge_spef.py $::build_dir/8_droute.spef $::build_dir/9_eco.estimate_$corner.spef \
-      $::build_dir/9_eco.changed.txt $::build_dir/9_eco.merged_$corner.spef
+  # The placement estimate as well, for the changed nets that the global
+  # router leaves without a route of their own (22 of 1,455 after the ECO
+  # stage's global route in a trial on run 022's database), and first, so
+  # that the resizer goes on with the source that was asked for.
+  set base $::build_dir/9_eco.estimate
+  estimate_parasitics -placement -spef_file $base.spef
+  set estimates [list ${base}_slow.spef ${base}_fast.spef]
+  set fallbacks [list {} {}]
+  if {$source eq "global_routing"} {
+    foreach corner {slow fast} {
+      file rename -force ${base}_$corner.spef ${base}_$corner.placement.spef
+    }
+    set fallbacks [list ${base}_slow.placement.spef ${base}_fast.placement.spef]
+    set estimates [guide_density_spefs $base {slow fast}]
+  }
+  foreach corner {slow fast} estimate $estimates fallback $fallbacks {
+    set options [expr {$fallback eq "" ? {} : [list --fallback $fallback]}]
+    puts [exec python3 flow/lib/merge_spef.py $::build_dir/8_droute.spef $estimate \
+      $::build_dir/9_eco.changed.txt $::build_dir/9_eco.merged_$corner.spef {*}$options]
     read_spef -corner $corner $::build_dir/9_eco.merged_$corner.spef
   }
-  puts "[llength $changed] nets changed since the extraction, estimated"
+  puts "[llength $changed] nets changed since the extraction, estimated from the $source"
 }
 read_extracted
 read_constraints_again
@@ -106,8 +130,8 @@ proc enable_tree_hold_cells {port} {
   }
   return $found
 }
-set enable_cells 0
-foreach inst [enable_tree_hold_cells scan_en] {
+# a buffer or delay cell out, its loads back on its input's net
+proc remove_buffer {inst} {
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
   odb::dbInst_destroy $inst
@@ -119,6 +143,11 @@ foreach inst [enable_tree_hold_cells scan_en] {
     $bterm connect $input
   }
   odb::dbNet_destroy $output
+  return $input
+}
+set enable_cells 0
+foreach inst [enable_tree_hold_cells scan_en] {
+  remove_buffer $inst
   incr enable_cells
 }
 puts "$enable_cells hold cells taken out of scan_en's buffer tree"
@@ -196,8 +225,12 @@ for {set round 1} {$round <= 6} {incr round} {
 # midway), and net32386, 13 loads over 45 um, read under the aim of 288 ps
 # before the reroute and 320.9 ps after it. So loads that lie together count
 # as one, and the aim is 270 ps (84% of the limit).
+#
+# The midway buffer drives half the wire that the driver drove, and takes
+# the driver's size where the driver is a buffer, at least BUFx4, and at
+# least low threshold voltage: a BUFx4 in RVT, put midway on the net of a
+# BUFx8 in LVT, took 184.0 ps on 25.2 fF (run 023).
 set slew_aim_ps 270.0
-set slew_buffer BUFx4_ASAP7_75t_R
 set approved_cells {}
 set handle [open $::platform_dir/cells.txt]
 foreach name [split [read $handle] \n] {
@@ -237,6 +270,18 @@ proc next_size {master} {
   }
   return $best
 }
+proc slew_buffer_master {driver} {
+  set own [drive_of $driver]
+  if {[string match BUFx* $driver] && [lindex $own 1] >= 4} {
+    set name [string map {_75t_R _75t_L} $driver]
+  } else {
+    set name BUFx4_ASAP7_75t_L
+  }
+  if {![dict exists $::approved_cells $name]} {
+    error "slew buffer $name for a $driver driver is not an approved cell"
+  }
+  return $name
+}
 proc slew_nets {aim} {
   set nets {}
   foreach pin [get_pins -hierarchical -filter "direction == input"] {
@@ -257,102 +302,120 @@ proc slew_nets {aim} {
 # units, by the resizer. Drivers are swapped one size up on the database
 # itself: the resizer's replace_cell stopped on the extracted database with
 # an inconsistent parasitics state (EST-0104, trial on run 018's routed
-# database). Not understood yet: the summary below reads, at the load pin
-# behind a new buffer, the slew that it had before the buffer (424.2 ps on
-# sum_increment[127]/D in a trial on run 018's routed database), and after
-# hold repair the same pin reads 52.1 ps; the extraction after the reroute
-# is the measure.
-proc slew_buffer {net loads x y} {
+# database).
+proc slew_buffer {net loads x y master} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set pins {}
   foreach iterm $loads {
     lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   }
-  if {[catch {insert_buffer -buffer_cell $::slew_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+  if {[catch {insert_buffer -buffer_cell $master -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name slewbuf_$::slew_repaired} message]} {
+      -buffer_name slewbuf_[incr ::slew_buffers]} message]} {
     lappend ::slew_left "[$net getName] ($message)"
     return
   }
   incr ::slew_repaired
 }
 set dbu [$block getDbUnitsPerMicron]
-unset_case_analysis $test_pins
-set slew_repaired 0
-set slew_left {}
-set swaps {}
-dict for {name found} [slew_nets $slew_aim_ps] {
-  set slew [lindex $found 0]
-  set net [$block findNet $name]
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } else {
-      lappend loads $iterm
+set slew_buffers 0
+# A driver goes one size up once in the stage: on the wide nets of 13 and 15
+# loads, BUFx8 to BUFx10, BUFx12 and BUFx24 in turn read 308.2, 306.2 and
+# 305.0 ps, since their wire's resistance holds the slew at the far loads,
+# and the larger input loaded the path before them (setup 24.6 to 21.6 ps,
+# trial on run 022's database).
+set swapped_drivers {}
+# One pass over the nets with a pin over the aim, read with the test pins
+# free; source names the estimate of the reading after it, label the pass.
+proc repair_slew {label {source placement}} {
+  global block dbu slew_aim_ps test_pins slew_repaired slew_left
+  set slew_repaired 0
+  set slew_left {}
+  unset_case_analysis $test_pins
+  set swaps {}
+  dict for {name found} [slew_nets $slew_aim_ps] {
+    set slew [lindex $found 0]
+    set net [$block findNet $name]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
     }
-  }
-  if {$driver eq "" || [llength $loads] == 0} {
-    lappend slew_left "$name (no driving cell)"
-    continue
-  }
-  set inst [$driver getInst]
-  set master [[$inst getMaster] getName]
-  if {[string match HB* $master] && [llength $loads] > 1} {
-    lappend slew_left "$name (hold buffer $master)"
-    continue
-  }
-  lassign [$driver getAvgXY] ok x0 y0
-  # loads that lie together, within 10 um: their centre, and its distance
-  set xs {}
-  set ys {}
-  foreach iterm $loads {
-    lassign [$iterm getAvgXY] ok x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set cluster [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-  if {$cluster <= 10} {
-    set x1 [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0}]
-    set y1 [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0}]
-    set span [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
-    if {$span >= 20 || ([string match HB* $master] && [llength $loads] == 1)} {
-      slew_buffer $net $loads [expr {round(($x0 + $x1) / 2.0)}] [expr {round(($y0 + $y1) / 2.0)}]
-      puts [format "%s: %.1f ps, %s to %d loads %.1f um away: buffer midway" $name $slew $master [llength $loads] $span]
+    if {$driver eq "" || [llength $loads] == 0} {
+      lappend slew_left "$name (no driving cell)"
       continue
     }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match HB* $master] && [llength $loads] > 1} {
+      lappend slew_left "$name (hold buffer $master)"
+      continue
+    }
+    lassign [$driver getAvgXY] ok x0 y0
+    # loads that lie together, within 10 um: their centre, and its distance
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] ok x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set cluster [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$cluster <= 10} {
+      set x1 [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0}]
+      set y1 [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0}]
+      set span [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+      if {$span >= 20 || ([string match HB* $master] && [llength $loads] == 1)} {
+        set buffer [slew_buffer_master $master]
+        slew_buffer $net $loads [expr {round(($x0 + $x1) / 2.0)}] [expr {round(($y0 + $y1) / 2.0)}] $buffer
+        puts [format "%s: %.1f ps, %s to %d loads %.1f um away: %s midway" $name $slew $master [llength $loads] $span $buffer]
+        continue
+      }
+    }
+    set bigger [next_size $master]
+    if {[dict exists $::swapped_drivers [$inst getName]]} {
+      lappend slew_left "$name (driver already one size up)"
+    } elseif {$bigger ne ""} {
+      lappend swaps [list $name $inst $master $bigger $slew [llength $loads]]
+    } else {
+      set buffer [slew_buffer_master $master]
+      slew_buffer $net $loads $x0 $y0 $buffer
+      puts [format "%s: %.1f ps, %d loads: %s has no larger size, %s at the driver" $name $slew [llength $loads] $master $buffer]
+    }
   }
-  set bigger [next_size $master]
-  if {$bigger ne ""} {
-    lappend swaps [list $name $inst $master $bigger $slew [llength $loads]]
-  } else {
-    slew_buffer $net $loads $x0 $y0
-    puts [format "%s: %.1f ps, %d loads: %s has no larger size, buffer at the driver" $name $slew [llength $loads] $master]
+  # Drivers are swapped after every buffer is in: after a swap on the
+  # database the resizer finds its parasitics inconsistent, and 11 of the 24
+  # buffers that came after swaps stopped there (EST-0104, run 019).
+  foreach swap $swaps {
+    lassign $swap name inst master bigger slew count
+    if {![$inst swapMaster [[ord::get_db] findMaster $bigger]]} {
+      lappend slew_left "$name (no swap to $bigger)"
+      continue
+    }
+    puts [format "%s: %.1f ps, %d loads: %s to %s" $name $slew $count $master $bigger]
+    dict set ::swapped_drivers [$inst getName] 1
+    incr slew_repaired
   }
-}
-# Drivers are swapped after every buffer is in: after a swap on the
-# database the resizer finds its parasitics inconsistent, and 11 of the 24
-# buffers that came after swaps stopped there (EST-0104, run 019).
-foreach swap $swaps {
-  lassign $swap name inst master bigger slew count
-  if {![$inst swapMaster [[ord::get_db] findMaster $bigger]]} {
-    lappend slew_left "$name (no swap to $bigger)"
-    continue
+  set_case_analysis 0 $test_pins
+  read_extracted $source
+  # timing brought up to date first: read straight after the new cells,
+  # a load pin behind a new buffer kept the slew it had before the buffer
+  # (424.2 ps on sum_increment[127]/D, 52.1 ps once timed; run 018)
+  setup_wns
+  unset_case_analysis $test_pins
+  set left_over {}
+  dict for {name found} [slew_nets 320.0] {
+    lappend left_over [format "%s %.1f ps" $name [lindex $found 0]]
   }
-  puts [format "%s: %.1f ps, %d loads: %s to %s" $name $slew $count $master $bigger]
-  incr slew_repaired
+  set_case_analysis 0 $test_pins
+  puts "slew ($label): $slew_repaired nets repaired, [llength $slew_left] left ([join $slew_left {, }]); [llength $left_over] nets with a pin over 320 ps on the estimate ([join $left_over {, }])"
 }
-set_case_analysis 0 $test_pins
-read_extracted
-unset_case_analysis $test_pins
-set left_over {}
-dict for {name found} [slew_nets 320.0] {
-  lappend left_over [format "%s %.1f ps" $name [lindex $found 0]]
-}
-set_case_analysis 0 $test_pins
-puts "slew: $slew_repaired nets repaired, [llength $slew_left] left ([join $slew_left {, }]); [llength $left_over] nets with a pin over 320 ps on the estimate ([join $left_over {, }])"
+repair_slew "after setup repair"
 puts "after slew repair: setup WNS [setup_wns] ps"
 
 # Hold repair, then setup with the new cells in. A hold buffer that breaks
@@ -379,51 +442,51 @@ proc new_cells {before} {
 # followed by another.
 set hold_margin_ps 10
 set hold_aim_ps 4
-set closed_nets {}
-for {set round 1} {$round <= 3} {incr round} {
-  set before_hold [snapshot]
-  unset_case_analysis $test_pins
-  try_repair repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 20
-  set_case_analysis 0 $test_pins
-  read_extracted
-  set breaking {}
-  foreach inst [new_cells $before_hold] {
-    set output [get_pins -quiet [$inst getName]/Y]
-    if {$output eq ""} continue
-    set slack [get_property $output slack_max]
-    if {[string is double -strict $slack] && $slack < 5} {
-      lappend breaking $inst
+proc repair_hold {label {source placement}} {
+  global test_pins hold_margin_ps hold_aim_ps
+  set closed_nets {}
+  for {set round 1} {$round <= 3} {incr round} {
+    set before_hold [snapshot]
+    unset_case_analysis $test_pins
+    try_repair repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 20
+    set_case_analysis 0 $test_pins
+    read_extracted $source
+    set breaking {}
+    foreach inst [new_cells $before_hold] {
+      set output [get_pins -quiet [$inst getName]/Y]
+      if {$output eq ""} continue
+      set slack [get_property $output slack_max]
+      if {[string is double -strict $slack] && $slack < 5} {
+        lappend breaking $inst
+      }
     }
-  }
-  set hold_wns [sta::format_time [sta::worst_slack_cmd min] 1]
-  puts "hold round $round: setup WNS [setup_wns] ps, hold WNS $hold_wns ps, [llength $breaking] hold cells below 5 ps of setup slack"
-  if {[llength $breaking] == 0 && $hold_wns >= $hold_aim_ps} break
-  foreach inst $breaking {
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    lappend closed_nets [$input getName]
-    odb::dbInst_destroy $inst
-    foreach iterm [$output getITerms] {
-      $iterm disconnect
-      $iterm connect $input
+    set hold_wns [sta::format_time [sta::worst_slack_cmd min] 1]
+    puts "hold round $round ($label): setup WNS [setup_wns] ps, hold WNS $hold_wns ps, [llength $breaking] hold cells below 5 ps of setup slack"
+    if {[llength $breaking] == 0 && $hold_wns >= $hold_aim_ps} break
+    foreach inst $breaking {
+      lappend closed_nets [[remove_buffer $inst] getName]
     }
-    foreach bterm [$output getBTerms] {
-      $bterm connect $input
+    foreach name $closed_nets {
+      set_dont_touch [get_nets $name]
     }
-    odb::dbNet_destroy $output
+    read_extracted $source
   }
   foreach name $closed_nets {
-    set_dont_touch [get_nets $name]
+    set net [get_nets -quiet $name]
+    if {$net ne ""} {
+      unset_dont_touch $net
+    }
   }
-  read_extracted
+  puts "after hold repair ($label): setup WNS [setup_wns] ps, hold WNS [sta::format_time [sta::worst_slack_cmd min] 1] ps, [llength $closed_nets] nets closed to hold cells"
 }
-foreach name $closed_nets {
-  set net [get_nets -quiet $name]
-  if {$net ne ""} {
-    unset_dont_touch $net
-  }
-}
-puts "after hold repair: setup WNS [setup_wns] ps, hold WNS [sta::format_time [sta::worst_slack_cmd min] 1] ps, [llength $closed_nets] nets closed to hold cells"
+repair_hold "on the extraction"
+# The hold cells' own nets, which the slew pass above never saw: hold40465
+# (HB4xp67) drove one load 24.5 um away across a path-stack RAM and read
+# 333.2 ps at sign-off (run 023). Where the placement estimate hides such a
+# net, the guides' reading after the global route below finds it (the same
+# net at 424.4 ps, in a trial on run 022's database).
+repair_slew "after hold repair"
+puts "after the repairs: setup WNS [setup_wns] ps, hold WNS [sta::format_time [sta::worst_slack_cmd min] 1] ps"
 elapsed repairs
 
 # Output ports, after the last reading of the extraction, whose net names
@@ -483,23 +546,28 @@ foreach bterm [$block getBTerms] {
 puts "$ports_renamed output port nets renamed, $ports_buffered output ports buffered"
 
 # Only new and resized cells move while the placement is made legal.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+proc legalise_changed {before} {
+  set changed {}
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
   }
-}
-set_placement_padding -global -left $::cell_padding -right $::cell_padding
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
+  set_placement_padding -global -left $::cell_padding -right $::cell_padding
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
   }
+  check_placement -verbose
+  return $changed
 }
-check_placement -verbose
+set changed [legalise_changed $before]
 
 # Every signal net loses its wires and is routed again along its guides,
 # which the global router has renewed only for the nets that the repairs
@@ -509,6 +577,42 @@ check_placement -verbose
 # guides for every net routed clean, but the new routes took back the
 # repairs: setup -57.8 to -48.4 ps and hold -1.5 to -9.5 ps on run 005's
 # database.
+global_route -end_incremental
+elapsed eco_groute
+
+# Setup, hold and slew read again with the changed nets on their new
+# guides, and repaired on that reading while it misses an aim, in up to two
+# rounds, each routed again by the global router. Run 023 read +25.6 ps
+# before its reroute on the placement estimate and -24.3 ps at sign-off,
+# on a net that the estimate put across a RAM in a straight line.
+read_extracted global_routing
+puts "after global route: setup WNS [setup_wns] ps, hold WNS [sta::format_time [sta::worst_slack_cmd min] 1] ps"
+set guard_setup_ps 20
+for {set round 1} {$round <= 2} {incr round} {
+  unset_case_analysis $test_pins
+  set slew_over [dict size [slew_nets $slew_aim_ps]]
+  set_case_analysis 0 $test_pins
+  set hold_wns [sta::format_time [sta::worst_slack_cmd min] 1]
+  puts "guides round $round: setup WNS [setup_wns] ps, hold WNS $hold_wns ps, $slew_over nets with a pin over $slew_aim_ps ps"
+  if {[setup_wns] >= $guard_setup_ps && $hold_wns >= $hold_aim_ps && $slew_over == 0} break
+  set before_round [snapshot]
+  global_route -start_incremental
+  if {[setup_wns] < $guard_setup_ps} {
+    try_repair repair_timing -setup -setup_margin 30 -max_iterations 10
+    read_extracted global_routing
+  }
+  if {$slew_over > 0} {
+    repair_slew "guides round $round" global_routing
+  }
+  if {[sta::format_time [sta::worst_slack_cmd min] 1] < $hold_aim_ps} {
+    repair_hold "guides round $round" global_routing
+  }
+  set changed [concat $changed [legalise_changed $before_round]]
+  global_route -end_incremental
+  read_extracted global_routing
+}
+puts "after the guides' rounds: setup WNS [setup_wns] ps, hold WNS [sta::format_time [sta::worst_slack_cmd min] 1] ps"
+elapsed guides
 set after [snapshot]
 set moved 0
 foreach inst [$block getInsts] {
@@ -517,7 +621,6 @@ foreach inst [$block getInsts] {
     incr moved
   }
 }
-global_route -end_incremental
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue

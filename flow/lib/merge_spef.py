@@ -100,18 +100,22 @@ def main():
     parser.add_argument("estimate")
     parser.add_argument("changed", help="file with one net name a line")
     parser.add_argument("output")
+    parser.add_argument("--fallback", help="a second estimate, for the changed nets that the first lacks")
     args = parser.parse_args()
 
     try:
         changed = read_names(args.changed)
         target = read_units(args.extracted)
-        source = read_units(args.estimate)
-        capacitance = source["*C_UNIT"] / target["*C_UNIT"]
-        resistance = source["*R_UNIT"] / target["*R_UNIT"]
         estimated = {}
-        for name, block in net_blocks(args.estimate):
-            if name in changed:
-                estimated[name] = rescale(block, capacitance, resistance)
+        from_fallback = 0
+        for path in [args.estimate] + ([args.fallback] if args.fallback else []):
+            source = read_units(path)
+            capacitance = source["*C_UNIT"] / target["*C_UNIT"]
+            resistance = source["*R_UNIT"] / target["*R_UNIT"]
+            for name, block in net_blocks(path):
+                if name in changed and name not in estimated:
+                    estimated[name] = rescale(block, capacitance, resistance)
+                    from_fallback += path != args.estimate
         dropped = 0
         with open(args.output + ".tmp", "w") as out:
             for name, block in net_blocks(args.extracted):
@@ -132,7 +136,8 @@ def main():
         print(f"merge_spef: {len(missing)} changed nets have no estimate, first {missing[:5]}", file=sys.stderr)
         return 1
     os.replace(args.output + ".tmp", args.output)
-    print(f"merge_spef: {len(changed)} changed nets estimated, {dropped} of them taken out of the extraction")
+    print(f"merge_spef: {len(changed)} changed nets estimated, {from_fallback} of them from the fallback, "
+          f"{dropped} taken out of the extraction")
     return 0
 
 
