@@ -325,6 +325,67 @@ set slew_buffers 0
 # and the larger input loaded the path before them (setup 24.6 to 21.6 ps,
 # trial on run 022's database).
 set swapped_drivers {}
+# The loads of a net in groups whose pins lie within 10 um of another pin of
+# the group, and the group farthest from the driver at (x0, y0) in database
+# units: its pins, centre and distance in um, or nothing if it stands under
+# 20 um away or holds every load. A driver that is already one size up, or
+# has no larger size, hands that group to a buffer: net32386 (13 loads, two
+# groups 27 and 60 um from a BUFx8 in SLVT, the far one across a path-stack
+# RAM) read 321.3 ps at sign-off after its driver went one size up, since
+# the wire's resistance holds the slew at the far group (run 024).
+proc farthest_group {loads x0 y0} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set points {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] ok x y
+    lappend points [list $x $y]
+  }
+  set count [llength $points]
+  set group_of {}
+  for {set i 0} {$i < $count} {incr i} {
+    lappend group_of $i
+  }
+  # single linkage: merge the groups of every two pins within 10 um
+  for {set i 0} {$i < $count} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      lassign [lindex $points $i] xi yi
+      lassign [lindex $points $j] xj yj
+      if {(abs($xi - $xj) + abs($yi - $yj)) / double($dbu) > 10} continue
+      set from [lindex $group_of $j]
+      set to [lindex $group_of $i]
+      if {$from == $to} continue
+      for {set k 0} {$k < $count} {incr k} {
+        if {[lindex $group_of $k] == $from} {
+          lset group_of $k $to
+        }
+      }
+    }
+  }
+  set best {}
+  set best_span 0
+  foreach id [lsort -unique -integer $group_of] {
+    set members {}
+    set xs {}
+    set ys {}
+    for {set k 0} {$k < $count} {incr k} {
+      if {[lindex $group_of $k] != $id} continue
+      lappend members [lindex $loads $k]
+      lappend xs [lindex $points $k 0]
+      lappend ys [lindex $points $k 1]
+    }
+    set x1 [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0}]
+    set y1 [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0}]
+    set span [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    if {$span > $best_span} {
+      set best [list $members $x1 $y1 $span]
+      set best_span $span
+    }
+  }
+  if {$best_span < 20 || [llength [lindex $best 0]] == $count} {
+    return {}
+  }
+  return $best
+}
 # One pass over the nets with a pin over the aim, read with the test pins
 # free; source names the estimate of the reading after it, label the pass.
 proc repair_slew {label {source placement}} {
@@ -378,6 +439,18 @@ proc repair_slew {label {source placement}} {
       }
     }
     set bigger [next_size $master]
+    if {[dict exists $::swapped_drivers [$inst getName]] || $bigger eq ""} {
+      # the farthest group of loads gets a buffer of its own, midway
+      set far [farthest_group $loads $x0 $y0]
+      if {$far ne ""} {
+        lassign $far group x1 y1 span
+        set buffer [slew_buffer_master $master]
+        slew_buffer $net $group [expr {round(($x0 + $x1) / 2.0)}] [expr {round(($y0 + $y1) / 2.0)}] $buffer
+        puts [format "%s: %.1f ps, %s to %d loads: %s midway to the %d loads %.1f um away" $name $slew $master \
+          [llength $loads] $buffer [llength $group] $span]
+        continue
+      }
+    }
     if {[dict exists $::swapped_drivers [$inst getName]]} {
       lappend slew_left "$name (driver already one size up)"
     } elseif {$bigger ne ""} {
@@ -438,10 +511,11 @@ proc new_cells {before} {
 # same database read 5 ps less, and the reroute took 2 ps more: the repair
 # read +6.0 ps, the reading after it +1.1 ps and the extraction after the
 # reroute -0.9 ps, on an input of the matched-filter RAM (run 022). So the
-# repair aims at 10 ps, and a round whose reading stays under 4 ps is
-# followed by another.
+# repair aims at 10 ps, and a round whose reading stays under 6 ps is
+# followed by another: run 024's reading on the guides after the stage's
+# global route was +4.2 ps, and the extraction after the reroute +0.5 ps.
 set hold_margin_ps 10
-set hold_aim_ps 4
+set hold_aim_ps 6
 proc repair_hold {label {source placement}} {
   global test_pins hold_margin_ps hold_aim_ps
   set closed_nets {}
