@@ -221,8 +221,17 @@ tree stage -1.1 ps against -64.5 in run 019, global route -49.5 against
 (placement -9, tree -12, global route -61 ps). Run 023 restarted the ECO
 stage on run 022's databases, so its stages read as run 022's and it does
 not confirm them; its reroute lost 49.9 ps (+25.6 ps before it, -24.3 ps
-after), which no stage before the ECO stage foresees. The next full run
-confirms them or gives them again.
+after), which no stage before the ECO stage foresees.
+
+Run 024, ``make signoff`` of ``a6eb8a8`` from a clean checkout, confirms
+them: its stages read as run 022's to the digit (placement +2.3, tree -1.1,
+global route -49.5 ps), and sign-off read +27.7 ps, +16.4, +16.8 and
++16.2 ps above the three predictions (11.3, 10.9 and 11.5 ps), inside the
+0 to 30 ps band. The ECO stage now reads the nets that its repairs changed
+on their global-route guides before its reroute, and mends what that
+reading shows: there it read +5.5 ps where the placement estimate had read
++25.6 ps, repaired to +30.1 ps, and the reroute then moved setup by -2.4 ps
+(-49.9 ps in run 023, from the placement estimate).
 
 In run 016 placement misses the band by 0.5 ps, because sign-off moved from -8.5 ps
 (run 015) to +6.6 ps while placement gave the same database; the ECO stage's

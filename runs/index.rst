@@ -224,3 +224,12 @@ ideal clocks and estimated wire RC.
      - 0 with M4 to M7 at 0.10
      - 0
      - 110,232 placed instances, 69.9% finished
+   * - :doc:`024 <024-guides-reading>`
+     - ``a6eb8a8``
+     - ``make signoff`` from a clean checkout, the ECO stage reading its changed nets on the guides
+     - +27.7 (sign-off, extracted; SIGNOFF FAIL, 26 checks pass; slew 321.3 ps on one net at SS; stage margins confirmed)
+     - 0
+     - +0.5
+     - 0 with M4 to M7 at 0.10
+     - 0
+     - 110,236 placed instances, 69.9% finished

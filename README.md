@@ -110,15 +110,16 @@ run 022, is met in run 023 (the ECO stage's hold aim); the scan-enable
 check, failed in run 022 by a hold cell in `scan_en`'s tree, passes in run
 023; the RC fit of run 017 holds on every layer in runs 019 to 023.
 
-Weaknesses found and not yet fixed: the ECO stage's repairs read new nets
-on a straight-wire estimate, so a buffer placed across a RAM from its loads
-looks fast until the reroute (run 023 lost 49.9 ps there; runs 016 to 022
-lost 4.5 to 40.3 ps); its summary of slew after the repair reads, at the
-load pin behind each new buffer, the slew that the pin had before the
-buffer; its hold repair comes after its slew repair; global route's hold
-repair still puts hold cells on `scan_en`'s tree (the ECO stage takes them
-out); and the tree's worst launching branch at global route still crosses
-the matched-filter RAM (-49.5 ps there in run 022).
+Weaknesses found and not yet fixed: the ECO stage's hold rounds after the
+first add nothing, since the resizer reads its own 10 ps margin met where
+the stage's reading gives 4.2 ps (run 025), so hold after the reroute rests
+on a few ps (+0.5 ps at FF in run 024); a net whose loads spread without a
+far group (`net32852`) keeps only its driver one size up; the repairs
+before the stage's global route still read new nets on a straight-wire
+estimate, and only the guides' rounds after it see a detour; global route's
+hold repair still puts hold cells on `scan_en`'s tree (the ECO stage takes
+them out); and the tree's worst launching branch at global route still
+crosses the matched-filter RAM (-49.5 ps there in runs 022 and 024).
 
 The correlation between the flow's estimates and sign-off is in the
 correlation note (`doc/correlation.rst`).
@@ -130,7 +131,7 @@ correlation note (`doc/correlation.rst`).
 | `make ci` | the test command: lock, design, bench, coverage and mutant checks, the flow through global placement, the early sign-off run, and the project's own model and floorplan checks |
 | `make` | the whole flow to `build/jmd/final.gds` and the hand-off views in `build/views/` (LEF, netlists, Liberty and SPEF for each corner, SDC for each mode) with their checks |
 | `make platform synth scan floorplan pdn place cts groute droute final gds` | the flow stage by stage; each stage saves a database in `build/jmd/` and reruns only when the content of its inputs changes |
-| `make eco` | the ECO stage on the routed database: repairs timed on its extraction, with the nets that a repair changed estimated, hold repair checked for setup, then every net routed again along the kept global-route guides |
+| `make eco` | the ECO stage on the routed database: repairs timed on its extraction, with the nets that a repair changed estimated, hold repair checked for setup and followed by a slew pass, then a global route of the changed nets, a reading of them on their new guides with up to two more repair rounds there, and every net routed again along the guides |
 | `make signoff` | everything from a clean checkout to GDS and views, then the sign-off run and the project's own checks; it takes about two to two and a half hours (run 016: 1 h 55 min; run 019: 2 h 30 min; run 022: 2 h 06 min) |
 | `make ir-floorplan` | static IR at the floorplan with the bump model of the integration notes |
 | `python3 model/gen_cases.py` | writes the test vectors in `tests/cases/` |
