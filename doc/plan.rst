@@ -41,25 +41,21 @@ and the block is **not signed off**. Sign-off's verdict on run 016 is
 SIGNOFF FAIL with 23 checks passing, the one failed item its stale pending
 row of setup.
 
-The run of record is run 023: ``make signoff`` of commit ``830f46c``
-restarted from the ECO stage on the databases of run 022 (``make signoff``
-of ``cc79760`` from a clean checkout). The tree is built without the tree
-builder's obstruction handling, and port skew is met at every corner (42.5
-ps at SS against 58.8 ps); hold is met at every corner, the RC fit holds on
-every layer and the scan-enable check passes. Sign-off's misses are setup
-at SS (-24.3 ps, through the ECO stage's midway slew buffer on a net that
-crosses the matched-filter RAM) and slew at SS on one net (338.9 ps, a hold
-cell put in after the slew repair); run 022 met setup (+26.4 ps) and missed
-hold by 0.9 ps and slew on two nets. With the pending list of commit
-``337e154``, written from run 023's outcome, a second sign-off run on its
-databases gives the verdict in the run record. What stays open is in
-``signoff/pending`` with its best figure and cause: setup and slew at SS,
-the starting utilisation of the forward ranking (63.9% against 52%), global
-route's capacitance (72.6% of nets within 10%) and the stage margins
-(derived from run 022, not yet confirmed by a full run). Runs of one flow
-part at global route or keep equal figures on databases that differ, so a
-run's pending list is written from its own outcome. The runs are in
-``runs/``.
+The run of record is run 024: ``make signoff`` of commit ``a6eb8a8`` from a
+clean checkout. Setup is met at every corner (+27.7 ps at SS), hold at every
+corner (+0.5 ps at FF), port skew at every corner (42.3 ps at SS against
+58.8 ps); the RC fit holds on every layer, the scan-enable check passes and
+the stage margins derived from run 022 are confirmed (sign-off 16.2 to
+16.8 ps above each stage's prediction). Sign-off's one miss is slew at SS
+and FF on one net by 1.3 ps (321.3 ps, a far group of loads behind a long
+wire). Run 025 restarted the ECO stage of commit ``fd0273d``, which splits
+such groups, on run 024's databases: that net passes and another, rerouted
+across the east matched-filter RAM, reads 349.1 ps at SS. What stays open
+is in ``signoff/pending`` with its best figure and cause: slew at SS, the
+starting utilisation of the forward ranking (63.9% against 52%) and global
+route's capacitance (72.5% of nets within 10%). Runs of one flow part at
+global route or keep equal figures on databases that differ, so a run's
+pending list is written from its own outcome. The runs are in ``runs/``.
 
 Detection
 ---------

@@ -233,3 +233,12 @@ ideal clocks and estimated wire RC.
      - 0 with M4 to M7 at 0.10
      - 0
      - 110,236 placed instances, 69.9% finished
+   * - :doc:`025 <025-far-groups>`
+     - ``fd0273d``
+     - ``make signoff`` restarted from the ECO stage on run 024's databases
+     - +15.1 (sign-off, extracted; SIGNOFF FAIL, 26 checks pass; slew 349.1 ps on one net at SS)
+     - 0
+     - +0.7
+     - 0 with M4 to M7 at 0.10
+     - 0
+     - 110,246 placed instances, 69.9% finished

@@ -1,16 +1,16 @@
 name,figure,value
 jmd,bench_cycles_per_burst,1000
-jmd,cell_area_um2,13966
+jmd,cell_area_um2,13967.4
 jmd,core_area_um2,34264.2
 jmd,die_area_um2,35925.1
 jmd,excepted_endpoints,1318
 jmd,exceptions,7
-jmd,hold_slack_ns,0.002619
+jmd,hold_slack_ns,0.000541
 jmd,max_delays_ns,11.176
 jmd,multicycles,5
 jmd,period_ns,1.176
-jmd,power_mw,80.3474
-jmd,setup_slack_ns,-0.02425
+jmd,power_mw,80.351
+jmd,setup_slack_ns,0.02771
 jmd,synth_cells,92532
 jmd,timed_endpoints,65768
-jmd,wire_length_um,725092
+jmd,wire_length_um,724601

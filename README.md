@@ -10,39 +10,33 @@ clock, a 425 MHz AXI4-Lite register port and eight fakeram macros, and it is
 the first block of the program on ASAP7, so its flow is the one that later
 blocks start from.
 
-![Routed block: macros and cells](runs/img/023-final-cells.png)
+![Routed block: macros and cells](runs/img/024-final-cells.png)
 
-The finished block of run 023 without its power grid, signal wires and
+The finished block of run 024 without its power grid, signal wires and
 fill: 237.6 x 151.2 um, the three path-stack macros east of centre and the
 sample, matched-filter and tap RAMs in the west.
 
 **The block is not signed off.** No run has reached SIGNOFF PASS. The run
-of record misses setup at SS by 24.3 ps and slew at SS on one net, both
-from the ECO stage; the starting utilisation, global route's capacitance
-estimate and the stage margins miss the project's own bars. Each is a row
+of record, run 024, meets setup and hold at every corner and misses slew at
+SS and FF on one net by 1.3 ps; the starting utilisation and global route's
+capacitance estimate miss the project's own bars. Each open item is a row
 of `signoff/pending` with its best figure and cause (Open items, below).
 
 * **Release 1.0** is commit `1d91e8a` (tag `v1.0`); its `make signoff`
   from a clean checkout is run 016 (SIGNOFF FAIL, 23 checks passing, the
   one failed item its stale pending row of setup).
-* **Port skew is met.** The tree stage builds the clock tree without the
-  tree builder's obstruction handling, which had put 30 tree buffers 64 to
-  124 um from their loads at the RAMs' edges (runs 021 and 022). Run 022,
-  `make signoff` of commit `cc79760` from a clean checkout, met port skew at
-  every corner (43.3 ps at SS against 58.8 ps) and setup (+26.4 ps at SS),
-  and failed on hold (-0.9 ps at FF on one RAM input) and slew (two nets,
-  339.5 ps worst).
-* **Run of record: run 023** (`runs/023-eco-restart.rst`), the figures of
-  the targets table below. It is `make signoff` of commit `830f46c`
-  restarted from the ECO stage in run 022's build folder; `830f46c` changes
-  only the ECO stage against `cc79760` (hold repair aimed higher, loads that
-  lie together buffered midway, hold cells kept out of `scan_en`'s tree).
-  Hold, port skew and the scan-enable check pass; the ECO stage's new slew
-  buffer on a net that crosses the matched-filter RAM costs setup at SS
-  (-24.3 ps), and a hold cell put in after the slew repair misses slew
-  (338.9 ps). With the pending list of commit `337e154`, written from this
-  run's outcome, sign-off on the run's finished database gives the verdict
-  in the run record (a second sign-off run on the same databases).
+* **Run of record: run 024** (`runs/024-guides-reading.rst`), `make
+  signoff` of commit `a6eb8a8` from a clean checkout. Setup +27.7 ps at SS,
+  hold +0.5 ps at FF, port skew 42.3 ps against 58.8 ps, and every own
+  check passes or is listed (64 passed, 0 failed), the stage margins
+  confirmed (+16.2 to +16.8 ps inside the band). SIGNOFF FAIL on slew only:
+  `net32386`, 321.3 ps at its far group of loads.
+* **Run 025** (`runs/025-far-groups.rst`) restarted the ECO stage of commit
+  `fd0273d`, which splits such far load groups, on run 024's databases:
+  run 024's slew net passes, and a new net after the reroute reads
+  349.1 ps (`srch_mf_data[46]`, across the matched-filter RAM); setup
+  +15.1 ps, hold +0.7 ps. The pending list now holds that row, written from
+  run 025's outcome; no sign-off run has read that list yet.
 * A `make signoff` of one commit is not repeated exactly here: runs 017
   and 018 of one flow parted at global route, and the placement databases
   of runs 019 and 022 differ in content with equal figures. A run's pending
@@ -64,32 +58,31 @@ of `signoff/pending` with its best figure and cause (Open items, below).
 
 ## Targets
 
-Physical and sign-off figures are from run 023 (`runs/023-eco-restart.rst`,
-`make signoff` of commit `830f46c` restarted from the ECO stage on run 022's
-databases, which are `make signoff` of `cc79760` from a clean checkout);
-its recorded figures are in `runs/signoff.csv`. Function figures are from
+Physical and sign-off figures are from run 024 (`runs/024-guides-reading.rst`,
+`make signoff` of commit `a6eb8a8` from a clean checkout); its recorded
+figures are in `runs/signoff.csv`. Function figures are from
 the same run's bench, coverage, mutant and model checks.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, mode `func`, SS | 1.176 ns met | not met: WNS -24.3 ps (sign-off, extracted; 11 endpoints); TT +122.7 ps, FF +162.6 ps; run 022 +26.4 ps at SS | run 023 |
-| hold, every mode and corner | met | met: +2.6 ps at FF, +14.3 ps at TT, +23.4 ps at SS, both modes | run 023 |
-| scan shift, mode `shift` | 10 ns met | met: setup +2.98 ns at SS | run 023 |
-| slew | at most 320 ps | not met at SS: 2 pins, 338.9 ps worst; met at TT and FF | run 023 |
-| throughput | at most 1,021 cycles a burst | 1,000 cycles (`bench_cycles_per_burst`) | sign-off bench, run 023 |
-| function | bench bit-exact against the model; clean bursts decode without error; BER within 1 dB of a joint Viterbi detector | bench 16 of 16 items; coverage 100% of lines and branches; every model check passes: equal taps 232 of 232, 120 noise-free random bursts without a wrong sign, 0.10 dB from Viterbi at a BER of 1e-2 (decaying), 0.38 dB (equal taps) | sign-off bench and coverage, `model/check_model.py`, run 023 |
-| mutants | 85% and 70% caught | 27 of 30 (90%) and 18 of 20 (90%); the survivors are explained in `doc/mutants.rst` | sign-off, run 023 |
-| size | 110,000 ± 5,500 placed instances at M = 12, estimated for the forward-ranking RTL (JMD plan, section Size) | 110,232 placed instances finished | `scripts/placement_figures.tcl`, run 023 |
-| SLVT share | at most 35% of instances | 13.6% | `scripts/placement_figures.tcl`, run 023 |
-| static IR | within 2% per rail | VSS 1.40% (9.83 mV), VDD 0.50% (3.51 mV) at 80.3 mW, fed at the bump-pad points of the grid | sign-off, run 023 |
-| utilisation and outline | 52% at the floorplan, about 1.6:1, die at most 35,926 um2 | die 237.60 x 151.20 um (1.57:1, 35,925 um2); 63.9% at the floorplan with the forward ranking (not met; 51.8% with the RTL of the freeze, run 008) | `flow/check_floorplan.tcl`, run 023 |
-| scan chains | 8, one clock each | 8 chains of 2,104 to 2,105 flops on `core_clk` and 60 on `axi_clk`; every scan flop on `scan_en` through buffers; shift simulation passes | `flow/check_floorplan.tcl`, `scripts/scan_shift.py`, run 023 |
-| reset | no control output unknown after reset | met: all 21 control output bits known at every edge after the release | `scripts/reset_sim.py`, run 023 |
-| clocks | sign-off's clock checks | met: port skew 42.5 ps at SS, 36.7 ps at TT, 33.0 ps at FF against 58.8 ps; clock pin slew 26.3 ps at TT; skew 224.4 ps, latency 359.6 ps | sign-off, run 023 |
-| M2 to M7 RC fit | within 5% of extraction | met: C within 0.9% on every layer, R within 0.1%, with the fit of run 017 | `scripts/rc_fit.py`, run 023 |
-| global-route capacitance | within 10% for 90% of nets over 20 um | not met: 72.6% of 8,767 nets within 10% (run 022: 72.5%, clock nets 87.6%) | `scripts/groute_cap.py`, run 023 |
-| stage margins | 0 to 30 ps pessimistic | not met: with the margins derived from run 022, sign-off lies 35.1 to 35.8 ps below every stage's prediction; run 022 on the earlier margins: placement +16.1 ps (met), tree -40.5 and global route +76.9 ps | `scripts/stage_margins.py`, runs 022 and 023 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL with the commit's pending list (setup and slew at SS); with the pending list of `337e154`, see the run record | run 023 |
+| core clock, mode `func`, SS | 1.176 ns met | met: WNS +27.7 ps (sign-off, extracted); TT +120.5 ps, FF +159.1 ps; run 025 +15.1 ps | run 024 |
+| hold, every mode and corner | met | met: +0.5 ps at FF, +14.5 ps at TT, +22.8 ps at SS, both modes | run 024 |
+| scan shift, mode `shift` | 10 ns met | met: setup +2.98 ns at SS | run 024 |
+| slew | at most 320 ps | not met at SS and FF: one net, 321.3 ps worst (run 025: another net, 349.1 ps); met at TT | run 024 |
+| throughput | at most 1,021 cycles a burst | 1,000 cycles (`bench_cycles_per_burst`) | sign-off bench, run 024 |
+| function | bench bit-exact against the model; clean bursts decode without error; BER within 1 dB of a joint Viterbi detector | bench 16 of 16 items; coverage 100% of lines and branches; every model check passes: equal taps 232 of 232, 120 noise-free random bursts without a wrong sign, 0.10 dB from Viterbi at a BER of 1e-2 (decaying), 0.38 dB (equal taps) | sign-off bench and coverage, `model/check_model.py`, run 024 |
+| mutants | 85% and 70% caught | 27 of 30 (90%) and 18 of 20 (90%); the survivors are explained in `doc/mutants.rst` | sign-off, run 024 |
+| size | 110,000 ± 5,500 placed instances at M = 12, estimated for the forward-ranking RTL (JMD plan, section Size) | 110,236 placed instances finished | `scripts/placement_figures.tcl`, run 024 |
+| SLVT share | at most 35% of instances | 13.6% | `scripts/placement_figures.tcl`, run 024 |
+| static IR | within 2% per rail | VSS 1.41% (9.84 mV), VDD 0.50% (3.51 mV) at 80.35 mW, fed at the bump-pad points of the grid | sign-off, run 024 |
+| utilisation and outline | 52% at the floorplan, about 1.6:1, die at most 35,926 um2 | die 237.60 x 151.20 um (1.57:1, 35,925 um2); 63.9% at the floorplan with the forward ranking (not met; 51.8% with the RTL of the freeze, run 008) | `flow/check_floorplan.tcl`, run 024 |
+| scan chains | 8, one clock each | 8 chains of 2,104 to 2,105 flops on `core_clk` and 60 on `axi_clk`; every scan flop on `scan_en` through buffers; shift simulation passes | `flow/check_floorplan.tcl`, `scripts/scan_shift.py`, run 024 |
+| reset | no control output unknown after reset | met: all 21 control output bits known at every edge after the release | `scripts/reset_sim.py`, run 024 |
+| clocks | sign-off's clock checks | met: port skew 42.3 ps at SS, 36.6 ps at TT, 33.0 ps at FF against 58.8 ps; clock pin slew 26.6 ps at TT | sign-off, run 024 |
+| M2 to M7 RC fit | within 5% of extraction | met: C within 1.2% on every layer, R within 0.1%, with the fit of run 017 | `scripts/rc_fit.py`, run 024 |
+| global-route capacitance | within 10% for 90% of nets over 20 um | not met: 71.8% of 8,783 nets within 10% (run 025: 72.5%) | `scripts/groute_cap.py`, run 024 |
+| stage margins | 0 to 30 ps pessimistic | met: sign-off +16.4, +16.8 and +16.2 ps above the placement, tree and global-route predictions (margins derived from run 022); run 025 +3.6 to +4.2 ps | `scripts/stage_margins.py`, run 024 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passing, electrical (slew) the one failed check | run 024 |
 
 ### Open items
 
@@ -98,17 +91,18 @@ text is in that file):
 
 | row | best figure | cause |
 | --- | --- | --- |
-| `jmd:slack:setup/func/SS` | -24.3 ps (run 023); met at +26.4 ps in run 022 | the ECO stage's midway slew buffer on `net33907`, a `BUFx4` in RVT legalised beside the path-stack RAM, drives 25.2 fF across the matched-filter RAM (184.0 ps); the stage read +25.6 ps before its reroute. Next: size such a buffer for its load and keep it where its net need not cross a RAM, and read setup on the rerouted nets before the stage ends |
-| `jmd:electrical:slew/{func,shift}/SS` | 338.9 ps on one net (run 023) | a hold cell that the ECO stage's hold repair put in after its slew repair drives one load across a path-stack RAM; the slew repair should run after hold repair too |
+| `jmd:electrical:slew/{func,shift}/SS` | 321.3 ps on one net (run 024); 349.1 ps on another (run 025) | run 024: a driver one size up cannot drive a far group of loads behind a long wire (fixed in `fd0273d`); run 025: a new net across the matched-filter RAM after the reroute, which no reading of the ECO stage put over its aim |
 | `utilisation` | 63.9% at the floorplan against 52 ± 1 (runs 017 to 023) | the limits hold the freeze's die, and the forward ranking adds 29% to the cells; 52% would need a die of about 43,829 um2 |
-| `groute_cap` | 72.6% of nets within 10% against 90% (run 023) | the neighbours on the next tracks, which only detailed route places; two attempts, no third made |
-| `stage_margins` | run 022: placement +16.1 ps inside the band | margins now derived from run 022 and not yet confirmed by a full run; run 023's ECO reroute lost 49.9 ps, which no earlier stage sees |
+| `groute_cap` | 72.6% of nets within 10% against 90% (run 023; 71.8% in run 024, 72.5% in run 025) | the neighbours on the next tracks, which only detailed route places; two attempts, no third made |
 
-Port skew, open in runs 017 to 020, is met in runs 022 and 023 (the tree
+Port skew, open in runs 017 to 020, is met in runs 022 to 025 (the tree
 built without the builder's obstruction handling); hold, missed by 0.9 ps in
-run 022, is met in run 023 (the ECO stage's hold aim); the scan-enable
-check, failed in run 022 by a hold cell in `scan_en`'s tree, passes in run
-023; the RC fit of run 017 holds on every layer in runs 019 to 023.
+run 022, is met in runs 023 to 025 (the ECO stage's hold aim); setup, missed
+at SS in run 023 through a midway slew buffer, is met in runs 024 and 025
+(the reading on the guides); the scan-enable check passes in runs 023 to
+025; the RC fit of run 017 holds on every layer in runs 019 to 025; the
+stage margins derived from run 022 are confirmed by run 024's `make
+signoff` from a clean checkout (+16.2 to +16.8 ps above the predictions).
 
 Weaknesses found and not yet fixed: the ECO stage's hold rounds after the
 first add nothing, since the resizer reads its own 10 ps margin met where
