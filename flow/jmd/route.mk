@@ -1,4 +1,4 @@
-.PHONY: cts groute droute eco final gds
+.PHONY: cts groute droute eco vt final gds
 
 ROUTE_THREADS ?= 14
 ROUTE_OPENROAD := ROUTE_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -no_splash -threads $(ROUTE_THREADS)
@@ -28,15 +28,21 @@ $(BUILD)/8_droute.odb: $(BUILD)/8_droute.stamp
 	@touch $@
 
 $(BUILD)/9_eco.stamp: $(BUILD)/8_droute.odb FORCE
-	$(call stamp,$(BUILD)/8_droute.odb flow/lib/eco.tcl flow/jmd/layers.tcl flow/lib/merge_spef.py flow/lib/extract.tcl $(GROUTE_DENSITY_FILES) $(OPEN_FILES) $(SDC_FILES),openroad -version)
+	$(call stamp,$(BUILD)/8_droute.odb flow/lib/eco.tcl flow/lib/readings.tcl flow/jmd/layers.tcl flow/lib/merge_spef.py flow/lib/extract.tcl $(GROUTE_DENSITY_FILES) $(OPEN_FILES) $(SDC_FILES),openroad -version)
 
 $(BUILD)/9_eco.odb: $(BUILD)/9_eco.stamp
 	@mkdir -p $(LOGS)
 	$(ROUTE_OPENROAD) flow/lib/eco.tcl > $(LOGS)/9_eco.log 2>&1 || { tail -20 $(LOGS)/9_eco.log; exit 1; }
 	@touch $@
 
-$(BUILD)/final.stamp: $(BUILD)/9_eco.odb FORCE
-	$(call stamp,$(BUILD)/9_eco.odb flow/lib/final.tcl $(OPEN_FILES),openroad -version)
+$(BUILD)/10_vt.stamp: $(BUILD)/9_eco.odb FORCE
+	$(call stamp,$(BUILD)/9_eco.odb $(BUILD)/9_eco.spef flow/lib/vt_swap.tcl flow/lib/readings.tcl flow/jmd/layers.tcl $(OPEN_FILES) $(SDC_FILES),openroad -version)
+
+$(BUILD)/10_vt.odb: $(BUILD)/10_vt.stamp
+	$(call openroad_stage,10_vt,flow/lib/vt_swap.tcl)
+
+$(BUILD)/final.stamp: $(BUILD)/10_vt.odb FORCE
+	$(call stamp,$(BUILD)/10_vt.odb flow/lib/final.tcl $(OPEN_FILES),openroad -version)
 
 $(BUILD)/final.odb: $(BUILD)/final.stamp
 	$(OPENROAD) flow/lib/final.tcl > $(LOGS)/final.log 2>&1 || { tail -20 $(LOGS)/final.log; exit 1; }
@@ -49,5 +55,6 @@ cts: $(BUILD)/6_cts.odb
 groute: $(BUILD)/7_groute.odb
 droute: $(BUILD)/8_droute.odb
 eco: $(BUILD)/9_eco.odb
+vt: $(BUILD)/10_vt.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds

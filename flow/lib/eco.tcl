@@ -12,6 +12,7 @@ if {[info exists ::env(ROUTE_THREADS)]} {
   set_thread_count $::env(ROUTE_THREADS)
 }
 source flow/lib/extract.tcl
+source flow/lib/readings.tcl
 
 set start [clock seconds]
 proc elapsed {step} {
@@ -231,14 +232,7 @@ for {set round 1} {$round <= 6} {incr round} {
 # least low threshold voltage: a BUFx4 in RVT, put midway on the net of a
 # BUFx8 in LVT, took 184.0 ps on 25.2 fF (run 023).
 set slew_aim_ps 270.0
-set approved_cells {}
-set handle [open $::platform_dir/cells.txt]
-foreach name [split [read $handle] \n] {
-  if {$name ne ""} {
-    dict set approved_cells $name 1
-  }
-}
-close $handle
+set approved_cells [approved_cells]
 # the drive strength in an ASAP7 cell name: xp33 is 0.33, x1p5 1.5, x12f 12
 proc drive_of {name} {
   if {![regexp {^([A-Za-z0-9]*?)x(p?)([0-9]+)(p[0-9]+)?(f?)_(ASAP7_.*)$} $name -> family point whole fraction suffix kit]} {
@@ -281,22 +275,6 @@ proc slew_buffer_master {driver} {
     error "slew buffer $name for a $driver driver is not an approved cell"
   }
   return $name
-}
-proc slew_nets {aim} {
-  set nets {}
-  foreach pin [get_pins -hierarchical -filter "direction == input"] {
-    set slew [get_property $pin slew_max]
-    if {![string is double -strict $slew] || $slew < $aim} continue
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} continue
-    set db_net [sta::sta_to_db_net $net]
-    if {[$db_net getSigType] ne "SIGNAL"} continue
-    set name [$db_net getName]
-    if {![dict exists $nets $name] || [lindex [dict get $nets $name] 0] < $slew} {
-      dict set nets $name [list $slew]
-    }
-  }
-  return $nets
 }
 # A buffer driving the given loads of a net, placed at (x, y) in database
 # units, by the resizer. Drivers are swapped one size up on the database
@@ -514,15 +492,19 @@ proc new_cells {before} {
 # repair aims at 10 ps, and a round whose reading stays under 6 ps is
 # followed by another: run 024's reading on the guides after the stage's
 # global route was +4.2 ps, and the extraction after the reroute +0.5 ps.
+# The next round's margin grows by what the reading missed the aim by, and
+# 2 ps more, up to 20 ps: at the same margin the resizer reads its own
+# margin met and adds nothing, and three rounds read +4.2 ps alike (run 025).
 set hold_margin_ps 10
 set hold_aim_ps 6
 proc repair_hold {label {source placement}} {
   global test_pins hold_margin_ps hold_aim_ps
   set closed_nets {}
+  set margin $hold_margin_ps
   for {set round 1} {$round <= 3} {incr round} {
     set before_hold [snapshot]
     unset_case_analysis $test_pins
-    try_repair repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 20
+    try_repair repair_timing -hold -hold_margin $margin -setup_margin 20
     set_case_analysis 0 $test_pins
     read_extracted $source
     set breaking {}
@@ -535,8 +517,11 @@ proc repair_hold {label {source placement}} {
       }
     }
     set hold_wns [sta::format_time [sta::worst_slack_cmd min] 1]
-    puts "hold round $round ($label): setup WNS [setup_wns] ps, hold WNS $hold_wns ps, [llength $breaking] hold cells below 5 ps of setup slack"
+    puts "hold round $round ($label): margin $margin ps, setup WNS [setup_wns] ps, hold WNS $hold_wns ps, [llength $breaking] hold cells below 5 ps of setup slack"
     if {[llength $breaking] == 0 && $hold_wns >= $hold_aim_ps} break
+    if {$hold_wns < $hold_aim_ps} {
+      set margin [expr {min(20, $margin + ceil($hold_aim_ps - $hold_wns) + 2)}]
+    }
     foreach inst $breaking {
       lappend closed_nets [[remove_buffer $inst] getName]
     }
