@@ -52,6 +52,22 @@ proc net_pins {} {
 }
 set extracted_pins [net_pins]
 source flow/lib/groute_density.tcl
+# A net that a repair left without a pin goes, with its routed wire: it
+# needs no parasitics, and the merge stopped on one (net39949, emptied by a
+# repair that then stopped, run 026).
+proc remove_empty_nets {} {
+  set removed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  if {$removed > 0} {
+    puts "$removed nets without a pin removed"
+  }
+}
 # After the ECO stage's global route (-end_incremental) the nets that the
 # repairs changed have guides of their own, and the reading takes their
 # estimate from those guides, at the global-route stage's capacitance per um
@@ -61,6 +77,7 @@ source flow/lib/groute_density.tcl
 # the extraction after the reroute, its 57.5 um to its loads routed in
 # 136 um (run 023).
 proc read_extracted {{source placement}} {
+  remove_empty_nets
   set changed {}
   dict for {name pins} [net_pins] {
     if {![dict exists $::extracted_pins $name] || [dict get $::extracted_pins $name] ne $pins} {
@@ -167,6 +184,10 @@ proc snapshot {} {
 set before [snapshot]
 puts "before repairs: setup WNS [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold WNS [sta::format_time [sta::worst_slack_cmd min] 1] ps"
 
+# Setup repair keeps every buffer: on the routed database, removing one left
+# its output net without a pin but with its wire, and the global router then
+# stopped the repair in its first pass (GRT-0703, run 026, -76.2 ps unrepaired).
+#
 # Repairs on the extracted database: setup in the functional mode, then hold
 # with the test pins free. The resizer takes the nets of every cell that it
 # changes, swaps of threshold voltage included, off the extraction and onto
@@ -199,7 +220,7 @@ for {set round 1} {$round <= 6} {incr round} {
   unset_case_analysis $test_pins
   try_repair repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 $test_pins
-  try_repair repair_timing -setup -setup_margin 30 -max_iterations 10
+  try_repair repair_timing -setup -setup_margin 30 -max_iterations 10 -skip_buffer_removal
   read_extracted
   puts "round $round: setup WNS [setup_wns] ps with the extraction read again"
   if {[setup_wns] >= 25} break
@@ -657,7 +678,7 @@ for {set round 1} {$round <= 2} {incr round} {
   set before_round [snapshot]
   global_route -start_incremental
   if {[setup_wns] < $guard_setup_ps} {
-    try_repair repair_timing -setup -setup_margin 30 -max_iterations 10
+    try_repair repair_timing -setup -setup_margin 30 -max_iterations 10 -skip_buffer_removal
     read_extracted global_routing
   }
   if {$slew_over > 0} {
