@@ -50,7 +50,10 @@ the stage margins derived from run 022 are confirmed (sign-off 16.2 to
 and FF on one net by 1.3 ps (321.3 ps, a far group of loads behind a long
 wire). Run 025 restarted the ECO stage of commit ``fd0273d``, which splits
 such groups, on run 024's databases: that net passes and another, rerouted
-across the east matched-filter RAM, reads 349.1 ps at SS. What stays open
+across the east matched-filter RAM, reads 349.1 ps at SS. Run 026 (``make
+signoff`` of ``e81d1b9`` from a clean checkout, restarted from the ECO stage
+with ``135f9fc``) adds the threshold-voltage stage, which mends such a net
+by its driver's flavour without moving a cell or a wire. What stays open
 is in ``signoff/pending`` with its best figure and cause: slew at SS, the
 starting utilisation of the forward ranking (63.9% against 52%) and global
 route's capacitance (72.5% of nets within 10%). Runs of one flow part at

@@ -242,3 +242,12 @@ ideal clocks and estimated wire RC.
      - 0 with M4 to M7 at 0.10
      - 0
      - 110,246 placed instances, 69.9% finished
+   * - :doc:`026 <026-vt-stage>`
+     - ``e81d1b9``, ECO from ``135f9fc``
+     - ``make signoff`` from a clean checkout, stopped in the ECO stage (GRT-0703) and restarted from it
+     - -76.2 at detailed route; +24.6 on the ECO stage's guides
+     - -0.971 at detailed route
+     - +9.8 on the ECO stage's guides
+     - 0 with M4 to M7 at 0.10
+     - 0 at detailed route; 1 short on M6 in the ECO stage's route
+     - 115,212 instances at detailed route; no sign-off

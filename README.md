@@ -36,7 +36,16 @@ of `signoff/pending` with its best figure and cause (Open items, below).
   run 024's slew net passes, and a new net after the reroute reads
   349.1 ps (`srch_mf_data[46]`, across the matched-filter RAM); setup
   +15.1 ps, hold +0.7 ps. The pending list now holds that row, written from
-  run 025's outcome; no sign-off run has read that list yet.
+  run 025's outcome; no sign-off run has read that list.
+* **Run 026** (`runs/026-vt-stage.rst`), `make signoff` of commit
+  `e81d1b9` from a clean checkout, adds the threshold-voltage stage
+  (`make vt`) and a pending list without the slew rows. Its global route
+  parted from runs 022 and 024 (-73.7 ps against -49.5 ps), and its ECO
+  stage stopped on a routed buffer that a setup repair removed
+  (GRT-0703); commit `135f9fc` mends that, and the run was restarted from
+  the ECO stage with it. The restarted stage read +24.6 ps of setup and
+  +9.8 ps of hold on the guides; it ended in its detailed route, at one
+  short on M6, before any sign-off.
 * A `make signoff` of one commit is not repeated exactly here: runs 017
   and 018 of one flow parted at global route, and the placement databases
   of runs 019 and 022 differ in content with equal figures. A run's pending
@@ -104,10 +113,12 @@ at SS in run 023 through a midway slew buffer, is met in runs 024 and 025
 stage margins derived from run 022 are confirmed by run 024's `make
 signoff` from a clean checkout (+16.2 to +16.8 ps above the predictions).
 
-Weaknesses found and not yet fixed: the ECO stage's hold rounds after the
-first add nothing, since the resizer reads its own 10 ps margin met where
-the stage's reading gives 4.2 ps (run 025), so hold after the reroute rests
-on a few ps (+0.5 ps at FF in run 024); a net whose loads spread without a
+Weaknesses found and not yet fixed: global route's repairs do not repeat
+from run to run on one commit (-49.5 ps in runs 022 and 024, -73.7 ps in
+run 026), so the global-route margin derived from run 022 holds only for
+runs that repeat it; a hold buffer that drives several loads is left to
+the threshold-voltage stage when its net reads over the slew aim
+(`net40956`, 388.8 ps on the guides in run 026); a net whose loads spread without a
 far group (`net32852`) keeps only its driver one size up; the repairs
 before the stage's global route still read new nets on a straight-wire
 estimate, and only the guides' rounds after it see a detour; global route's
