@@ -104,23 +104,38 @@ ECO stage of 135f9fc
      - round 1: 16 of 17 nets over the 270 ps slew aim mended; left:
        ``net40956``, a hold buffer (``HB4xp67`` in RVT) with several loads,
        388.8 ps on the guides
-   * - reroute
-     -
-     -
+   * - reroute and extraction
+     - +22.9
+     - +6.4
      - 6,571 cells new or resized, 103,076 nets routed again; detailed
-       route at 1 violation (a short on M6) from its 5th iteration to at
-       least its 17th
+       route held one short on M6 from its 5th iteration and ended at 0
+       violations after its 25th (1 h 12 min), 0 antenna violations;
+       121,421 instances
 
 The raised hold margin added cells where run 025's rounds added none
 (+12.9 ps on the reading, against +4.2 ps). ``net40956`` is for the
 threshold-voltage stage, whose driver swap is R to L and then L to SL.
 
+Threshold-voltage stage
+-----------------------
+
+Its first run on a routed database (6 min 39 s)::
+
+    routed database of the ECO stage: setup WNS 22.9 ps, hold WNS 6.4 ps, 1 nets with a pin over 320 ps
+    hold40958: HB4xp67_ASAP7_75t_R to HB4xp67_ASAP7_75t_L (slew 357.2 ps on net40956)
+    slew round 1: 1 drivers one flavour faster, 0 nets left ()
+    after 1 swaps: setup WNS 22.9 ps, hold WNS 6.4 ps, 0 nets with a pin over 320 ps
+
+``net40956``, the hold buffer's net that the ECO stage left over its aim,
+read 357.2 ps on the extraction; with its driver in LVT no pin reads over
+300 ps, and setup and hold keep their figures (no setup path under 5 ps and
+no hold path under 2 ps, so neither pass swapped a cell).
+
 Not finished
 ------------
 
-The restarted run was still in the ECO stage's detailed route, iterating
-on one short on M6, when the work was handed in; it ended there. No
-threshold-voltage stage, finished database, sign-off or own check of this
-run exists, and no figure of it after the guides' reading is known. The
-next run restarts from the ECO stage (its inputs are unchanged) or is a
-``make signoff`` of the current commit from a clean checkout.
+The finished database was written and the hand-off views were being
+written when the work was handed in; the run ended there. No sign-off or
+own check of this run exists. The next run restarts from the
+threshold-voltage stage's database or is a ``make signoff`` of the current
+commit from a clean checkout.

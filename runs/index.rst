@@ -244,10 +244,10 @@ ideal clocks and estimated wire RC.
      - 110,246 placed instances, 69.9% finished
    * - :doc:`026 <026-vt-stage>`
      - ``e81d1b9``, ECO from ``135f9fc``
-     - ``make signoff`` from a clean checkout, stopped in the ECO stage (GRT-0703) and restarted from it
-     - -76.2 at detailed route; +24.6 on the ECO stage's guides
+     - ``make signoff`` from a clean checkout, stopped in the ECO stage (GRT-0703), restarted from it, ended while the views were written
+     - -76.2 at detailed route; +22.9 after the ECO stage (extracted)
      - -0.971 at detailed route
-     - +9.8 on the ECO stage's guides
+     - +6.4 after the ECO stage (extracted)
      - 0 with M4 to M7 at 0.10
-     - 0 at detailed route; 1 short on M6 in the ECO stage's route
-     - 115,212 instances at detailed route; no sign-off
+     - 0
+     - 121,421 instances after the ECO stage; threshold-voltage stage 1 swap; no sign-off

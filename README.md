@@ -44,8 +44,12 @@ of `signoff/pending` with its best figure and cause (Open items, below).
   stage stopped on a routed buffer that a setup repair removed
   (GRT-0703); commit `135f9fc` mends that, and the run was restarted from
   the ECO stage with it. The restarted stage read +24.6 ps of setup and
-  +9.8 ps of hold on the guides; it ended in its detailed route, at one
-  short on M6, before any sign-off.
+  +9.8 ps of hold on the guides and +22.9 ps and +6.4 ps on its own
+  extraction after the reroute (0 routing violations). The
+  threshold-voltage stage then took the one net over 320 ps (`net40956`,
+  357.2 ps, a hold buffer) under 300 ps with its driver in LVT, at
+  unchanged setup and hold; the run ended while the views were written,
+  before any sign-off.
 * A `make signoff` of one commit is not repeated exactly here: runs 017
   and 018 of one flow parted at global route, and the placement databases
   of runs 019 and 022 differ in content with equal figures. A run's pending
