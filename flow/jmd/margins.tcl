@@ -2,26 +2,35 @@
 # prediction of the sign-off WNS at SS in mode func, and is meant to be
 # pessimistic by 0 to 30 ps (scripts/stage_margins.py checks it on the
 # signed-off run). Each margin is the stage's reading less sign-off's in an
-# earlier run, plus 15 ps, from run 022 (make signoff of commit cc79760 from
-# a clean checkout, the first full run with the tree built without the
-# builder's obstruction handling):
+# earlier run, plus 15 ps. Placement and the tree come from run 022 (make
+# signoff of commit cc79760 from a clean checkout, the first full run with
+# the tree built without the builder's obstruction handling); global route
+# from runs 022 and 026, the two outcomes that its stage has given on the
+# same placement and tree:
 #
-#   stage        WNS (ps)  sign-off (ps)  difference  margin
-#   placement      +2.3       +26.4          -24.1        -9
-#   clock tree     -1.1       +26.4          -27.5       -12
-#   global route  -49.5       +26.4          -75.9       -61
+#   stage         run  WNS (ps)  sign-off (ps)  difference  margin
+#   placement     022    +2.3       +26.4          -24.1        -9
+#   clock tree    022    -1.1       +26.4          -27.5       -12
+#   global route  022   -49.5       +26.4          -75.9
+#   global route  026   -73.7       +22.9          -96.6
+#   global route  mean                             -86.3       -71
 #
-# Run 022 checked the margins before these (placement -8 from run 020, tree
-# -68 and global route 1 from run 015): placement's held (+16.1 ps), the
-# tree's (-40.5 ps) and global route's (+76.9 ps) missed, since the tree
-# change moved both stages' readings. Global route reads pessimistic: its
-# worst path launches from a branch that still crosses the matched-filter
-# RAM, and the ECO stage's repairs on the extraction gain the rest. Run 023
-# restarted the ECO stage on run 022's databases, so its stages read as run
-# 022's and it does not confirm these; the next full run does.
+# Runs 024 and 026 confirmed placement's and the tree's margins (+16.4 and
+# +16.8 ps, +11.6 and +12.0 ps above their predictions). Global route's
+# margin of -61 from run 022 alone held in run 024 (+16.2 ps) and missed in
+# run 026 (+35.6 ps): that run's global-route stage read -73.7 ps where runs
+# 022 and 024 read -49.5 ps, on a placement and tree whose readings and
+# picture were run 022's, and sign-off read +22.9 ps. Three repeats of run
+# 026's global-route stage on its tree database, with address-space
+# randomisation on and off, read -73.7 ps each, so the stage repeats on one
+# input and the two outcomes part before it. The margin of -71 puts both
+# runs inside the band (run 022 +4.9 ps, run 024 +6.2 ps, run 026 +25.6 ps);
+# the next full run confirms it. Global route reads pessimistic: its worst
+# path launches from a branch that still crosses the matched-filter RAM, and
+# the ECO stage's repairs on the extraction gain the rest.
 set setup_margin_ps(5_place) -9
 set setup_margin_ps(6_cts) -12
-set setup_margin_ps(7_groute) -61
+set setup_margin_ps(7_groute) -71
 
 # Setup repair aims by stage, in ps: each stage's setup repair works until
 # its WNS reaches the aim. These are the margins of run 006 (placement 45,
