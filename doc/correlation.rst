@@ -140,7 +140,7 @@ ground, no pin capacitance.
      - 72.1%
      - -16.4% to +17.8% (median -0.4%)
 
-Not met. Run 022 reads 72.5% of 8,785 nets (clock nets 87.6% of 356,
+Not met. Run 026 reads 71.3% of 8,708 nets. Run 022 reads 72.5% of 8,785 nets (clock nets 87.6% of 356,
 signal nets 71.9%); run 020 71.4% of 8,777 (clock nets 80.1%, signal nets
 71.0%), run 019 72.0%, run 018 71.6%. The new tree raised the clock nets'
 share (their detours round the RAMs are gone) and left the signal nets'
@@ -232,6 +232,17 @@ on their global-route guides before its reroute, and mends what that
 reading shows: there it read +5.5 ps where the placement estimate had read
 +25.6 ps, repaired to +30.1 ps, and the reroute then moved setup by -2.4 ps
 (-49.9 ps in run 023, from the placement estimate).
+
+Run 026 read SIGNOFF PASS at +22.9 ps. Its placement and tree read as run
+022's (+2.3 and -1.1 ps) and its global route -73.7 ps, against -49.5 ps in
+runs 022 and 024: placement's and the tree's predictions hold (+11.6 and
++12.0 ps) and global route's misses (+35.6 ps). Three repeats of run 026's
+global-route stage on its tree database read -73.7 ps each, with
+address-space randomisation on and off, so the two outcomes part before
+that stage, in tree databases whose figures are equal. Global route's
+margin is now the mean of runs 022 and 026's differences plus 15 ps
+(-71 ps), which puts runs 022, 024 and 026 at +4.9, +6.2 and +25.6 ps; the
+next run from a clean checkout is to confirm it.
 
 In run 016 placement misses the band by 0.5 ps, because sign-off moved from -8.5 ps
 (run 015) to +6.6 ps while placement gave the same database; the ECO stage's

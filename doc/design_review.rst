@@ -11,7 +11,7 @@ after the search was time-multiplexed.
 Every cover below passes on the current RTL: the bench's 16 runs in run
 016's sign-off (``bench``, 16 of 16, with the RTL's assertions), and the six
 model checks of ``model/check_model.py`` in the same run's own checks. Runs
-018 to 020 and 022 to 024, on the same RTL, pass them again (bench 16 of 16,
+018 to 020, 022, 024 and 026, on the same RTL, pass them again (bench 16 of 16,
 six model checks).
 
 .. list-table::

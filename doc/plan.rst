@@ -37,28 +37,27 @@ Status
 ------
 
 Release 1.0 is commit ``1d91e8a``, built from a clean checkout by run 016,
-and the block is **not signed off**. Sign-off's verdict on run 016 is
-SIGNOFF FAIL with 23 checks passing, the one failed item its stale pending
-row of setup.
+whose sign-off verdict is SIGNOFF FAIL with 23 checks passing, the one
+failed item its stale pending row of setup.
 
-The run of record is run 024: ``make signoff`` of commit ``a6eb8a8`` from a
-clean checkout. Setup is met at every corner (+27.7 ps at SS), hold at every
-corner (+0.5 ps at FF), port skew at every corner (42.3 ps at SS against
-58.8 ps); the RC fit holds on every layer, the scan-enable check passes and
-the stage margins derived from run 022 are confirmed (sign-off 16.2 to
-16.8 ps above each stage's prediction). Sign-off's one miss is slew at SS
-and FF on one net by 1.3 ps (321.3 ps, a far group of loads behind a long
-wire). Run 025 restarted the ECO stage of commit ``fd0273d``, which splits
-such groups, on run 024's databases: that net passes and another, rerouted
-across the east matched-filter RAM, reads 349.1 ps at SS. Run 026 (``make
-signoff`` of ``e81d1b9`` from a clean checkout, restarted from the ECO stage
-with ``135f9fc``) adds the threshold-voltage stage, which mends such a net
-by its driver's flavour without moving a cell or a wire. What stays open
-is in ``signoff/pending`` with its best figure and cause: slew at SS, the
-starting utilisation of the forward ranking (63.9% against 52%) and global
-route's capacitance (72.5% of nets within 10%). Runs of one flow part at
-global route or keep equal figures on databases that differ, so a run's
-pending list is written from its own outcome. The runs are in ``runs/``.
+The run of record is run 026, the first with SIGNOFF PASS (27 checks):
+synthesis to detailed route are a ``make signoff`` of commit ``e81d1b9``
+from a clean checkout, the ECO stage onward ran again in the same folder
+with ``135f9fc`` (which mends the stage's stop on a removed routed buffer),
+and views and sign-off were finished there with ``42c4684``. Setup is met at
+every corner (+22.9 ps at SS), hold at every corner (+6.4 ps at FF), port
+skew (57.0 ps at SS against 58.8 ps) and slew (291.1 ps against 320 ps,
+after the threshold-voltage stage). The block is **not signed off**: the
+run is not one commit's ``make signoff``, two own rows stay in
+``signoff/pending`` with their best figures and causes (the starting
+utilisation of the forward ranking, 63.9% against 52%, and global route's
+capacitance, 71.3% of nets within 10% against 90%), and the global-route
+stage's setup margin, derived from run 022, missed in run 026 (+35.6 ps
+against at most 30). That margin is now derived from runs 022 and 026, and
+a ``make signoff`` of one commit from a clean checkout is to confirm it.
+Runs of one flow have reached global route with databases that differ at
+equal figures, so a run's pending list is written from its own outcome. The
+runs are in ``runs/``.
 
 Detection
 ---------

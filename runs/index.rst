@@ -243,11 +243,11 @@ ideal clocks and estimated wire RC.
      - 0
      - 110,246 placed instances, 69.9% finished
    * - :doc:`026 <026-vt-stage>`
-     - ``e81d1b9``, ECO from ``135f9fc``
-     - ``make signoff`` from a clean checkout, stopped in the ECO stage (GRT-0703), restarted from it, ended while the views were written
-     - -76.2 at detailed route; +22.9 after the ECO stage (extracted)
-     - -0.971 at detailed route
-     - +6.4 after the ECO stage (extracted)
+     - ``e81d1b9``, ECO from ``135f9fc``, views and sign-off of ``42c4684``
+     - ``make signoff`` from a clean checkout, stopped in the ECO stage (GRT-0703), restarted from it, and again from the views
+     - +22.9 (sign-off, extracted; SIGNOFF PASS, 27 checks pass; own checks: stage margin at global route +35.6 ps, outside the band)
+     - 0
+     - +6.4
      - 0 with M4 to M7 at 0.10
      - 0
-     - 121,421 instances after the ECO stage; threshold-voltage stage 1 swap; no sign-off
+     - 115,788 placed instances, 71.5% finished

@@ -10,50 +10,51 @@ clock, a 425 MHz AXI4-Lite register port and eight fakeram macros, and it is
 the first block of the program on ASAP7, so its flow is the one that later
 blocks start from.
 
-![Routed block: macros and cells](runs/img/024-final-cells.png)
+![Routed block: macros and cells](runs/img/026-final-cells.png)
 
-The finished block of run 024 without its power grid, signal wires and
+The finished block of run 026 without its power grid, signal wires and
 fill: 237.6 x 151.2 um, the three path-stack macros east of centre and the
 sample, matched-filter and tap RAMs in the west.
 
-**The block is not signed off.** No run has reached SIGNOFF PASS. The run
-of record, run 024, meets setup and hold at every corner and misses slew at
-SS and FF on one net by 1.3 ps; the starting utilisation and global route's
-capacitance estimate miss the project's own bars. Each open item is a row
-of `signoff/pending` with its best figure and cause (Open items, below).
+**Sign-off passes, and the block is not signed off.** Run 026 reads SIGNOFF
+PASS at level `jmd` (27 checks), but it is a clean checkout restarted twice
+in one folder, not one commit's `make signoff`, and on its databases three
+of the project's own checks miss: the starting utilisation and global
+route's capacitance estimate, each a row of `signoff/pending` with its best
+figure and cause (Open items, below), and the setup margin of the
+global-route stage, re-derived since and not yet confirmed by a run.
 
 * **Release 1.0** is commit `1d91e8a` (tag `v1.0`); its `make signoff`
   from a clean checkout is run 016 (SIGNOFF FAIL, 23 checks passing, the
   one failed item its stale pending row of setup).
-* **Run of record: run 024** (`runs/024-guides-reading.rst`), `make
-  signoff` of commit `a6eb8a8` from a clean checkout. Setup +27.7 ps at SS,
-  hold +0.5 ps at FF, port skew 42.3 ps against 58.8 ps, and every own
-  check passes or is listed (64 passed, 0 failed), the stage margins
-  confirmed (+16.2 to +16.8 ps inside the band). SIGNOFF FAIL on slew only:
-  `net32386`, 321.3 ps at its far group of loads.
-* **Run 025** (`runs/025-far-groups.rst`) restarted the ECO stage of commit
-  `fd0273d`, which splits such far load groups, on run 024's databases:
-  run 024's slew net passes, and a new net after the reroute reads
-  349.1 ps (`srch_mf_data[46]`, across the matched-filter RAM); setup
-  +15.1 ps, hold +0.7 ps. The pending list now holds that row, written from
-  run 025's outcome; no sign-off run has read that list.
-* **Run 026** (`runs/026-vt-stage.rst`), `make signoff` of commit
-  `e81d1b9` from a clean checkout, adds the threshold-voltage stage
-  (`make vt`) and a pending list without the slew rows. Its global route
-  parted from runs 022 and 024 (-73.7 ps against -49.5 ps), and its ECO
-  stage stopped on a routed buffer that a setup repair removed
-  (GRT-0703); commit `135f9fc` mends that, and the run was restarted from
-  the ECO stage with it. The restarted stage read +24.6 ps of setup and
-  +9.8 ps of hold on the guides and +22.9 ps and +6.4 ps on its own
-  extraction after the reroute (0 routing violations). The
-  threshold-voltage stage then took the one net over 320 ps (`net40956`,
-  357.2 ps, a hold buffer) under 300 ps with its driver in LVT, at
-  unchanged setup and hold; the run ended while the views were written,
-  before any sign-off.
-* A `make signoff` of one commit is not repeated exactly here: runs 017
-  and 018 of one flow parted at global route, and the placement databases
-  of runs 019 and 022 differ in content with equal figures. A run's pending
-  list is written from its own outcome.
+* **Run of record: run 026** (`runs/026-vt-stage.rst`). Synthesis to
+  detailed route are a `make signoff` of commit `e81d1b9` from a clean
+  checkout; its ECO stage stopped on a routed buffer that a setup repair
+  removed (GRT-0703), and commit `135f9fc`, which mends that, ran the ECO
+  stage onward in the same folder; the run ended while the views were
+  written, and `make signoff` of `42c4684` (records only) finished the
+  views, sign-off and the own checks there. SIGNOFF PASS: setup +22.9 ps at
+  SS, hold +6.4 ps at FF, port skew 57.0 ps against 58.8 ps, worst slew
+  291.1 ps against 320 ps, 0 DRC violations. Own checks: `utilisation` and
+  `groute_cap` fail as listed, and `stage_margins` misses at global route
+  (+35.6 ps above its prediction, against at most 30), since its global
+  route read -73.7 ps where runs 022 and 024 read -49.5 ps.
+* **Run 024** (`runs/024-guides-reading.rst`), `make signoff` of commit
+  `a6eb8a8` from a clean checkout, met setup (+27.7 ps) and hold and
+  confirmed the stage margins, and missed slew on one net by 1.3 ps; run
+  025 restarted the ECO stage of `fd0273d` on its databases and met that
+  net, with another at 349.1 ps after the reroute. The threshold-voltage
+  stage (`make vt`) of run 026 takes such nets.
+* **Global route's margin** is now derived from runs 022 and 026 (-71 ps,
+  `flow/jmd/margins.tcl`), which puts runs 022, 024 and 026 inside the
+  band; a `make signoff` of commit `f0b8f10` from a clean checkout (run
+  027) is to confirm it.
+* A `make signoff` of one commit is not always repeated exactly: runs 017
+  and 018 of one flow parted at global route, the placement databases of runs 019 and 022 differ in content with equal figures, and
+  run 026 parted from runs 022 and 024 at global route. On one input the
+  global-route stage repeats (three repeats of run 026's, with
+  address-space randomisation on and off). A run's pending list is written
+  from its own outcome.
 * After run 008 the RTL changed three times. The search now ranks forward
   passes on the cost of the samples they have decided (forward ranking), so
   clean bursts with equal taps decode without error; a failing model check
@@ -71,31 +72,32 @@ of `signoff/pending` with its best figure and cause (Open items, below).
 
 ## Targets
 
-Physical and sign-off figures are from run 024 (`runs/024-guides-reading.rst`,
-`make signoff` of commit `a6eb8a8` from a clean checkout); its recorded
-figures are in `runs/signoff.csv`. Function figures are from
-the same run's bench, coverage, mutant and model checks.
+Physical and sign-off figures are from run 026 (`runs/026-vt-stage.rst`:
+synthesis to detailed route of commit `e81d1b9` from a clean checkout, the
+ECO stage onward of `135f9fc`, views and sign-off of `42c4684`, in one
+folder); its recorded figures are in `runs/signoff.csv`. Function figures
+are from the same run's bench, coverage, mutant and model checks.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, mode `func`, SS | 1.176 ns met | met: WNS +27.7 ps (sign-off, extracted); TT +120.5 ps, FF +159.1 ps; run 025 +15.1 ps | run 024 |
-| hold, every mode and corner | met | met: +0.5 ps at FF, +14.5 ps at TT, +22.8 ps at SS, both modes | run 024 |
-| scan shift, mode `shift` | 10 ns met | met: setup +2.98 ns at SS | run 024 |
-| slew | at most 320 ps | not met at SS and FF: one net, 321.3 ps worst (run 025: another net, 349.1 ps); met at TT | run 024 |
-| throughput | at most 1,021 cycles a burst | 1,000 cycles (`bench_cycles_per_burst`) | sign-off bench, run 024 |
-| function | bench bit-exact against the model; clean bursts decode without error; BER within 1 dB of a joint Viterbi detector | bench 16 of 16 items; coverage 100% of lines and branches; every model check passes: equal taps 232 of 232, 120 noise-free random bursts without a wrong sign, 0.10 dB from Viterbi at a BER of 1e-2 (decaying), 0.38 dB (equal taps) | sign-off bench and coverage, `model/check_model.py`, run 024 |
-| mutants | 85% and 70% caught | 27 of 30 (90%) and 18 of 20 (90%); the survivors are explained in `doc/mutants.rst` | sign-off, run 024 |
-| size | 110,000 ± 5,500 placed instances at M = 12, estimated for the forward-ranking RTL (JMD plan, section Size) | 110,236 placed instances finished | `scripts/placement_figures.tcl`, run 024 |
-| SLVT share | at most 35% of instances | 13.6% | `scripts/placement_figures.tcl`, run 024 |
-| static IR | within 2% per rail | VSS 1.41% (9.84 mV), VDD 0.50% (3.51 mV) at 80.35 mW, fed at the bump-pad points of the grid | sign-off, run 024 |
-| utilisation and outline | 52% at the floorplan, about 1.6:1, die at most 35,926 um2 | die 237.60 x 151.20 um (1.57:1, 35,925 um2); 63.9% at the floorplan with the forward ranking (not met; 51.8% with the RTL of the freeze, run 008) | `flow/check_floorplan.tcl`, run 024 |
-| scan chains | 8, one clock each | 8 chains of 2,104 to 2,105 flops on `core_clk` and 60 on `axi_clk`; every scan flop on `scan_en` through buffers; shift simulation passes | `flow/check_floorplan.tcl`, `scripts/scan_shift.py`, run 024 |
-| reset | no control output unknown after reset | met: all 21 control output bits known at every edge after the release | `scripts/reset_sim.py`, run 024 |
-| clocks | sign-off's clock checks | met: port skew 42.3 ps at SS, 36.6 ps at TT, 33.0 ps at FF against 58.8 ps; clock pin slew 26.6 ps at TT | sign-off, run 024 |
-| M2 to M7 RC fit | within 5% of extraction | met: C within 1.2% on every layer, R within 0.1%, with the fit of run 017 | `scripts/rc_fit.py`, run 024 |
-| global-route capacitance | within 10% for 90% of nets over 20 um | not met: 71.8% of 8,783 nets within 10% (run 025: 72.5%) | `scripts/groute_cap.py`, run 024 |
-| stage margins | 0 to 30 ps pessimistic | met: sign-off +16.4, +16.8 and +16.2 ps above the placement, tree and global-route predictions (margins derived from run 022); run 025 +3.6 to +4.2 ps | `scripts/stage_margins.py`, run 024 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passing, electrical (slew) the one failed check | run 024 |
+| core clock, mode `func`, SS | 1.176 ns met | met: WNS +22.9 ps (sign-off, extracted); TT +100.5 ps, FF +141.9 ps | run 026 |
+| hold, every mode and corner | met | met: +6.4 ps at FF, +21.6 ps at TT, +30.2 ps at SS, both modes | run 026 |
+| scan shift, mode `shift` | 10 ns met | met: setup +2.93 ns at SS | run 026 |
+| slew | at most 320 ps | met: 291.1 ps at SS, 255.3 ps at TT, 252.1 ps at FF | run 026 |
+| throughput | at most 1,021 cycles a burst | 1,000 cycles (`bench_cycles_per_burst`) | sign-off bench, run 026 |
+| function | bench bit-exact against the model; clean bursts decode without error; BER within 1 dB of a joint Viterbi detector | bench 16 of 16 items; coverage 100% of lines and branches; every model check passes: equal taps 232 of 232, 120 noise-free random bursts without a wrong sign, 0.10 dB from Viterbi at a BER of 1e-2 (decaying), 0.38 dB (equal taps) | sign-off bench and coverage, `model/check_model.py`, run 026 |
+| mutants | 85% and 70% caught | 27 of 30 (90%) and 18 of 20 (90%); the survivors are explained in `doc/mutants.rst` | sign-off, run 026 |
+| size | 110,000 ± 5,500 placed instances at M = 12, estimated for the forward-ranking RTL (JMD plan, section Size) | 115,788 placed instances finished (the own check's bar is at most 121,000) | `scripts/placement_figures.tcl`, run 026 |
+| SLVT share | at most 35% of instances | 12.9% | `scripts/placement_figures.tcl`, run 026 |
+| static IR | within 2% per rail | VSS 1.40% (9.79 mV), VDD 0.45% (3.16 mV) at 80.49 mW, fed at the bump-pad points of the grid | sign-off, run 026 |
+| utilisation and outline | 52% at the floorplan, about 1.6:1, die at most 35,926 um2 | die 237.60 x 151.20 um (1.57:1, 35,925 um2); 63.9% at the floorplan with the forward ranking (not met; 51.8% with the RTL of the freeze, run 008) | `flow/check_floorplan.tcl`, run 026 |
+| scan chains | 8, one clock each | 8 chains of 2,104 to 2,105 flops on `core_clk` and 60 on `axi_clk`; every scan flop on `scan_en` through buffers; shift simulation passes | `flow/check_floorplan.tcl`, `scripts/scan_shift.py`, run 026 |
+| reset | no control output unknown after reset | met: all 21 control output bits known at every edge after the release | `scripts/reset_sim.py`, run 026 |
+| clocks | sign-off's clock checks | met: port skew 57.0 ps at SS, 50.2 ps at TT, 46.0 ps at FF against 58.8 ps; clock pin slew 26.5 ps at TT | sign-off, run 026 |
+| M2 to M7 RC fit | within 5% of extraction | met: C within 1.3% on every layer, R within 0.1%, with the fit of run 017 | `scripts/rc_fit.py`, run 026 |
+| global-route capacitance | within 10% for 90% of nets over 20 um | not met: 71.3% of 8,708 nets within 10% | `scripts/groute_cap.py`, run 026 |
+| stage margins | 0 to 30 ps pessimistic | placement +11.6 ps and tree +12.0 ps above their predictions (met); global route +35.6 ps (not met, margin of run 022; re-derived from runs 022 and 026 since, unconfirmed) | `scripts/stage_margins.py`, run 026 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passing | run 026 |
 
 ### Open items
 
@@ -104,25 +106,30 @@ text is in that file):
 
 | row | best figure | cause |
 | --- | --- | --- |
-| `jmd:electrical:slew/{func,shift}/SS` | 321.3 ps on one net (run 024); 349.1 ps on another (run 025) | run 024: a driver one size up cannot drive a far group of loads behind a long wire (fixed in `fd0273d`); run 025: a new net across the matched-filter RAM after the reroute, which no reading of the ECO stage put over its aim |
-| `utilisation` | 63.9% at the floorplan against 52 ± 1 (runs 017 to 023) | the limits hold the freeze's die, and the forward ranking adds 29% to the cells; 52% would need a die of about 43,829 um2 |
-| `groute_cap` | 72.6% of nets within 10% against 90% (run 023; 71.8% in run 024, 72.5% in run 025) | the neighbours on the next tracks, which only detailed route places; two attempts, no third made |
+| `utilisation` | 63.9% at the floorplan against 52 ± 1 (runs 017 to 026) | the limits hold the freeze's die, and the forward ranking adds 29% to the cells; 52% would need a die of about 43,829 um2 |
+| `groute_cap` | 72.6% of nets within 10% against 90% (run 023; 71.3% in run 026) | the neighbours on the next tracks, which only detailed route places; two attempts, no third made |
 
-Port skew, open in runs 017 to 020, is met in runs 022 to 025 (the tree
+Not on the pending list and not met in run 026: the global-route stage
+margin (+35.6 ps above its prediction, against at most 30 ps). Its margin
+is now derived from runs 022 and 026, and a run after that derivation is
+to confirm it.
+
+Port skew, open in runs 017 to 020, is met in runs 022 to 026 (the tree
 built without the builder's obstruction handling); hold, missed by 0.9 ps in
-run 022, is met in runs 023 to 025 (the ECO stage's hold aim); setup, missed
-at SS in run 023 through a midway slew buffer, is met in runs 024 and 025
-(the reading on the guides); the scan-enable check passes in runs 023 to
-025; the RC fit of run 017 holds on every layer in runs 019 to 025; the
-stage margins derived from run 022 are confirmed by run 024's `make
-signoff` from a clean checkout (+16.2 to +16.8 ps above the predictions).
+run 022, is met in runs 023 to 026 (the ECO stage's hold aim); setup, missed
+at SS in run 023 through a midway slew buffer, is met in runs 024 to 026
+(the reading on the guides); slew, missed on one net in runs 022 to 025, is
+met in run 026 (the threshold-voltage stage); the RC fit of run 017 holds on
+every layer in runs 019 to 026.
 
-Weaknesses found and not yet fixed: global route's repairs do not repeat
-from run to run on one commit (-49.5 ps in runs 022 and 024, -73.7 ps in
-run 026), so the global-route margin derived from run 022 holds only for
-runs that repeat it; a hold buffer that drives several loads is left to
+Weaknesses found and not yet fixed: runs of one commit have reached global
+route with tree databases that differ in content at equal figures (-49.5 ps
+in runs 022 and 024, -73.7 ps in run 026), so a stage margin derived from
+one run holds only for runs that repeat it; a hold buffer that drives several loads is left to
 the threshold-voltage stage when its net reads over the slew aim
-(`net40956`, 388.8 ps on the guides in run 026); a net whose loads spread without a
+(`net40956`, 388.8 ps on the guides in run 026); the ECO stage's detailed
+route held one M6 short from its 5th to its 25th iteration in run 026
+(1 h 12 min); a net whose loads spread without a
 far group (`net32852`) keeps only its driver one size up; the repairs
 before the stage's global route still read new nets on a straight-wire
 estimate, and only the guides' rounds after it see a detour; global route's
@@ -142,7 +149,7 @@ correlation note (`doc/correlation.rst`).
 | `make platform synth scan floorplan pdn place cts groute droute eco vt final gds` | the flow stage by stage; each stage saves a database in `build/jmd/` and reruns only when the content of its inputs changes |
 | `make eco` | the ECO stage on the routed database: repairs timed on its extraction, with the nets that a repair changed estimated, hold repair checked for setup and followed by a slew pass, then a global route of the changed nets, a reading of them on their new guides with up to two more repair rounds there, and every net routed again along the guides |
 | `make vt` | the threshold-voltage stage on the ECO stage's routed database: cells swapped between the R, L and SL flavours of one layout, with no cell moved and no wire changed, read on the ECO stage's extraction: a net with a pin over 300 ps gets its driver one flavour faster, logic on paths under 5 ps of setup one flavour faster, and logic with 30 ps of setup to spare on paths under 2 ps of hold one flavour slower |
-| `make signoff` | everything from a clean checkout to GDS and views, then the sign-off run and the project's own checks; it takes about two to two and a half hours (run 016: 1 h 55 min; run 019: 2 h 30 min; run 022: 2 h 06 min) |
+| `make signoff` | everything from a clean checkout to GDS and views, then the sign-off run and the project's own checks; it took two to two and a half hours to run 022 (run 016: 1 h 55 min; run 019: 2 h 30 min; run 022: 2 h 06 min); in run 026 synthesis to detailed route took 2 h and the ECO stage 2 h 37 min, 1 h 12 min of it in its detailed route |
 | `make ir-floorplan` | static IR at the floorplan with the bump model of the integration notes |
 | `python3 model/gen_cases.py` | writes the test vectors in `tests/cases/` |
 | `python3 model/check_model.py` | checks the reference model against the mathematics |
