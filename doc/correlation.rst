@@ -144,7 +144,7 @@ Not met. Run 026 reads 71.3% of 8,708 nets. Run 022 reads 72.5% of 8,785 nets (c
 signal nets 71.9%); run 020 71.4% of 8,777 (clock nets 80.1%, signal nets
 71.0%), run 019 72.0%, run 018 71.6%. The new tree raised the clock nets'
 share (their detours round the RAMs are gone) and left the signal nets'
-where it was. No third attempt was made. In run 016 clock nets reach 80.1% (533 nets) and signal nets
+where it was. The third attempt, on run 026, is below. In run 016 clock nets reach 80.1% (533 nets) and signal nets
 71.9% (8,040); 40 of 8,613 nets had no global-route entry (at most 5%
 allowed). The error was split on run 007 (``scripts/groute_split.py``):
 with each net's routed length at the flow's capacitance per um, 57.6% of
@@ -152,9 +152,46 @@ nets fall within 10%, and with each net's true capacitance per um on its
 guide lengths, 88.0%. So most of the error is the capacitance per um,
 which follows how many of the next tracks carry another net's wire. Only
 detailed route places those neighbours, and the best model built from the
-global route reached 72.6% on run 007. The two attempts so far were one
+global route reached 72.6% on run 007. The first two attempts were one
 value a layer and the gcells' use by other guides; vias add nothing
 measurable.
+
+The split of run 026 (``scripts/groute_split.py`` on its global-route
+database, finished database and sign-off extraction at TT; 8,474 nets over
+20 um whose pins and guides did not change after global route) gives the
+check's figure on those nets as 71.7%. The length term alone (estimate
+against routed wire at the flow's capacitance per um) puts 59.0% within
+10%, the capacitance term alone 61.7%, and the two offset each other in
+part. Guides run 42% longer than the routed wire on M2 and 14% shorter on
+M4, and over all layers 2.2% shorter. Linear models of the extraction, each
+half of the nets judged by a fit to the other half:
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - within 10%
+   * - routed length, one capacitance per um a layer
+     - 60.9%
+   * - routed length, capacitance per um a layer and per taken next track
+     - 96.4%
+   * - guide length, one capacitance per um a layer, pin stubs
+     - 74.0%
+   * - guide length, capacitance per um from the gcells' use on the layer
+     - 74.7%
+   * - the same with the use on the next layers
+     - 76.4%
+   * - the same, non-linear in the use, with the net's mean use and fan-out
+       (the third attempt)
+     - 77.4%
+
+So with its neighbours known a net's capacitance is within 10% for 96.4% of
+nets, and no model from the guides came near 90%: a net's mean gcell use
+explains 43% of the variance of its share of next tracks taken (share SD
+0.169, 0.127 left after a straight line), and the rest is where detailed
+route puts each wire. The third attempt misses, so it was not put in the
+flow; the row stays in ``signoff/pending`` with the best figure and this
+cause.
 
 Setup margins
 -------------

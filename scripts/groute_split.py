@@ -311,6 +311,25 @@ def report(args, spef, design_flow, layer_cap, caps_path, estimated, extracted, 
         ("guide length, C per layer, gcell use here and next layers",
          np.hstack([guide_lengths, guide_same, guide_beside, stubs[:, None]])),
     )
+    # The third attempt: capacitance per um as a non-linear function of the
+    # guides' use, with the net's mean use and fan-out.
+    use_here = np.where(guide_lengths > 0, guide_same / np.maximum(guide_lengths, 1e-9), 0.0)
+    use_next = np.where(guide_lengths > 0, guide_beside / np.maximum(guide_lengths, 1e-9), 0.0)
+    total = guide_lengths.sum(1)[:, None]
+    mean_here = guide_same.sum(1)[:, None] / np.maximum(total, 1e-9)
+    mean_next = guide_beside.sum(1)[:, None] / np.maximum(total, 1e-9)
+    models += (
+        ("the same, non-linear in use, with the net's mean use and fan-out",
+         np.hstack([guide_lengths, guide_same, guide_beside, guide_lengths * np.sqrt(use_here),
+                    guide_lengths * use_here ** 2, guide_lengths * use_next ** 2, guide_lengths * mean_here,
+                    guide_lengths * mean_here ** 2, guide_lengths * mean_next, np.ones((len(names), 1)),
+                    fanout[:, None], np.log1p(fanout)[:, None] * total, stubs[:, None]])),
+    )
+    taken = sides.sum(1) / (2 * wire.sum(1))
+    correlation = np.corrcoef(mean_here[:, 0], taken)[0, 1]
+    residual = taken - np.polyval(np.polyfit(mean_here[:, 0], taken, 1), mean_here[:, 0])
+    print(f"  the net's mean gcell use against its share of next tracks taken: r2 {correlation ** 2:.2f}, "
+          f"share SD {taken.std():.3f}, {residual.std():.3f} left after a straight line")
     for label, matrix in models:
         predicted, crossed = fit(matrix, reference, folds)
         print(f"  {label:58} {within(predicted, reference, tolerance):5.1f}% in-sample, "

@@ -107,7 +107,7 @@ text is in that file):
 | row | best figure | cause |
 | --- | --- | --- |
 | `utilisation` | 63.9% at the floorplan against 52 ± 1 (runs 017 to 026) | the limits hold the freeze's die, and the forward ranking adds 29% to the cells; 52% would need a die of about 43,829 um2 |
-| `groute_cap` | 72.6% of nets within 10% against 90% (run 023; 71.3% in run 026) | the neighbours on the next tracks, which only detailed route places; two attempts, no third made |
+| `groute_cap` | 72.6% of nets within 10% against 90% (run 023; 71.3% in run 026) | the neighbours on the next tracks, which only detailed route places (with them known, 96.4% on run 026's nets; from the guides at best 77.4%); three attempts, the third judged on run 026 and not put in the flow |
 
 Not on the pending list and not met in run 026: the global-route stage
 margin (+35.6 ps above its prediction, against at most 30 ps). Its margin
