@@ -251,3 +251,12 @@ ideal clocks and estimated wire RC.
      - 0 with M4 to M7 at 0.10
      - 0
      - 115,788 placed instances, 71.5% finished
+   * - :doc:`027 <027-margin-run>`
+     - ``f0b8f10``
+     - ``make signoff`` from a clean checkout to confirm global route's margin; in detailed route when recorded
+     - -73.7 at global route (run 026's)
+     - -0.858 at global route
+     - -21.1 at global route
+     - 0
+     - n/a
+     - 115,212 instances after global route

@@ -48,7 +48,9 @@ global-route stage, re-derived since and not yet confirmed by a run.
 * **Global route's margin** is now derived from runs 022 and 026 (-71 ps,
   `flow/jmd/margins.tcl`), which puts runs 022, 024 and 026 inside the
   band; a `make signoff` of commit `f0b8f10` from a clean checkout (run
-  027) is to confirm it.
+  027, `runs/027-margin-run.rst`) is to confirm it. It repeats run 026's
+  figures through global route (-73.7 ps) and had not reached sign-off
+  when this was written.
 * A `make signoff` of one commit is not always repeated exactly: runs 017
   and 018 of one flow parted at global route, the placement databases of runs 019 and 022 differ in content with equal figures, and
   run 026 parted from runs 022 and 024 at global route. On one input the
@@ -87,7 +89,7 @@ are from the same run's bench, coverage, mutant and model checks.
 | throughput | at most 1,021 cycles a burst | 1,000 cycles (`bench_cycles_per_burst`) | sign-off bench, run 026 |
 | function | bench bit-exact against the model; clean bursts decode without error; BER within 1 dB of a joint Viterbi detector | bench 16 of 16 items; coverage 100% of lines and branches; every model check passes: equal taps 232 of 232, 120 noise-free random bursts without a wrong sign, 0.10 dB from Viterbi at a BER of 1e-2 (decaying), 0.38 dB (equal taps) | sign-off bench and coverage, `model/check_model.py`, run 026 |
 | mutants | 85% and 70% caught | 27 of 30 (90%) and 18 of 20 (90%); the survivors are explained in `doc/mutants.rst` | sign-off, run 026 |
-| size | 110,000 ± 5,500 placed instances at M = 12, estimated for the forward-ranking RTL (JMD plan, section Size) | 115,788 placed instances finished (the own check's bar is at most 121,000) | `scripts/placement_figures.tcl`, run 026 |
+| size | 110,000 ± 5,500 placed instances at M = 12, estimated for the forward-ranking RTL (JMD plan, section Size) | 115,788 placed instances finished, 288 above the estimate's range and within the own check's bar of 121,000; the ECO stage added 6,209 of them, 6,143 hold cells (109,579 after detailed route; run 024 finished at 110,236) | `scripts/placement_figures.tcl`, run 026 |
 | SLVT share | at most 35% of instances | 12.9% | `scripts/placement_figures.tcl`, run 026 |
 | static IR | within 2% per rail | VSS 1.40% (9.79 mV), VDD 0.45% (3.16 mV) at 80.49 mW, fed at the bump-pad points of the grid | sign-off, run 026 |
 | utilisation and outline | 52% at the floorplan, about 1.6:1, die at most 35,926 um2 | die 237.60 x 151.20 um (1.57:1, 35,925 um2); 63.9% at the floorplan with the forward ranking (not met; 51.8% with the RTL of the freeze, run 008) | `flow/check_floorplan.tcl`, run 026 |
@@ -125,7 +127,15 @@ every layer in runs 019 to 026.
 Weaknesses found and not yet fixed: runs of one commit have reached global
 route with tree databases that differ in content at equal figures (-49.5 ps
 in runs 022 and 024, -73.7 ps in run 026), so a stage margin derived from
-one run holds only for runs that repeat it; a hold buffer that drives several loads is left to
+one run holds only for runs that repeat it; the placement stage's
+`optimize_mirroring` leaves one to three cells in another orientation from
+run to run on identical inputs, with address-space randomisation on or off,
+while from a saved database it repeats (`runs/027-margin-run.rst`); the ECO
+stage's second hold round at its raised margin of 17 ps added most of the
+stage's 6,143 hold cells in run 026 (+2.3% area, against +0.3% for the
+first round) to take hold on the reading from +1.9 to +12.9 ps, where
+sign-off read +6.4 ps, which puts the finished count 288 above the size
+estimate's range; a hold buffer that drives several loads is left to
 the threshold-voltage stage when its net reads over the slew aim
 (`net40956`, 388.8 ps on the guides in run 026); the ECO stage's detailed
 route held one M6 short from its 5th to its 25th iteration in run 026
