@@ -279,7 +279,10 @@ address-space randomisation on and off, so the two outcomes part before
 that stage, in tree databases whose figures are equal. Global route's
 margin is now the mean of runs 022 and 026's differences plus 15 ps
 (-71 ps), which puts runs 022, 024 and 026 at +4.9, +6.2 and +25.6 ps; the
-next run from a clean checkout is to confirm it.
+next run from a clean checkout is to confirm it. Run 027 (``make signoff``
+of ``f0b8f10`` from a clean checkout) repeats run 026's stages and
+sign-off (+22.9 ps) and confirms all three margins: +11.6, +12.0 and
++25.6 ps above the predictions.
 
 In run 016 placement misses the band by 0.5 ps, because sign-off moved from -8.5 ps
 (run 015) to +6.6 ps while placement gave the same database; the ECO stage's

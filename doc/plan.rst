@@ -40,24 +40,19 @@ Release 1.0 is commit ``1d91e8a``, built from a clean checkout by run 016,
 whose sign-off verdict is SIGNOFF FAIL with 23 checks passing, the one
 failed item its stale pending row of setup.
 
-The run of record is run 026, the first with SIGNOFF PASS (27 checks):
-synthesis to detailed route are a ``make signoff`` of commit ``e81d1b9``
-from a clean checkout, the ECO stage onward ran again in the same folder
-with ``135f9fc`` (which mends the stage's stop on a removed routed buffer),
-and views and sign-off were finished there with ``42c4684``. Setup is met at
-every corner (+22.9 ps at SS), hold at every corner (+6.4 ps at FF), port
-skew (57.0 ps at SS against 58.8 ps) and slew (291.1 ps against 320 ps,
-after the threshold-voltage stage). The block is **not signed off**: the
-run is not one commit's ``make signoff``, two own rows stay in
-``signoff/pending`` with their best figures and causes (the starting
-utilisation of the forward ranking, 63.9% against 52%, and global route's
-capacitance, 71.3% of nets within 10% against 90%), and the global-route
-stage's setup margin, derived from run 022, missed in run 026 (+35.6 ps
-against at most 30). That margin is now derived from runs 022 and 026, and
-a ``make signoff`` of one commit from a clean checkout is to confirm it.
-Runs of one flow have reached global route with databases that differ at
-equal figures, so a run's pending list is written from its own outcome. The
-runs are in ``runs/``.
+The run of record is run 027, ``make signoff`` of commit ``f0b8f10`` from
+a clean checkout: SIGNOFF PASS (27 checks), setup met at every corner
+(+22.9 ps at SS), hold (+6.4 ps at FF), port skew (57.0 ps at SS against
+58.8 ps) and slew (291.1 ps against 320 ps), and on its databases every own
+check passes, the stage margins included, but the two rows of
+``signoff/pending``: the starting utilisation of the forward ranking (63.9%
+against 52%, a conflict in the limits) and global route's capacitance
+(71.3% of nets within 10% against 90%, after three attempts). So the block
+is **not signed off**. Run 026, the first SIGNOFF PASS, is a restarted
+clean checkout with the same figures; its global-route margin missed, and
+run 027 confirms the margin derived from runs 022 and 026. Runs of one flow
+can part at placement's mirroring step, so a run's pending list is written
+from its own outcome. The runs are in ``runs/``.
 
 Detection
 ---------

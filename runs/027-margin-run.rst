@@ -38,6 +38,12 @@ Stages
      - -21.1
      - 115,212
      - log equal line for line but for times, 880,272 um of guides
+   * - detailed route
+     - -76.2
+     - -0.971
+     - -20.1
+     - 115,212
+     - figures equal, 0 violations, 0 antenna violations (route and antennas 55 min)
 
 Synthesis, scan insertion, floorplan and grid databases are byte for byte
 run 026's. The placement databases are not: the same 107,547 cells sit at
@@ -67,8 +73,36 @@ saved database. Writing the database and reading it back before that step
 is a candidate fix; it changes the placement that later stages start
 from, so it is not in this run's flow, and it is listed as a weakness.
 
-Not finished
-------------
+ECO stage to sign-off
+---------------------
 
-The run was in its detailed route (14 threads) when this record was
-written.
+The ECO stage repeated run 026's rounds to the digit (setup -29.4 then
++25.0 ps, hold +1.9, +12.9 and +12.9 ps, +24.6 and +9.8 ps on the guides,
+``net40956`` left at 388.8 ps) and read +22.9 ps of setup and +6.4 ps of
+hold on its extraction after the reroute (0 violations; 121,421
+instances). The threshold-voltage stage, the finished database, the views
+and sign-off followed; ``make signoff`` ended at 00:22 with exit status 0,
+5 h 13 min after it started::
+
+    SIGNOFF PASS jmd: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    FAIL  utilisation: 63.9% at the floorplan (52 +- 1)
+    FAIL groute_cap: 71.3% of 8708 nets over 20 um within 10% of extracted wire capacitance (at least 90%)
+    PASS stage_margins: 5_place predicts 11.3 ps (WNS 2.3 less margin -9.0), and sign-off's 22.9 ps lies +11.6 ps above it (0 to 30 ps allowed)
+    PASS stage_margins: 6_cts predicts 10.9 ps (WNS -1.1 less margin -12.0), and sign-off's 22.9 ps lies +12.0 ps above it (0 to 30 ps allowed)
+    PASS stage_margins: 7_groute predicts -2.7 ps (WNS -73.7 less margin -71.0), and sign-off's 22.9 ps lies +25.6 ps above it (0 to 30 ps allowed)
+    checks: 64 passed, 0 failed
+
+The own checks' two failures are the rows of ``signoff/pending``
+(``utilisation``, ``groute_cap``), which pass as listed. Sign-off's figures
+equal run 026's (setup +22.9 ps at SS, hold +6.4 ps at FF, port skew
+57.0 ps, worst slew 291.1 ps, drop 1.40%, 80.49 mW, 0 DRC violations), and
+the recorded figures (``runs/signoff.csv``) and the finished-cells picture
+are byte for byte run 026's (``img/026-final-cells.png``).
+
+Outcome
+-------
+
+SIGNOFF PASS from one ``make signoff`` of one commit (``f0b8f10``) on a
+clean checkout, with every own check passing but the two pending rows, and
+global route's margin confirmed (+25.6 ps inside the band). This is the
+run of record.

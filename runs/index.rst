@@ -253,10 +253,10 @@ ideal clocks and estimated wire RC.
      - 115,788 placed instances, 71.5% finished
    * - :doc:`027 <027-margin-run>`
      - ``f0b8f10``
-     - ``make signoff`` from a clean checkout to confirm global route's margin; in detailed route when recorded
-     - -73.7 at global route (run 026's)
-     - -0.858 at global route
-     - -21.1 at global route
+     - ``make signoff`` from a clean checkout; global route's margin confirmed
+     - +22.9 (sign-off, extracted; SIGNOFF PASS, 27 checks pass; own checks 64 passed, 0 failed, two as pending)
      - 0
-     - n/a
-     - 115,212 instances after global route
+     - +6.4
+     - 0 with M4 to M7 at 0.10
+     - 0
+     - 115,788 placed instances, 71.5% finished

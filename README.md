@@ -12,45 +12,41 @@ blocks start from.
 
 ![Routed block: macros and cells](runs/img/026-final-cells.png)
 
-The finished block of run 026 without its power grid, signal wires and
+The finished block of runs 026 and 027 (the same picture byte for byte)
+without its power grid, signal wires and
 fill: 237.6 x 151.2 um, the three path-stack macros east of centre and the
 sample, matched-filter and tap RAMs in the west.
 
-**Sign-off passes, and the block is not signed off.** Run 026 reads SIGNOFF
-PASS at level `jmd` (27 checks), but it is a clean checkout restarted twice
-in one folder, not one commit's `make signoff`, and on its databases three
-of the project's own checks miss: the starting utilisation and global
-route's capacitance estimate, each a row of `signoff/pending` with its best
-figure and cause (Open items, below), and the setup margin of the
-global-route stage, re-derived since and not yet confirmed by a run.
+**SIGNOFF PASS, and the block is not signed off.** Run 027, one `make
+signoff` of commit `f0b8f10` from a clean checkout, reads SIGNOFF PASS at
+level `jmd` (27 checks), and on its databases every own check passes but
+two that stay on the pending list: the starting utilisation (a conflict in
+the limits) and global route's capacitance estimate (three attempts), each
+a row of `signoff/pending` with its best figure and cause (Open items,
+below).
 
 * **Release 1.0** is commit `1d91e8a` (tag `v1.0`); its `make signoff`
   from a clean checkout is run 016 (SIGNOFF FAIL, 23 checks passing, the
   one failed item its stale pending row of setup).
-* **Run of record: run 026** (`runs/026-vt-stage.rst`). Synthesis to
-  detailed route are a `make signoff` of commit `e81d1b9` from a clean
-  checkout; its ECO stage stopped on a routed buffer that a setup repair
-  removed (GRT-0703), and commit `135f9fc`, which mends that, ran the ECO
-  stage onward in the same folder; the run ended while the views were
-  written, and `make signoff` of `42c4684` (records only) finished the
-  views, sign-off and the own checks there. SIGNOFF PASS: setup +22.9 ps at
-  SS, hold +6.4 ps at FF, port skew 57.0 ps against 58.8 ps, worst slew
-  291.1 ps against 320 ps, 0 DRC violations. Own checks: `utilisation` and
-  `groute_cap` fail as listed, and `stage_margins` misses at global route
-  (+35.6 ps above its prediction, against at most 30), since its global
-  route read -73.7 ps where runs 022 and 024 read -49.5 ps.
+* **Run of record: run 027** (`runs/027-margin-run.rst`), `make signoff`
+  of commit `f0b8f10` from a clean checkout (5 h 13 min). SIGNOFF PASS:
+  setup +22.9 ps at SS, hold +6.4 ps at FF, port skew 57.0 ps against
+  58.8 ps, worst slew 291.1 ps against 320 ps, 0 DRC violations. Own checks
+  64 passed, 0 failed (`utilisation` and `groute_cap` as listed); the stage
+  margins hold (+11.6, +12.0 and +25.6 ps above the predictions). Every
+  stage figure, the recorded figures and the finished-cells picture equal
+  run 026's.
+* **Run 026** (`runs/026-vt-stage.rst`), the first SIGNOFF PASS, was a
+  clean checkout of `e81d1b9` restarted from its ECO stage with `135f9fc`
+  and finished with `42c4684` in one folder; its global-route margin of
+  -61 ps missed (+35.6 ps), and the margin was derived again from runs 022
+  and 026 (-71 ps, `f0b8f10`) for run 027 to confirm.
 * **Run 024** (`runs/024-guides-reading.rst`), `make signoff` of commit
   `a6eb8a8` from a clean checkout, met setup (+27.7 ps) and hold and
   confirmed the stage margins, and missed slew on one net by 1.3 ps; run
   025 restarted the ECO stage of `fd0273d` on its databases and met that
   net, with another at 349.1 ps after the reroute. The threshold-voltage
   stage (`make vt`) of run 026 takes such nets.
-* **Global route's margin** is now derived from runs 022 and 026 (-71 ps,
-  `flow/jmd/margins.tcl`), which puts runs 022, 024 and 026 inside the
-  band; a `make signoff` of commit `f0b8f10` from a clean checkout (run
-  027, `runs/027-margin-run.rst`) is to confirm it. It repeats run 026's
-  figures through global route (-73.7 ps) and had not reached sign-off
-  when this was written.
 * A `make signoff` of one commit is not always repeated exactly: runs 017
   and 018 of one flow parted at global route, the placement databases of runs 019 and 022 differ in content with equal figures, and
   run 026 parted from runs 022 and 024 at global route. On one input the
@@ -74,32 +70,31 @@ global-route stage, re-derived since and not yet confirmed by a run.
 
 ## Targets
 
-Physical and sign-off figures are from run 026 (`runs/026-vt-stage.rst`:
-synthesis to detailed route of commit `e81d1b9` from a clean checkout, the
-ECO stage onward of `135f9fc`, views and sign-off of `42c4684`, in one
-folder); its recorded figures are in `runs/signoff.csv`. Function figures
+Physical and sign-off figures are from run 027 (`runs/027-margin-run.rst`,
+`make signoff` of commit `f0b8f10` from a clean checkout), whose figures
+equal run 026's; its recorded figures are in `runs/signoff.csv`. Function figures
 are from the same run's bench, coverage, mutant and model checks.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, mode `func`, SS | 1.176 ns met | met: WNS +22.9 ps (sign-off, extracted); TT +100.5 ps, FF +141.9 ps | run 026 |
-| hold, every mode and corner | met | met: +6.4 ps at FF, +21.6 ps at TT, +30.2 ps at SS, both modes | run 026 |
-| scan shift, mode `shift` | 10 ns met | met: setup +2.93 ns at SS | run 026 |
-| slew | at most 320 ps | met: 291.1 ps at SS, 255.3 ps at TT, 252.1 ps at FF | run 026 |
-| throughput | at most 1,021 cycles a burst | 1,000 cycles (`bench_cycles_per_burst`) | sign-off bench, run 026 |
-| function | bench bit-exact against the model; clean bursts decode without error; BER within 1 dB of a joint Viterbi detector | bench 16 of 16 items; coverage 100% of lines and branches; every model check passes: equal taps 232 of 232, 120 noise-free random bursts without a wrong sign, 0.10 dB from Viterbi at a BER of 1e-2 (decaying), 0.38 dB (equal taps) | sign-off bench and coverage, `model/check_model.py`, run 026 |
-| mutants | 85% and 70% caught | 27 of 30 (90%) and 18 of 20 (90%); the survivors are explained in `doc/mutants.rst` | sign-off, run 026 |
-| size | 110,000 ± 5,500 placed instances at M = 12, estimated for the forward-ranking RTL (JMD plan, section Size) | 115,788 placed instances finished, 288 above the estimate's range and within the own check's bar of 121,000; the ECO stage added 6,209 of them, 6,143 hold cells (109,579 after detailed route; run 024 finished at 110,236) | `scripts/placement_figures.tcl`, run 026 |
-| SLVT share | at most 35% of instances | 12.9% | `scripts/placement_figures.tcl`, run 026 |
-| static IR | within 2% per rail | VSS 1.40% (9.79 mV), VDD 0.45% (3.16 mV) at 80.49 mW, fed at the bump-pad points of the grid | sign-off, run 026 |
-| utilisation and outline | 52% at the floorplan, about 1.6:1, die at most 35,926 um2 | die 237.60 x 151.20 um (1.57:1, 35,925 um2); 63.9% at the floorplan with the forward ranking (not met; 51.8% with the RTL of the freeze, run 008) | `flow/check_floorplan.tcl`, run 026 |
-| scan chains | 8, one clock each | 8 chains of 2,104 to 2,105 flops on `core_clk` and 60 on `axi_clk`; every scan flop on `scan_en` through buffers; shift simulation passes | `flow/check_floorplan.tcl`, `scripts/scan_shift.py`, run 026 |
-| reset | no control output unknown after reset | met: all 21 control output bits known at every edge after the release | `scripts/reset_sim.py`, run 026 |
-| clocks | sign-off's clock checks | met: port skew 57.0 ps at SS, 50.2 ps at TT, 46.0 ps at FF against 58.8 ps; clock pin slew 26.5 ps at TT | sign-off, run 026 |
-| M2 to M7 RC fit | within 5% of extraction | met: C within 1.3% on every layer, R within 0.1%, with the fit of run 017 | `scripts/rc_fit.py`, run 026 |
-| global-route capacitance | within 10% for 90% of nets over 20 um | not met: 71.3% of 8,708 nets within 10% | `scripts/groute_cap.py`, run 026 |
-| stage margins | 0 to 30 ps pessimistic | placement +11.6 ps and tree +12.0 ps above their predictions (met); global route +35.6 ps (not met, margin of run 022; re-derived from runs 022 and 026 since, unconfirmed) | `scripts/stage_margins.py`, run 026 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passing | run 026 |
+| core clock, mode `func`, SS | 1.176 ns met | met: WNS +22.9 ps (sign-off, extracted); TT +100.5 ps, FF +141.9 ps | run 027 |
+| hold, every mode and corner | met | met: +6.4 ps at FF, +21.6 ps at TT, +30.2 ps at SS, both modes | run 027 |
+| scan shift, mode `shift` | 10 ns met | met: setup +2.93 ns at SS | run 027 |
+| slew | at most 320 ps | met: 291.1 ps at SS, 255.3 ps at TT, 252.1 ps at FF | run 027 |
+| throughput | at most 1,021 cycles a burst | 1,000 cycles (`bench_cycles_per_burst`) | sign-off bench, run 027 |
+| function | bench bit-exact against the model; clean bursts decode without error; BER within 1 dB of a joint Viterbi detector | bench 16 of 16 items; coverage 100% of lines and branches; every model check passes: equal taps 232 of 232, 120 noise-free random bursts without a wrong sign, 0.10 dB from Viterbi at a BER of 1e-2 (decaying), 0.38 dB (equal taps) | sign-off bench and coverage, `model/check_model.py`, run 027 |
+| mutants | 85% and 70% caught | 27 of 30 (90%) and 18 of 20 (90%); the survivors are explained in `doc/mutants.rst` | sign-off, run 027 |
+| size | 110,000 ± 5,500 placed instances at M = 12, estimated for the forward-ranking RTL (JMD plan, section Size) | 115,788 placed instances finished, 288 above the estimate's range and within the own check's bar of 121,000; the ECO stage added 6,209 of them, 6,143 hold cells (109,579 after detailed route; run 024 finished at 110,236) | `scripts/placement_figures.tcl`, run 027 |
+| SLVT share | at most 35% of instances | 12.9% | `scripts/placement_figures.tcl`, run 027 |
+| static IR | within 2% per rail | VSS 1.40% (9.79 mV), VDD 0.45% (3.16 mV) at 80.49 mW, fed at the bump-pad points of the grid | sign-off, run 027 |
+| utilisation and outline | 52% at the floorplan, about 1.6:1, die at most 35,926 um2 | die 237.60 x 151.20 um (1.57:1, 35,925 um2); 63.9% at the floorplan with the forward ranking (not met; 51.8% with the RTL of the freeze, run 008) | `flow/check_floorplan.tcl`, run 027 |
+| scan chains | 8, one clock each | 8 chains of 2,104 to 2,105 flops on `core_clk` and 60 on `axi_clk`; every scan flop on `scan_en` through buffers; shift simulation passes | `flow/check_floorplan.tcl`, `scripts/scan_shift.py`, run 027 |
+| reset | no control output unknown after reset | met: all 21 control output bits known at every edge after the release | `scripts/reset_sim.py`, run 027 |
+| clocks | sign-off's clock checks | met: port skew 57.0 ps at SS, 50.2 ps at TT, 46.0 ps at FF against 58.8 ps; clock pin slew 26.5 ps at TT | sign-off, run 027 |
+| M2 to M7 RC fit | within 5% of extraction | met: C within 1.3% on every layer, R within 0.1%, with the fit of run 017 | `scripts/rc_fit.py`, run 027 |
+| global-route capacitance | within 10% for 90% of nets over 20 um | not met: 71.3% of 8,708 nets within 10% | `scripts/groute_cap.py`, run 027 |
+| stage margins | 0 to 30 ps pessimistic | met: sign-off +11.6, +12.0 and +25.6 ps above the placement, tree and global-route predictions (global route's margin derived from runs 022 and 026; run 026 missed on the margin of run 022 alone, +35.6 ps) | `scripts/stage_margins.py`, run 027 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passing; own checks 64 passed, 0 failed | run 027 |
 
 ### Open items
 
@@ -111,17 +106,12 @@ text is in that file):
 | `utilisation` | 63.9% at the floorplan against 52 ± 1 (runs 017 to 026) | the limits hold the freeze's die, and the forward ranking adds 29% to the cells; 52% would need a die of about 43,829 um2 |
 | `groute_cap` | 72.6% of nets within 10% against 90% (run 023; 71.3% in run 026) | the neighbours on the next tracks, which only detailed route places (with them known, 96.4% on run 026's nets; from the guides at best 77.4%); three attempts, the third judged on run 026 and not put in the flow |
 
-Not on the pending list and not met in run 026: the global-route stage
-margin (+35.6 ps above its prediction, against at most 30 ps). Its margin
-is now derived from runs 022 and 026, and a run after that derivation is
-to confirm it.
-
 Port skew, open in runs 017 to 020, is met in runs 022 to 026 (the tree
 built without the builder's obstruction handling); hold, missed by 0.9 ps in
 run 022, is met in runs 023 to 026 (the ECO stage's hold aim); setup, missed
 at SS in run 023 through a midway slew buffer, is met in runs 024 to 026
 (the reading on the guides); slew, missed on one net in runs 022 to 025, is
-met in run 026 (the threshold-voltage stage); the RC fit of run 017 holds on
+met in runs 026 and 027 (the threshold-voltage stage); the RC fit of run 017 holds on
 every layer in runs 019 to 026.
 
 Weaknesses found and not yet fixed: runs of one commit have reached global
