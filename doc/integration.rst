@@ -8,12 +8,13 @@ layers it takes, how it is powered, clocked, reset and tested, and which
 views it comes with. Ports, formats and registers are in the JMD interface
 document, and the design itself in the JMD plan.
 
-Figures below name the run that made them: run 016, ``make signoff`` of
-commit ``1d91e8a`` from a clean checkout, with the forward-ranking RTL.
+Figures below name the run that made them: run 028, ``make signoff`` of
+commit ``8912135`` from a clean checkout, with the forward-ranking RTL.
 
-.. figure:: ../runs/img/016-final-cells.png
+.. figure:: ../runs/img/026-final-cells.png
 
-   The finished block of run 016 without its grid, signal wires and fill:
+   The finished block of runs 026 to 028 without its grid, signal wires and
+   fill:
    the sample RAMs at the west edge, the tap RAM on the south edge with the
    two matched-filter RAMs side by side above it, and the three path-stack
    RAMs east of centre. Written by the finished stage as
@@ -69,7 +70,7 @@ macro flush with it. Within a group, bus bits run in ascending order.
 ``core_rst_n`` enters 20 um from the core's south-east corner, because the
 core reset gates ``m_axis_llr_tvalid`` at the east edge combinationally and
 a pin at mid-south missed timing on that path. Positions are centres in
-block coordinates and come from run 016's abstract. The floorplan script
+block coordinates and come from run 028's abstract. The floorplan script
 places the pins, so they stay where they are as long as the outline and the
 macro positions do.
 
@@ -136,13 +137,13 @@ supply to the bumps comes on top.
    :header-rows: 1
 
    * - figure
-     - run 016
+     - run 028
    * - power at TT, workload of the bench
-     - 80.4 mW (macros 48.7, clock 10.9, leakage 1.2 mW)
+     - 80.5 mW (macros 48.8, clock 10.7, leakage 1.2 mW)
    * - static drop, ``VDD``
-     - 0.50% (3.47 mV)
+     - 0.45% (3.16 mV)
    * - static drop, ``VSS``
-     - 0.91% (6.39 mV)
+     - 1.40% (9.79 mV)
 
 Clocks
 ------
@@ -170,24 +171,29 @@ deliver both clocks with the insertion that the timing views state:
      - TT
      - FF
    * - ``core_clk`` insertion in the views (ps)
-     - 222.0 to 387.9
-     - 170.5 to 309.0
-     - 140.5 to 265.3
+     - 240.1 to 472.2
+     - 186.4 to 384.7
+     - 155.0 to 331.9
    * - ``axi_clk`` insertion in the views (ps)
-     - 298.4 to 357.6
-     - 216.9 to 261.5
-     - 171.3 to 208.2
-   * - mean insertion at the registers, ``core_clk`` / ``axi_clk`` (ps)
-     - 349.9 / 316.5
-     - 258.6 / 230.1
-     - 207.1 / 181.5
+     - 305.7 to 343.3
+     - 221.0 to 248.0
+     - 173.8 to 195.3
+   * - mean insertion at the port registers, ``core_clk`` / ``axi_clk`` (ps)
+     - 369.3 / 321.0
+     - 271.4 / 232.4
+     - 216.8 / 182.8
    * - clock to output in the views (ps)
-     - 319.6 to 837.2
-     - 240.8 to 593.8
-     - 194.6 to 456.7
+     - 369.5 to 851.2
+     - 277.8 to 622.5
+     - 223.8 to 499.4
 
-The insertion and clock-to-output figures are from run 016's views, and the
-mean insertion from run 016's sign-off run.
+The insertion and clock-to-output figures are from run 028's views, and the
+mean insertion from run 028's sign-off run.
+
+Hold inside the block is met with +6.4 ps at FF (run 028, at the write
+data of ``u_pstack_ram``), which leaves little for any difference between
+the block timed alone and the chip timed flat. A chip that times the block
+flat should check hold inside it again at FF.
 
 Resets
 ------
@@ -292,7 +298,7 @@ never changes clock and needs no lockup latch.
 
    * - chain
      - clock
-     - flip-flops, run 016
+     - flip-flops, run 028
    * - 0, 3
      - ``core_clk``
      - 2,104 each
@@ -381,7 +387,7 @@ and are estimates until characterised memories replace the fakeram views:
 * timing of every path into or out of a macro at SS and FF, including its
   setup and hold. Those paths take twice the cells' derate, 10% instead of
   5%, to allow for it;
-* the macros' power, and with it the block's power (48.7 of 80.4 mW at TT in
-  run 016 is macro power, from the fakeram views and the specification's
+* the macros' power, and with it the block's power (48.8 of 80.5 mW at TT in
+  run 028 is macro power, from the fakeram views and the specification's
   assumed power for each macro);
 * the static drop, which is taken at that power.

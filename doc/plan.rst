@@ -40,8 +40,10 @@ Release 1.0 is commit ``1d91e8a``, built from a clean checkout by run 016,
 whose sign-off verdict is SIGNOFF FAIL with 23 checks passing, the one
 failed item its stale pending row of setup.
 
-The run of record is run 027, ``make signoff`` of commit ``f0b8f10`` from
-a clean checkout: SIGNOFF PASS (27 checks), setup met at every corner
+The run of record is run 028, ``make signoff`` of commit ``8912135`` from
+a clean checkout on a new machine, which repeats run 027 (commit
+``f0b8f10``, the same flow files) figure for figure: SIGNOFF PASS (27
+checks), setup met at every corner
 (+22.9 ps at SS), hold (+6.4 ps at FF), port skew (57.0 ps at SS against
 58.8 ps) and slew (291.1 ps against 320 ps), and on its databases every own
 check passes, the stage margins included, but the two rows of
@@ -50,9 +52,9 @@ against 52%, a conflict in the limits) and global route's capacitance
 (71.3% of nets within 10% against 90%, after three attempts). So the block
 is **not signed off**. Run 026, the first SIGNOFF PASS, is a restarted
 clean checkout with the same figures; its global-route margin missed, and
-run 027 confirms the margin derived from runs 022 and 026. Runs of one flow
-can part at placement's mirroring step, so a run's pending list is written
-from its own outcome. The runs are in ``runs/``.
+runs 027 and 028 confirm the margin derived from runs 022 and 026. Runs of
+one flow can part at placement's mirroring step, so a run's pending list is
+written from its own outcome. The runs are in ``runs/``.
 
 Detection
 ---------

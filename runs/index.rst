@@ -262,10 +262,10 @@ ideal clocks and estimated wire RC.
      - 115,788 placed instances, 71.5% finished
    * - :doc:`028 <028-new-machine>`
      - ``8912135`` (flow files of ``f0b8f10``)
-     - ``make signoff`` from a clean checkout on a new machine; in progress, detailed route reached
-     - -76.2 (detailed route, extracted)
-     - -0.971
-     - -20.1
+     - ``make signoff`` from a clean checkout on a new machine; run 027 repeated figure for figure
+     - +22.9 (sign-off, extracted; SIGNOFF PASS, 27 checks pass; own checks 64 passed, 0 failed, two as pending)
+     - 0
+     - +6.4
      - 0 with M4 to M7 at 0.10
      - 0
-     - 115,212 placed instances after detailed route
+     - 115,788 placed instances, 71.5% finished

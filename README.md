@@ -12,13 +12,12 @@ blocks start from.
 
 ![Routed block: macros and cells](runs/img/026-final-cells.png)
 
-The finished block of runs 026 and 027 (the same picture byte for byte)
-without its power grid, signal wires and
-fill: 237.6 x 151.2 um, the three path-stack macros east of centre and the
+The finished block of runs 026 to 028 (the same picture byte for byte)
+without its power grid, signal wires and fill: 237.6 x 151.2 um, the three path-stack macros east of centre and the
 sample, matched-filter and tap RAMs in the west.
 
-**SIGNOFF PASS, and the block is not signed off.** Run 027, one `make
-signoff` of commit `f0b8f10` from a clean checkout, reads SIGNOFF PASS at
+**SIGNOFF PASS, and the block is not signed off.** Run 028, one `make
+signoff` of commit `8912135` from a clean checkout, reads SIGNOFF PASS at
 level `jmd` (27 checks), and on its databases every own check passes but
 two that stay on the pending list: the starting utilisation (a conflict in
 the limits) and global route's capacitance estimate (three attempts), each
@@ -28,14 +27,17 @@ below).
 * **Release 1.0** is commit `1d91e8a` (tag `v1.0`); its `make signoff`
   from a clean checkout is run 016 (SIGNOFF FAIL, 23 checks passing, the
   one failed item its stale pending row of setup).
-* **Run of record: run 027** (`runs/027-margin-run.rst`), `make signoff`
-  of commit `f0b8f10` from a clean checkout (5 h 13 min). SIGNOFF PASS:
+* **Run of record: run 028** (`runs/028-new-machine.rst`), `make signoff`
+  of commit `8912135` from a clean checkout on a new machine (3 h 47 min).
+  It repeats run 027 (`runs/027-margin-run.rst`, `make signoff` of
+  `f0b8f10`, whose flow files are the same, 5 h 13 min) figure for figure,
+  and the recorded figures and pictures byte for byte. SIGNOFF PASS:
   setup +22.9 ps at SS, hold +6.4 ps at FF, port skew 57.0 ps against
   58.8 ps, worst slew 291.1 ps against 320 ps, 0 DRC violations. Own checks
   64 passed, 0 failed (`utilisation` and `groute_cap` as listed); the stage
   margins hold (+11.6, +12.0 and +25.6 ps above the predictions). Every
   stage figure, the recorded figures and the finished-cells picture equal
-  run 026's.
+  run 026's too.
 * **Run 026** (`runs/026-vt-stage.rst`), the first SIGNOFF PASS, was a
   clean checkout of `e81d1b9` restarted from its ECO stage with `135f9fc`
   and finished with `42c4684` in one folder; its global-route margin of
@@ -51,8 +53,9 @@ below).
   and 018 of one flow parted at global route, the placement databases of runs 019 and 022 differ in content with equal figures, and
   run 026 parted from runs 022 and 024 at global route. On one input the
   global-route stage repeats (three repeats of run 026's, with
-  address-space randomisation on and off). A run's pending list is written
-  from its own outcome.
+  address-space randomisation on and off), and runs 026 to 028 repeat
+  each other to the figure, run 028 on another machine. A run's pending
+  list is written from its own outcome.
 * After run 008 the RTL changed three times. The search now ranks forward
   passes on the cost of the samples they have decided (forward ranking), so
   clean bursts with equal taps decode without error; a failing model check
@@ -70,31 +73,31 @@ below).
 
 ## Targets
 
-Physical and sign-off figures are from run 027 (`runs/027-margin-run.rst`,
-`make signoff` of commit `f0b8f10` from a clean checkout), whose figures
-equal run 026's; its recorded figures are in `runs/signoff.csv`. Function figures
+Physical and sign-off figures are from run 028 (`runs/028-new-machine.rst`,
+`make signoff` of commit `8912135` from a clean checkout), whose figures
+equal runs 026 and 027's; its recorded figures are in `runs/signoff.csv`. Function figures
 are from the same run's bench, coverage, mutant and model checks.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, mode `func`, SS | 1.176 ns met | met: WNS +22.9 ps (sign-off, extracted); TT +100.5 ps, FF +141.9 ps | run 027 |
-| hold, every mode and corner | met | met: +6.4 ps at FF, +21.6 ps at TT, +30.2 ps at SS, both modes | run 027 |
-| scan shift, mode `shift` | 10 ns met | met: setup +2.93 ns at SS | run 027 |
-| slew | at most 320 ps | met: 291.1 ps at SS, 255.3 ps at TT, 252.1 ps at FF | run 027 |
-| throughput | at most 1,021 cycles a burst | 1,000 cycles (`bench_cycles_per_burst`) | sign-off bench, run 027 |
-| function | bench bit-exact against the model; clean bursts decode without error; BER within 1 dB of a joint Viterbi detector | bench 16 of 16 items; coverage 100% of lines and branches; every model check passes: equal taps 232 of 232, 120 noise-free random bursts without a wrong sign, 0.10 dB from Viterbi at a BER of 1e-2 (decaying), 0.38 dB (equal taps) | sign-off bench and coverage, `model/check_model.py`, run 027 |
-| mutants | 85% and 70% caught | 27 of 30 (90%) and 18 of 20 (90%); the survivors are explained in `doc/mutants.rst` | sign-off, run 027 |
-| size | 110,000 ± 5,500 placed instances at M = 12, estimated for the forward-ranking RTL (JMD plan, section Size) | 115,788 placed instances finished, 288 above the estimate's range and within the own check's bar of 121,000; the ECO stage added 6,209 of them, 6,143 hold cells (109,579 after detailed route; run 024 finished at 110,236) | `scripts/placement_figures.tcl`, run 027 |
-| SLVT share | at most 35% of instances | 12.9% | `scripts/placement_figures.tcl`, run 027 |
-| static IR | within 2% per rail | VSS 1.40% (9.79 mV), VDD 0.45% (3.16 mV) at 80.49 mW, fed at the bump-pad points of the grid | sign-off, run 027 |
-| utilisation and outline | 52% at the floorplan, about 1.6:1, die at most 35,926 um2 | die 237.60 x 151.20 um (1.57:1, 35,925 um2); 63.9% at the floorplan with the forward ranking (not met; 51.8% with the RTL of the freeze, run 008) | `flow/check_floorplan.tcl`, run 027 |
-| scan chains | 8, one clock each | 8 chains of 2,104 to 2,105 flops on `core_clk` and 60 on `axi_clk`; every scan flop on `scan_en` through buffers; shift simulation passes | `flow/check_floorplan.tcl`, `scripts/scan_shift.py`, run 027 |
-| reset | no control output unknown after reset | met: all 21 control output bits known at every edge after the release | `scripts/reset_sim.py`, run 027 |
-| clocks | sign-off's clock checks | met: port skew 57.0 ps at SS, 50.2 ps at TT, 46.0 ps at FF against 58.8 ps; clock pin slew 26.5 ps at TT | sign-off, run 027 |
-| M2 to M7 RC fit | within 5% of extraction | met: C within 1.3% on every layer, R within 0.1%, with the fit of run 017 | `scripts/rc_fit.py`, run 027 |
-| global-route capacitance | within 10% for 90% of nets over 20 um | not met: 71.3% of 8,708 nets within 10% | `scripts/groute_cap.py`, run 027 |
-| stage margins | 0 to 30 ps pessimistic | met: sign-off +11.6, +12.0 and +25.6 ps above the placement, tree and global-route predictions (global route's margin derived from runs 022 and 026; run 026 missed on the margin of run 022 alone, +35.6 ps) | `scripts/stage_margins.py`, run 027 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passing; own checks 64 passed, 0 failed | run 027 |
+| core clock, mode `func`, SS | 1.176 ns met | met: WNS +22.9 ps (sign-off, extracted); TT +100.5 ps, FF +141.9 ps | run 028 |
+| hold, every mode and corner | met | met: +6.4 ps at FF, +21.6 ps at TT, +30.2 ps at SS, both modes | run 028 |
+| scan shift, mode `shift` | 10 ns met | met: setup +2.93 ns at SS | run 028 |
+| slew | at most 320 ps | met: 291.1 ps at SS, 255.3 ps at TT, 252.1 ps at FF | run 028 |
+| throughput | at most 1,021 cycles a burst | 1,000 cycles (`bench_cycles_per_burst`) | sign-off bench, run 028 |
+| function | bench bit-exact against the model; clean bursts decode without error; BER within 1 dB of a joint Viterbi detector | bench 16 of 16 items; coverage 100% of lines and branches; every model check passes: equal taps 232 of 232, 120 noise-free random bursts without a wrong sign, 0.10 dB from Viterbi at a BER of 1e-2 (decaying), 0.38 dB (equal taps) | sign-off bench and coverage, `model/check_model.py`, run 028 |
+| mutants | 85% and 70% caught | 27 of 30 (90%) and 18 of 20 (90%); the survivors are explained in `doc/mutants.rst` | sign-off, run 028 |
+| size | 110,000 ± 5,500 placed instances at M = 12, estimated for the forward-ranking RTL (JMD plan, section Size) | 115,788 placed instances finished, 288 above the estimate's range and within the own check's bar of 121,000; the ECO stage added 6,209 of them, 6,143 hold cells (109,579 after detailed route; run 024 finished at 110,236) | `scripts/placement_figures.tcl`, run 028 |
+| SLVT share | at most 35% of instances | 12.9% | `scripts/placement_figures.tcl`, run 028 |
+| static IR | within 2% per rail | VSS 1.40% (9.79 mV), VDD 0.45% (3.16 mV) at 80.49 mW, fed at the bump-pad points of the grid | sign-off, run 028 |
+| utilisation and outline | 52% at the floorplan, about 1.6:1, die at most 35,926 um2 | die 237.60 x 151.20 um (1.57:1, 35,925 um2); 63.9% at the floorplan with the forward ranking (not met; 51.8% with the RTL of the freeze, run 008) | `flow/check_floorplan.tcl`, run 028 |
+| scan chains | 8, one clock each | 8 chains of 2,104 to 2,105 flops on `core_clk` and 60 on `axi_clk`; every scan flop on `scan_en` through buffers; shift simulation passes | `flow/check_floorplan.tcl`, `scripts/scan_shift.py`, run 028 |
+| reset | no control output unknown after reset | met: all 21 control output bits known at every edge after the release | `scripts/reset_sim.py`, run 028 |
+| clocks | sign-off's clock checks | met: port skew 57.0 ps at SS, 50.2 ps at TT, 46.0 ps at FF against 58.8 ps; clock pin slew 26.5 ps at TT | sign-off, run 028 |
+| M2 to M7 RC fit | within 5% of extraction | met: C within 1.3% on every layer, R within 0.1%, with the fit of run 017 | `scripts/rc_fit.py`, run 028 |
+| global-route capacitance | within 10% for 90% of nets over 20 um | not met: 71.3% of 8,708 nets within 10% | `scripts/groute_cap.py`, run 028 |
+| stage margins | 0 to 30 ps pessimistic | met: sign-off +11.6, +12.0 and +25.6 ps above the placement, tree and global-route predictions (global route's margin derived from runs 022 and 026; run 026 missed on the margin of run 022 alone, +35.6 ps) | `scripts/stage_margins.py`, run 028 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passing; own checks 64 passed, 0 failed | run 028 |
 
 ### Open items
 
@@ -103,26 +106,29 @@ text is in that file):
 
 | row | best figure | cause |
 | --- | --- | --- |
-| `utilisation` | 63.9% at the floorplan against 52 ± 1 (runs 017 to 026) | the limits hold the freeze's die, and the forward ranking adds 29% to the cells; 52% would need a die of about 43,829 um2 |
-| `groute_cap` | 72.6% of nets within 10% against 90% (run 023; 71.3% in run 026) | the neighbours on the next tracks, which only detailed route places (with them known, 96.4% on run 026's nets; from the guides at best 77.4%); three attempts, the third judged on run 026 and not put in the flow |
+| `utilisation` | 63.9% at the floorplan against 52 ± 1 (runs 017 to 028) | the limits hold the freeze's die, and the forward ranking adds 29% to the cells; 52% would need a die of about 43,829 um2 |
+| `groute_cap` | 72.6% of nets within 10% against 90% (run 023; 71.3% in runs 026 to 028) | the neighbours on the next tracks, which only detailed route places (with them known, 96.4% on run 026's nets; from the guides at best 77.4%); three attempts, the third judged on run 026 and not put in the flow |
 
-Port skew, open in runs 017 to 020, is met in runs 022 to 026 (the tree
+Port skew, open in runs 017 to 020, is met in runs 022 to 028 (the tree
 built without the builder's obstruction handling); hold, missed by 0.9 ps in
-run 022, is met in runs 023 to 026 (the ECO stage's hold aim); setup, missed
-at SS in run 023 through a midway slew buffer, is met in runs 024 to 026
+run 022, is met in runs 023 to 028 (the ECO stage's hold aim); setup, missed
+at SS in run 023 through a midway slew buffer, is met in runs 024 to 028
 (the reading on the guides); slew, missed on one net in runs 022 to 025, is
-met in runs 026 and 027 (the threshold-voltage stage); the RC fit of run 017 holds on
-every layer in runs 019 to 026.
+met in runs 026 to 028 (the threshold-voltage stage); the RC fit of run 017 holds on
+every layer in runs 019 to 028.
 
 Weaknesses found and not yet fixed: runs of one commit have reached global
 route with tree databases that differ in content at equal figures (-49.5 ps
-in runs 022 and 024, -73.7 ps in run 026), so a stage margin derived from
+in runs 022 and 024, -73.7 ps in runs 026 to 028), so a stage margin derived from
 one run holds only for runs that repeat it; the placement stage's
-`optimize_mirroring` leaves one to three cells in another orientation from
-run to run on identical inputs, with address-space randomisation on or off,
-while from a saved database it repeats (`runs/027-margin-run.rst`); the ECO
+`optimize_mirroring` leaves one to three of the same three cells in another
+orientation from run to run on identical inputs, with address-space
+randomisation on or off, while run on the saved legalised database in a
+session of its own it gave equal orientations three times out of three
+(`runs/027-margin-run.rst`, `runs/028-new-machine.rst`); splitting the
+stage there is the fix, not yet run through `make signoff`; the ECO
 stage's second hold round at its raised margin of 17 ps added most of the
-stage's 6,143 hold cells in run 026 (+2.3% area, against +0.3% for the
+stage's 6,143 hold cells in runs 026 to 028 (+2.3% area, against +0.3% for the
 first round) to take hold on the reading from +1.9 to +12.9 ps, where
 sign-off read +6.4 ps, which puts the finished count 288 above the size
 estimate's range; a hold buffer that drives several loads is left to
@@ -149,7 +155,7 @@ correlation note (`doc/correlation.rst`).
 | `make platform synth scan floorplan pdn place cts groute droute eco vt final gds` | the flow stage by stage; each stage saves a database in `build/jmd/` and reruns only when the content of its inputs changes |
 | `make eco` | the ECO stage on the routed database: repairs timed on its extraction, with the nets that a repair changed estimated, hold repair checked for setup and followed by a slew pass, then a global route of the changed nets, a reading of them on their new guides with up to two more repair rounds there, and every net routed again along the guides |
 | `make vt` | the threshold-voltage stage on the ECO stage's routed database: cells swapped between the R, L and SL flavours of one layout, with no cell moved and no wire changed, read on the ECO stage's extraction: a net with a pin over 300 ps gets its driver one flavour faster, logic on paths under 5 ps of setup one flavour faster, and logic with 30 ps of setup to spare on paths under 2 ps of hold one flavour slower |
-| `make signoff` | everything from a clean checkout to GDS and views, then the sign-off run and the project's own checks; it took two to two and a half hours to run 022 (run 016: 1 h 55 min; run 019: 2 h 30 min; run 022: 2 h 06 min); in run 026 synthesis to detailed route took 2 h and the ECO stage 2 h 37 min, 1 h 12 min of it in its detailed route |
+| `make signoff` | everything from a clean checkout to GDS and views, then the sign-off run and the project's own checks; it took 3 h 47 min in run 028 (synthesis to detailed route 1 h 11 min, the ECO stage 1 h 40 min) and 5 h 13 min in run 027 on the machine before |
 | `make ir-floorplan` | static IR at the floorplan with the bump model of the integration notes |
 | `python3 model/gen_cases.py` | writes the test vectors in `tests/cases/` |
 | `python3 model/check_model.py` | checks the reference model against the mathematics |
