@@ -88,7 +88,7 @@ module jmd
   logic [63:0] smp_ram_wdata [2];
   logic [63:0] smp_ram_rdata [2];
   logic        ev_burst_in;
-  logic        ev_smp_length_error;
+  logic [1:0]  ev_smp_length_error;
 
   jmd_smp_in u_smp_in (
     .clk              (core_clk),
@@ -157,7 +157,7 @@ module jmd
   logic [255:0] tap_ram_wdata;
   logic [255:0] tap_ram_rdata;
   logic         ev_record_in;
-  logic         ev_tap_length_error;
+  logic [1:0]   ev_tap_length_error;
 
   jmd_tap_in u_tap_in (
     .clk              (core_clk),

@@ -10,8 +10,8 @@ module jmd_counters (
   input  logic        ev_burst_in,
   input  logic        ev_record_in,
   input  logic        ev_burst_out,
-  input  logic        ev_smp_length_error,
-  input  logic        ev_tap_length_error,
+  input  logic [1:0]  ev_smp_length_error,
+  input  logic [1:0]  ev_tap_length_error,
   input  logic        ev_drop,
   input  logic [1:0]  ev_saturations,
   input  logic [2:0]  ev_clipped,
@@ -49,6 +49,7 @@ module jmd_counters (
   assign pending[0] = 4'(ev_burst_in);
   assign pending[1] = 4'(ev_record_in);
   assign pending[2] = 4'(ev_burst_out);
+  // each stream gives up to two length errors at one edge
   assign pending[3] = 4'(ev_smp_length_error) + 4'(ev_tap_length_error);
   assign pending[4] = 4'(drop_seen);
   assign pending[5] = 4'(saturations_seen);

@@ -32,7 +32,7 @@ module jmd_smp_in
   input  logic [63:0] ram_rdata [2],
 
   output logic        ev_burst_in,
-  output logic        ev_length_error
+  output logic [1:0]  ev_length_error
 );
 
   typedef enum logic [1:0] {
@@ -184,11 +184,10 @@ module jmd_smp_in
   // Events are taken at the handshake, where the counters expect them, and
   // not when the held beat is framed, which can be much later while the
   // start of a burst waits for a buffer. A record cut by a one-beat record
-  // gives two length errors at one edge, and the second is sent a cycle late.
+  // gives two length errors at one edge, and both are passed on together.
   logic       input_record;
   logic [7:0] input_beats;
   logic [1:0] input_errors;
-  logic       error_owed;
 
   always_comb begin
     input_errors = 2'd0;
@@ -206,12 +205,10 @@ module jmd_smp_in
     if (rst) begin
       input_record <= 1'b0;
       ev_burst_in <= 1'b0;
-      ev_length_error <= 1'b0;
-      error_owed <= 1'b0;
+      ev_length_error <= 2'd0;
     end else begin
       ev_burst_in <= s_axis_tvalid && s_axis_tready && s_axis_tdata[63];
-      ev_length_error <= input_errors != 2'd0 || error_owed;
-      error_owed <= input_errors == 2'd2 || (input_errors == 2'd1 && error_owed);
+      ev_length_error <= input_errors;
 
       if (s_axis_tvalid && s_axis_tready && s_axis_tdata[63]) begin
         input_record <= !s_axis_tlast;

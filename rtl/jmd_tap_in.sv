@@ -41,7 +41,7 @@ module jmd_tap_in
   input  logic [255:0] ram_rdata,
 
   output logic         ev_record_in,
-  output logic         ev_length_error
+  output logic [1:0]   ev_length_error
 );
 
   typedef enum logic [1:0] {
@@ -254,11 +254,10 @@ module jmd_tap_in
   // Events are taken at the handshake, where the counters expect them, and
   // not when the held beat is written, which waits for the RAM port and for
   // the zero fill. A record cut by a one-beat record gives two length errors
-  // at one edge, and the second is sent a cycle late.
+  // at one edge, and both are passed on together.
   logic       input_record;
   logic [3:0] input_beats;
   logic [1:0] input_errors;
-  logic       error_owed;
 
   always_comb begin
     input_errors = 2'd0;
@@ -276,12 +275,10 @@ module jmd_tap_in
     if (rst) begin
       input_record <= 1'b0;
       ev_record_in <= 1'b0;
-      ev_length_error <= 1'b0;
-      error_owed <= 1'b0;
+      ev_length_error <= 2'd0;
     end else begin
       ev_record_in <= s_axis_tvalid && s_axis_tready && s_axis_tdata[63];
-      ev_length_error <= input_errors != 2'd0 || error_owed;
-      error_owed <= input_errors == 2'd2 || (input_errors == 2'd1 && error_owed);
+      ev_length_error <= input_errors;
 
       if (s_axis_tvalid && s_axis_tready && s_axis_tdata[63]) begin
         input_record <= !s_axis_tlast;

@@ -1,8 +1,8 @@
 # Placed instances, utilisation and SLVT share of the final database
 set database [expr {[info exists ::env(FIGURES_DB)] ? $::env(FIGURES_DB) : "build/jmd/final.odb"}]
 
-# size estimate of the JMD plan, section Size, 110,000, plus 10%
-set instance_bar 121000
+# The specification's ceiling: about 50,000 placed instances, at most twice that
+set instance_bar 100000
 set utilisation_bar 75.0
 set slvt_bar 35.0
 

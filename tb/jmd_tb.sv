@@ -537,6 +537,7 @@ module jmd_tb;
   int       records_begun [2];
   longint   first_transfer [2];
   int       length_errors;
+  longint   length_error_cycles [$];
   int       drops;
   int       smp_done [$];
   int       tap_done [$];
@@ -608,6 +609,7 @@ module jmd_tb;
     frame_active[stream] = 1'b0;
     if (length_error) begin
       length_errors++;
+      length_error_cycles.push_back(cycle);
     end
     if (stream == 0) begin
       smp_done.push_back(tag);
@@ -648,6 +650,7 @@ module jmd_tb;
     first_transfer[0] = -1;
     first_transfer[1] = -1;
     length_errors = 0;
+    length_error_cycles.delete();
     drops = 0;
     smp_done.delete();
     tap_done.delete();
@@ -1185,18 +1188,25 @@ module jmd_tb;
   bit poll_running;
   int polls;
 
+  // A counter read returns the events at core edges before the edge of its handshake.
+  function automatic int events_before(longint cycles [$], longint handshake);
+    int count;
+    count = 0;
+    foreach (cycles[i]) begin
+      if (cycles[i] < handshake) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   task automatic poll_bursts_out();
     logic [31:0] value;
     longint      handshake;
     int          want;
     while (poll_running) begin
       axi_read(ADDR_BURSTS_OUT, value, handshake);
-      want = 0;
-      foreach (tlast_cycles[i]) begin
-        if (tlast_cycles[i] < handshake) begin
-          want++;
-        end
-      end
+      want = events_before(tlast_cycles, handshake);
       if (value != want) begin
         fail($sformatf("BURSTS_OUT read at cycle %0d gives %0d, expected %0d", handshake, value, want));
       end
@@ -1275,6 +1285,154 @@ module jmd_tb;
 
   // A burst sent whole keeps its content when sent again with plain framing. It closes the
   // records before it and leaves nothing waiting.
+  // LENGTH_ERRORS read over and over, each read against the errors at core edges before its handshake
+  bit     length_poll_running;
+  longint length_reads [$];
+
+  task automatic poll_length_errors();
+    logic [31:0] value;
+    longint      handshake;
+    int          want;
+    while (length_poll_running) begin
+      axi_read(ADDR_LENGTH_ERRORS, value, handshake);
+      if (handshake < 0) begin
+        continue;
+      end
+      want = events_before(length_error_cycles, handshake);
+      if (value != want) begin
+        fail($sformatf("LENGTH_ERRORS read at cycle %0d gives %0d, expected %0d", handshake, value, want));
+      end
+      length_reads.push_back(handshake);
+    end
+  endtask
+
+  function automatic int errors_at(longint edge_cycle);
+    int count;
+    count = 0;
+    foreach (length_error_cycles[i]) begin
+      if (length_error_cycles[i] == edge_cycle) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic bit read_at(longint edge_cycle);
+    foreach (length_reads[i]) begin
+      if (length_reads[i] == edge_cycle) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Both streams end an open record with a one-beat record at one edge, four length errors there,
+  // and LENGTH_ERRORS is read at the edge before it and at the edge after it. The one-beat records
+  // are held and released at one cycle, set from the poll's period, so that a read falls there.
+  // Then each stream sends a run of one-beat records after a record left open, read throughout.
+  task automatic length_edges(int open_burst, int single_burst, inout int tag);
+    logic [31:0] open_frame;
+    logic [31:0] single_frame;
+    longint      period;
+    longint      handshake;
+    longint      error_edge;
+    longint      run_first;
+    longint      run_last;
+    int          open_tag;
+    int          single_tag;
+    int          errors_before;
+    bit          read_inside;
+    open_frame = frame_mem[open_burst];
+    single_frame = frame_mem[single_burst];
+    if (!open_frame[16] || !open_frame[17] || single_frame[7:0] != 8'd1 || single_frame[15:8] != 8'd1 ||
+        single_frame[17:16] != 2'b00) begin
+      fail($sformatf("bursts %0d and %0d of the length set are not an open record and a one-beat record",
+                     open_burst, single_burst));
+      return;
+    end
+
+    length_poll_running = 1'b1;
+    length_reads.delete();
+    fork
+      poll_length_errors();
+    join_none
+    while (length_reads.size() < 3) begin
+      @(negedge core_clk);
+    end
+    period = length_reads[2] - length_reads[1];
+    note($sformatf("LENGTH_ERRORS read every %0d cycles", period));
+
+    // the read falls one edge after the errors, then one edge before them
+    for (int offset = 1; offset >= -1; offset -= 2) begin
+      open_tag = fresh_tag(tag + 1);
+      queue_job(0, open_burst, open_tag, int'(open_frame[7:0]), 1'b0, 1'b0);
+      queue_job(1, open_burst, open_tag, int'(open_frame[15:8]), 1'b0, 1'b0);
+      single_tag = fresh_tag(open_tag + 1);
+      queue_job(0, single_burst, single_tag, 1, 1'b1, 1'b0, 0, 1, 1'b1);
+      queue_job(1, single_burst, single_tag, 1, 1'b1, 1'b0, 0, 1, 1'b1);
+      tag = single_tag;
+      while (!driver_holding[0] || !driver_holding[1]) begin
+        @(negedge core_clk);
+      end
+      wait_cycles(8);
+      handshake = length_reads[length_reads.size() - 1];
+      while (length_reads[length_reads.size() - 1] == handshake) begin
+        @(negedge core_clk);
+      end
+      // released at cycle R, the beats transfer at edge R + 1
+      error_edge = length_reads[length_reads.size() - 1] + 2 * period - offset;
+      release_cycle[0] = error_edge - 1;
+      release_cycle[1] = error_edge - 1;
+      errors_before = length_error_cycles.size();
+      while (driver_holding[0] || driver_holding[1]) begin
+        @(negedge core_clk);
+      end
+      wait_drained();
+      if (length_error_cycles.size() != errors_before + 4 || errors_at(error_edge) != 4) begin
+        fail($sformatf("one-beat records released for edge %0d give %0d length errors there, %0d in all, expected 4",
+                       error_edge, errors_at(error_edge), length_error_cycles.size() - errors_before));
+      end
+      if (!read_at(error_edge + offset)) begin
+        fail($sformatf("no LENGTH_ERRORS read at edge %0d, %0d from the four errors", error_edge + offset, offset));
+      end
+      note($sformatf("four length errors at edge %0d, read at edge %0d", error_edge, error_edge + offset));
+    end
+
+    // a run of one-beat records after a record left open
+    open_tag = fresh_tag(tag + 1);
+    queue_job(0, open_burst, open_tag, int'(open_frame[7:0]), 1'b0, 1'b0);
+    queue_job(1, open_burst, open_tag, int'(open_frame[15:8]), 1'b0, 1'b0);
+    tag = open_tag;
+    errors_before = length_error_cycles.size();
+    for (int i = 0; i < 4; i++) begin
+      single_tag = fresh_tag(tag + 1);
+      queue_job(0, single_burst, single_tag, 1, 1'b1, 1'b0);
+      queue_job(1, single_burst, single_tag, 1, 1'b1, 1'b0);
+      tag = single_tag;
+    end
+    wait_drained();
+    if (length_error_cycles.size() != errors_before + 10) begin
+      fail($sformatf("a run of four one-beat records after an open record gives %0d length errors, expected 10",
+                     length_error_cycles.size() - errors_before));
+    end else begin
+      run_first = length_error_cycles[errors_before];
+      run_last = length_error_cycles[length_error_cycles.size() - 1];
+      read_inside = 1'b0;
+      foreach (length_reads[i]) begin
+        if (length_reads[i] > run_first && length_reads[i] <= run_last) begin
+          read_inside = 1'b1;
+        end
+      end
+      if (!read_inside) begin
+        fail($sformatf("no LENGTH_ERRORS read inside the run, edges %0d to %0d", run_first, run_last));
+      end
+      note($sformatf("run of one-beat records: length errors at edges %0d to %0d", run_first, run_last));
+    end
+    length_poll_running = 1'b0;
+    wait_cycles(40);
+    note($sformatf("LENGTH_ERRORS read %0d times", length_reads.size()));
+  endtask
+
   task automatic run_length();
     int          tag;
     int          whole;
@@ -1338,6 +1496,10 @@ module jmd_tb;
     queue_filler(1, whole, 3);
     queue_job(1, whole, whole_tag[2], TAP_BEATS + 2, 1'b1, 1'b0);
     wait_drained();
+    check_counters();
+
+    tag = whole_tag[2];
+    length_edges(burst_count - 2, burst_count - 1, tag);
     check_counters();
   endtask
 
@@ -1804,6 +1966,7 @@ module jmd_tb;
     b_count = 0;
     burst_count = 0;
     poll_running = 1'b0;
+    length_poll_running = 1'b0;
     use_sets(0, 0);
     foreach (tag_burst[i]) begin
       tag_burst[i] = -1;
