@@ -193,7 +193,7 @@ six model checks).
      - medium
      - The interface gives the window in port terms: before the later of the
        burst's last input beats the write applies, after its first soft beat
-       it does not, and in between either value, never a mix.
+       is offered it does not, and in between either value, never a mix.
      - bench run ``regs``, each burst matches one register set whole
    * - 23
      - With correlations near saturation an increment clamp can fire in one

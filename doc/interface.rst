@@ -170,12 +170,14 @@ samples and ``N = 10`` for taps.
    ``N``-th beat, or a beat with the start marker (which begins the next
    record and does not belong to this one).
 3. A record that did not end with ``tlast`` on exactly its ``N``-th beat has a
-   length error. It is counted in ``LENGTH_ERRORS`` and still processed: beats
-   that it lacks are taken as zero (taps, samples and training bits alike), and
-   beats past the ``N``-th are dropped.
+   length error. It is counted in ``LENGTH_ERRORS`` at the edge of the beat
+   that ends it, and still processed: beats that it lacks are taken as zero
+   (taps, samples and training bits alike), and beats past the ``N``-th are
+   dropped.
 4. After the ``N``-th beat without ``tlast``, after a core reset, and between
-   records, the stream discards beats until the next start marker. Discarded beats are
-   accepted (``tready`` high) and have no other effect.
+   records, the stream discards beats until the next start marker. Discarded
+   beats are accepted (``tready`` high) and have no other effect. Between
+   records, while no buffer or slot is free, ``tready`` stays low instead.
 
 A tap record without ``tlast`` therefore costs only itself: its successor's
 start marker ends it.
@@ -257,7 +259,7 @@ The AXI4-Lite slave has 32-bit registers at word addresses. ``awaddr`` and
      - ``SCALE``
      - RW
      - ``0x0000_0640``
-     - 7:0 ``GAIN``, matched-filter gain; 11:8 ``SHIFT``, soft-bit right shift
+     - 7:0 ``GAIN``, matched-filter gain, unsigned; 11:8 ``SHIFT``, soft-bit right shift
    * - 0x08
      - ``CLIP``
      - RW
@@ -272,7 +274,7 @@ The AXI4-Lite slave has 32-bit registers at word addresses. ``awaddr`` and
      - ``RECORDS_IN``
      - RO
      - 0
-     - tap records received
+     - tap records received (records begun with a start marker)
    * - 0x18
      - ``BURSTS_OUT``
      - RO
@@ -304,8 +306,9 @@ read-only registers are ignored. Every response is OKAY. ``wstrb`` selects the
 bytes that a write changes.
 
 Counters are 32 bits, count up, wrap, and are cleared only by a core reset. A
-counter advances by the number of events at each core cycle
-(``SATURATIONS`` and ``CLIPPED`` can advance by more than one).
+core reset clears them at its ``E2``. A counter advances by the number of
+events at each core cycle (``SATURATIONS`` and ``CLIPPED`` can advance by more
+than one).
 
 The slave takes one write and one read at a time. ``awready`` and ``wready``
 rise together when both ``awvalid`` and ``wvalid`` are high and no write
@@ -320,9 +323,9 @@ edges before that edge.
 burst, and that burst uses those values throughout, in the matched filter and
 in the soft unit. In port terms, a write whose handshake completes before the
 later of the burst's last sample beat and its record's last beat applies to
-that burst, and a write after the burst's first soft beat does not. Between
-the two either value may apply, depending on the bursts ahead of it, but
-never a mix within one burst.
+that burst, and a write after the burst's first soft beat is offered
+(``tvalid`` high) does not. Between the two either value may apply, depending
+on the bursts ahead of it, but never a mix within one burst.
 
 Resets
 ------
@@ -334,7 +337,7 @@ input is sampled low, and ``R0`` the first at which it is sampled high again.
 The internal reset is active from just after ``E1`` until just after ``R1``.
 A port of that domain can complete a handshake at ``E0`` and ``E1``, and at
 none of the edges from ``E2`` to ``R1``. The first transfer after a reset can
-complete at ``R2``.
+complete at ``R2`` on the streams and at ``R3`` on the AXI4-Lite port.
 
 While the core is in reset, ``s_axis_smp_tready``, ``s_axis_tap_tready`` and
 ``m_axis_llr_tvalid`` are low. While the AXI domain is in reset, ``awready``,
@@ -348,7 +351,8 @@ input stream discards beats until a start marker.
 An AXI reset alone returns ``SCALE`` and ``CLIP`` to their reset values and
 abandons any AXI4-Lite transaction in progress, which the master abandons
 too. Traffic keeps flowing, and bursts whose matched filtering starts after
-the reset use the reset values.
+the reset use the reset values. In the window rule of ``SCALE`` and ``CLIP``,
+an AXI reset counts as a write of the reset values at its ``E2``.
 
 Both resets must be applied at power-up, with both clocks running.
 

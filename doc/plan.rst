@@ -265,9 +265,11 @@ of the following.
    burst of the model check ``model_equal_taps`` and in the 120 random
    bursts of ``model_noise_free`` (users 0 to 2 taps apart in either order,
    either user 6 dB weaker or neither, decaying and equal tap profiles, both
-   halves). A clean burst with bit errors is a defect at any SNR, and
-   equal-power paths spread over about four symbols are what GSM's equaliser
-   test channels look like.
+   halves). A clean burst with bit errors is a defect at any SNR at the input
+   level of the model checks (*JMD reference model*, section "Burst
+   generation") or above; weaker bursts lose precision in the scaled matched
+   filter. Equal-power paths spread over about four symbols are what GSM's
+   equaliser test channels look like.
 2. The bit error rate of the hard decisions reaches 1e-2 at most 1 dB of SNR
    after that of a full-state joint Viterbi detector running on the same
    bursts, on the decaying profile and on the equal profile (``model_bit_error_rate``,

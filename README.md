@@ -85,7 +85,7 @@ are from the same run's bench, coverage, mutant and model checks.
 | scan shift, mode `shift` | 10 ns met | met: setup +2.93 ns at SS | run 028 |
 | slew | at most 320 ps | met: 291.1 ps at SS, 255.3 ps at TT, 252.1 ps at FF | run 028 |
 | throughput | at most 1,021 cycles a burst | 1,000 cycles (`bench_cycles_per_burst`) | sign-off bench, run 028 |
-| function | bench bit-exact against the model; clean bursts decode without error; BER within 1 dB of a joint Viterbi detector | bench 16 of 16 items; coverage 100% of lines and branches; every model check passes: equal taps 232 of 232, 120 noise-free random bursts without a wrong sign, 0.10 dB from Viterbi at a BER of 1e-2 (decaying), 0.38 dB (equal taps) | sign-off bench and coverage, `model/check_model.py`, run 028 |
+| function | bench bit-exact against the model; clean bursts at the input level of the model checks or above decode without error, while weaker bursts lose precision in the scaled matched filter; BER within 1 dB of a joint Viterbi detector | bench 16 of 16 items; coverage 100% of lines and branches; every model check passes: equal taps 232 of 232, 120 noise-free random bursts without a wrong sign, 0.10 dB from Viterbi at a BER of 1e-2 (decaying), 0.38 dB (equal taps) | sign-off bench and coverage, `model/check_model.py`, run 028 |
 | mutants | 85% and 70% caught | 27 of 30 (90%) and 18 of 20 (90%); the survivors are explained in `doc/mutants.rst` | sign-off, run 028 |
 | size | 110,000 ± 5,500 placed instances at M = 12, estimated for the forward-ranking RTL (JMD plan, section Size) | 115,788 placed instances finished, 288 above the estimate's range and within the own check's bar of 121,000; the ECO stage added 6,209 of them, 6,143 hold cells (109,579 after detailed route; run 024 finished at 110,236) | `scripts/placement_figures.tcl`, run 028 |
 | SLVT share | at most 35% of instances | 12.9% | `scripts/placement_figures.tcl`, run 028 |
