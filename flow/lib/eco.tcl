@@ -327,11 +327,13 @@ set swapped_drivers {}
 # The loads of a net in groups whose pins lie within 10 um of another pin of
 # the group, and the group farthest from the driver at (x0, y0) in database
 # units: its pins, centre and distance in um, or nothing if it stands under
-# 20 um away or holds every load. A driver that is already one size up, or
-# has no larger size, hands that group to a buffer: net32386 (13 loads, two
-# groups 27 and 60 um from a BUFx8 in SLVT, the far one across a path-stack
-# RAM) read 321.3 ps at sign-off after its driver went one size up, since
-# the wire's resistance holds the slew at the far group (run 024).
+# 20 um away. A driver that is already one size up, or has no larger size,
+# hands that group to a buffer: net32386 (13 loads, two groups 27 and 60 um
+# from a BUFx8 in SLVT, the far one across a path-stack RAM) read 321.3 ps at
+# sign-off after its driver went one size up, since the wire's resistance
+# holds the slew at the far group (run 024). A group may hold every load: the
+# eight loads of net34012 lie in a chain 11 um long, 94 um from their BUFx8,
+# and read 409.7 ps with the driver one size up (run 029).
 proc farthest_group {loads x0 y0} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set points {}
@@ -380,7 +382,7 @@ proc farthest_group {loads x0 y0} {
       set best_span $span
     }
   }
-  if {$best_span < 20 || [llength [lindex $best 0]] == $count} {
+  if {$best_span < 20} {
     return {}
   }
   return $best
@@ -516,8 +518,12 @@ proc new_cells {before} {
 # The next round's margin grows by what the reading missed the aim by, and
 # 2 ps more, up to 20 ps: at the same margin the resizer reads its own
 # margin met and adds nothing, and three rounds read +4.2 ps alike (run 025).
+# The reroute has since taken up to 13.7 ps: run 029 read +9.8 ps on the
+# guides and -3.9 ps on the extraction after the reroute, at a path-stack
+# RAM's write data, whose hold check takes the macros' 10% derate. So the
+# aim is 15 ps.
 set hold_margin_ps 10
-set hold_aim_ps 6
+set hold_aim_ps 15
 proc repair_hold {label {source placement}} {
   global test_pins hold_margin_ps hold_aim_ps
   set closed_nets {}
