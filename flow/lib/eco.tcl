@@ -173,6 +173,16 @@ read_extracted
 # scan_en is held constant in every sign-off mode (see above)
 set_false_path -hold -from [get_ports scan_en]
 
+# The macros' clock pins take 10 ps more hold uncertainty here than the 8 ps
+# of sign-off, so that the repairs leave the RAM inputs that much more. The
+# reroute took 13.7 ps at a path-stack RAM's write data in run 029 (+9.8 ps
+# on the guides, -3.9 ps after the reroute). Raising the aim of every
+# endpoint to 15 ps instead added hold cells until the stage's global route
+# overflowed (GRT-0116, run 030).
+set macro_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "direction == input && is_clock"]
+set_clock_uncertainty -hold 18 $macro_clock_pins
+puts "[llength $macro_clock_pins] macro clock pins at 18 ps of hold uncertainty"
+
 # what each instance is and where, to find what the repairs touch
 proc snapshot {} {
   set state {}
@@ -413,11 +423,23 @@ proc repair_slew {label {source placement}} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
+    lassign [$driver getAvgXY] ok x0 y0
+    # A hold buffer keeps its size, so its farthest group of loads gets a
+    # buffer midway. In run 030 the nets of two HB4xp67 with several loads
+    # read 445.7 and 488.2 ps on the guides and were left.
     if {[string match HB* $master] && [llength $loads] > 1} {
-      lappend slew_left "$name (hold buffer $master)"
+      set far [farthest_group $loads $x0 $y0]
+      if {$far eq ""} {
+        lappend slew_left "$name (hold buffer $master)"
+        continue
+      }
+      lassign $far group x1 y1 span
+      set buffer [slew_buffer_master $master]
+      slew_buffer $net $group [expr {round(($x0 + $x1) / 2.0)}] [expr {round(($y0 + $y1) / 2.0)}] $buffer
+      puts [format "%s: %.1f ps, hold buffer %s to %d loads: %s midway to the %d loads %.1f um away" $name $slew \
+        $master [llength $loads] $buffer [llength $group] $span]
       continue
     }
-    lassign [$driver getAvgXY] ok x0 y0
     # loads that lie together, within 10 um: their centre, and its distance
     set xs {}
     set ys {}
@@ -518,12 +540,8 @@ proc new_cells {before} {
 # The next round's margin grows by what the reading missed the aim by, and
 # 2 ps more, up to 20 ps: at the same margin the resizer reads its own
 # margin met and adds nothing, and three rounds read +4.2 ps alike (run 025).
-# The reroute has since taken up to 13.7 ps: run 029 read +9.8 ps on the
-# guides and -3.9 ps on the extraction after the reroute, at a path-stack
-# RAM's write data, whose hold check takes the macros' 10% derate. So the
-# aim is 15 ps.
 set hold_margin_ps 10
-set hold_aim_ps 15
+set hold_aim_ps 6
 proc repair_hold {label {source placement}} {
   global test_pins hold_margin_ps hold_aim_ps
   set closed_nets {}
