@@ -269,3 +269,21 @@ ideal clocks and estimated wire RC.
      - 0 with M4 to M7 at 0.10
      - 0
      - 115,788 placed instances, 71.5% finished
+   * - :doc:`029 <029-length-count>`
+     - ``5bd7505``
+     - ``make signoff`` from a clean checkout; length errors as a count, derated macro checks
+     - +6.2 (sign-off, extracted; SIGNOFF FAIL on hold at FF and slew on one net)
+     - 0
+     - -3.9
+     - 0 with M4 to M7 at 0.10
+     - 0
+     - 110,262 placed instances
+   * - :doc:`030 <030-hold-aim>`
+     - ``992aca6``
+     - ECO stage restarted on run 029's routed database; stopped in its guides round (GRT-0116)
+     - -78.8 (ECO stage, guides)
+     - n/a
+     - +15.1 (ECO stage, guides)
+     - congestion in the incremental global route
+     - n/a
+     - n/a
