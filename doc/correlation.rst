@@ -170,6 +170,14 @@ stage's repairs on the extraction recover after global route (in runs 022
 and 024 the worst path there launched from a clock branch that crosses the
 matched-filter RAM).
 
+The margins did not hold for run 029's layout, whose stages read -146.6,
++13.9 and -168.6 ps, with sign-off at +6.2 ps (+143.8, -19.7 and +103.8 ps
+from the predictions). Its placement reading is taken after legalisation,
+which put cells that global placement had left over the east matched-filter
+RAM on both sides of it (a path through ``_119903_`` read +49.6 ps before
+legalisation), and the tree stage's repair takes that back. The row stays
+in ``signoff/pending`` with this cause.
+
 Setup WNS at SS in run 028, stage by stage: placement +2.3 ps, the tree
 -1.1 ps, global route -73.7 ps, detailed route -76.2 ps on OpenROAD's
 extraction, the ECO stage +22.9 ps on its extraction after the reroute, and

@@ -190,9 +190,12 @@ deliver both clocks with the insertion that the timing views state:
 The insertion and clock-to-output figures are from run 028's views, and the
 mean insertion from run 028's sign-off run.
 
-Hold inside the block is met with +6.4 ps at FF (run 028, at the write
-data of ``u_pstack_ram``), which leaves little for any difference between
-the block timed alone and the chip timed flat. A chip that times the block
+Hold inside the block was met with +6.4 ps at FF in run 028, at the write
+data of ``u_pstack_ram``, with the macros' hold checks at their typical
+value. With the 10% derate on those checks (section Estimates), the layout
+of run 031 reads +9.1 ps at FF on its extraction, and that layout is not
+signed off. Either figure leaves little for any difference between the
+block timed alone and the chip timed flat, so a chip that times the block
 flat should check hold inside it again at FF.
 
 Resets

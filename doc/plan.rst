@@ -40,7 +40,7 @@ Release 1.0 is commit ``1d91e8a``, built from a clean checkout by run 016,
 whose sign-off verdict is SIGNOFF FAIL with 23 checks passing, the one
 failed item its stale pending row of setup.
 
-The run of record is run 028, ``make signoff`` of commit ``8912135`` from
+The last SIGNOFF PASS is run 028, ``make signoff`` of commit ``8912135`` from
 a clean checkout on a new machine, which repeats run 027 (commit
 ``f0b8f10``, the same flow files) figure for figure: SIGNOFF PASS (27
 checks), setup met at every corner
@@ -54,7 +54,17 @@ is **not signed off**. Run 026, the first SIGNOFF PASS, is a restarted
 clean checkout with the same figures; its global-route margin missed, and
 runs 027 and 028 confirm the margin derived from runs 022 and 026. Runs of
 one flow can part at placement's mirroring step, so a run's pending list is
-written from its own outcome. The runs are in ``runs/``.
+written from its own outcome.
+
+Run 028 predates three changes: the ingest passes its length errors to the
+counters as a count, the macros' setup and hold checks take their 10%
+derate, and the own check of placed instances holds the specification's
+ceiling of 100,000. The current flow's layout (run 031, the ECO stage of
+run 029 restarted) meets hold (+9.1 ps at FF) and slew on its extraction
+and misses setup at SS by 4.2 ps at the output ``m_axis_llr_tvalid``. Its
+stages missed the stage margins, and it places 110,262 instances, so
+``signoff/pending`` lists ``stage_margins`` and ``placed_instances`` as
+well. The runs are in ``runs/``.
 
 Detection
 ---------

@@ -16,17 +16,28 @@ The finished block of runs 026 to 028 (the same picture byte for byte)
 without its power grid, signal wires and fill: 237.6 x 151.2 um, the three path-stack macros east of centre and the
 sample, matched-filter and tap RAMs in the west.
 
-**SIGNOFF PASS, and the block is not signed off.** Run 028, one `make
-signoff` of commit `8912135` from a clean checkout, reads SIGNOFF PASS at
-level `jmd` (27 checks), and on its databases every own check passes but
-two that stay on the pending list: the starting utilisation (a conflict in
-the limits) and global route's capacitance estimate (three attempts), each
-a row of `signoff/pending` with its best figure and cause (Open items,
-below).
+**The block is not signed off.** The last SIGNOFF PASS is run 028, one
+`make signoff` of commit `8912135` from a clean checkout (27 checks), and
+it predates three changes: the ingest passes its length errors to the
+counters as a count, so that two errors at one edge are both counted at it;
+the macros' setup and hold checks take their 10% derate; and the own check
+of placed instances holds the specification's ceiling of 100,000. The
+layout of the current flow (runs 029 to 031, `runs/031-macro-hold.rst`)
+meets hold and slew on its extraction and misses setup at SS by 4.2 ps on
+one output path (`m_axis_llr_tvalid`), so it is not signed off. The open
+rows of `signoff/pending` are listed under Open items, below.
 
 * **Release 1.0** is commit `1d91e8a` (tag `v1.0`); its `make signoff`
   from a clean checkout is run 016 (SIGNOFF FAIL, 23 checks passing, the
   one failed item its stale pending row of setup).
+* **Runs 029 to 031** lay out the current RTL and constraints. Run 029
+  (`make signoff` of `5bd7505` from a clean checkout) read SIGNOFF FAIL on
+  hold at FF (-3.9 ps at a path-stack RAM's write data) and on slew at
+  one net's eight loads (419.0 ps). Run 030 restarted its ECO stage with a
+  hold aim of 15 ps and stopped in the stage's global route (GRT-0116).
+  Run 031 restarted it with 10 ps more hold margin at the RAM inputs alone
+  and with the far-group slew buffers, and reads hold +9.1 ps and no slew
+  over 320 ps, and setup -4.2 ps at SS, on the routed database.
 * **Run of record: run 028** (`runs/028-new-machine.rst`), `make signoff`
   of commit `8912135` from a clean checkout on a new machine (3 h 47 min).
   It repeats run 027 (`runs/027-margin-run.rst`, `make signoff` of
@@ -75,19 +86,21 @@ below).
 
 Physical and sign-off figures are from run 028 (`runs/028-new-machine.rst`,
 `make signoff` of commit `8912135` from a clean checkout), whose figures
-equal runs 026 and 027's; its recorded figures are in `runs/signoff.csv`. Function figures
+equal runs 026 and 027's. Run 028 predates the length-error count, the
+macros' derated checks and the placed-instance ceiling, and the rows for
+size, hold and setup give the current layout's figures beside it; its recorded figures are in `runs/signoff.csv`. Function figures
 are from the same run's bench, coverage, mutant and model checks.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, mode `func`, SS | 1.176 ns met | met: WNS +22.9 ps (sign-off, extracted); TT +100.5 ps, FF +141.9 ps | run 028 |
-| hold, every mode and corner | met | met: +6.4 ps at FF, +21.6 ps at TT, +30.2 ps at SS, both modes | run 028 |
+| core clock, mode `func`, SS | 1.176 ns met | met in run 028: WNS +22.9 ps (sign-off, extracted); TT +100.5 ps, FF +141.9 ps. Not met in run 031: -4.2 ps on the extraction of the routed database, at the output `m_axis_llr_tvalid` | runs 028 and 031 |
+| hold, every mode and corner | met | met in run 028: +6.4 ps at FF, +21.6 ps at TT, +30.2 ps at SS, both modes, with the macros' checks not derated. With them derated: -3.9 ps at FF in run 029, +9.1 ps at FF on the extraction in run 031 | runs 028, 029 and 031 |
 | scan shift, mode `shift` | 10 ns met | met: setup +2.93 ns at SS | run 028 |
 | slew | at most 320 ps | met: 291.1 ps at SS, 255.3 ps at TT, 252.1 ps at FF | run 028 |
 | throughput | at most 1,021 cycles a burst | 1,000 cycles (`bench_cycles_per_burst`) | sign-off bench, run 028 |
 | function | bench bit-exact against the model; clean bursts at the input level of the model checks or above decode without error, while weaker bursts lose precision in the scaled matched filter; BER within 1 dB of a joint Viterbi detector | bench 16 of 16 items; coverage 100% of lines and branches; every model check passes: equal taps 232 of 232, 120 noise-free random bursts without a wrong sign, 0.10 dB from Viterbi at a BER of 1e-2 (decaying), 0.38 dB (equal taps) | sign-off bench and coverage, `model/check_model.py`, run 028 |
 | mutants | 85% and 70% caught | 27 of 30 (90%) and 18 of 20 (90%); the survivors are explained in `doc/mutants.rst` | sign-off, run 028 |
-| size | 110,000 ± 5,500 placed instances at M = 12, estimated for the forward-ranking RTL (JMD plan, section Size) | 115,788 placed instances finished, 288 above the estimate's range and within the own check's bar of 121,000; the ECO stage added 6,209 of them, 6,143 hold cells (109,579 after detailed route; run 024 finished at 110,236) | `scripts/placement_figures.tcl`, run 028 |
+| size | about 50,000 placed instances, at most 100,000 | not met: 115,788 placed instances finished in run 028 and 110,262 in run 029 (the JMD plan, section Size, estimates 110,000 ± 5,500 for the forward-ranking RTL) | `scripts/placement_figures.tcl`, runs 028 and 029 |
 | SLVT share | at most 35% of instances | 12.9% | `scripts/placement_figures.tcl`, run 028 |
 | static IR | within 2% per rail | VSS 1.40% (9.79 mV), VDD 0.45% (3.16 mV) at 80.49 mW, fed at the bump-pad points of the grid | sign-off, run 028 |
 | utilisation and outline | 52% at the floorplan, about 1.6:1, die at most 35,926 um2 | die 237.60 x 151.20 um (1.57:1, 35,925 um2); 63.9% at the floorplan with the forward ranking (not met; 51.8% with the RTL of the freeze, run 008) | `flow/check_floorplan.tcl`, run 028 |
@@ -97,7 +110,7 @@ are from the same run's bench, coverage, mutant and model checks.
 | M2 to M7 RC fit | within 5% of extraction | met: C within 1.3% on every layer, R within 0.1%, with the fit of run 017 | `scripts/rc_fit.py`, run 028 |
 | global-route capacitance | within 10% for 90% of nets over 20 um | not met: 71.3% of 8,708 nets within 10% | `scripts/groute_cap.py`, run 028 |
 | stage margins | 0 to 30 ps pessimistic | met: sign-off +11.6, +12.0 and +25.6 ps above the placement, tree and global-route predictions (global route's margin derived from runs 022 and 026; run 026 missed on the margin of run 022 alone, +35.6 ps) | `scripts/stage_margins.py`, run 028 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passing; own checks 64 passed, 0 failed | run 028 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS in run 028, 27 checks passing; own checks 64 passed, 0 failed. SIGNOFF FAIL in run 029 (hold at FF, slew); run 031 misses setup at SS on its routed database | runs 028, 029 and 031 |
 
 ### Open items
 
@@ -107,7 +120,9 @@ text is in that file):
 | row | best figure | cause |
 | --- | --- | --- |
 | `utilisation` | 63.9% at the floorplan against 52 ± 1 (runs 017 to 028) | the limits hold the freeze's die, and the forward ranking adds 29% to the cells; 52% would need a die of about 43,829 um2 |
-| `groute_cap` | 72.6% of nets within 10% against 90% (run 023; 71.3% in runs 026 to 028) | the neighbours on the next tracks, which only detailed route places (with them known, 96.4% on run 026's nets; from the guides at best 77.4%); three attempts, the third judged on run 026 and not put in the flow |
+| `placed_instances` | 110,262 placed instances in run 029 against at most 100,000 (115,788 in run 028) | synthesis gives 92,618 cells; the layout adds scan, the clock tree, repair buffers and hold cells, and the forward ranking added 29% to the cells |
+| `stage_margins` | run 029's stages lay +143.8, -19.7 and +103.8 ps from their predictions against 0 to 30 ps (met in runs 027 and 028) | the margins of runs 022 and 026 do not hold for run 029's layout; its placement reading comes from legalisation across the east matched-filter RAM, which the tree stage takes back |
+| `groute_cap` | 72.6% of nets within 10% against 90% (run 023; 71.3% in runs 026 to 029) | the neighbours on the next tracks, which only detailed route places (with them known, 96.4% on run 026's nets; from the guides at best 77.4%); three attempts, the third judged on run 026 and not put in the flow |
 
 Port skew, open in runs 017 to 020, is met in runs 022 to 028 (the tree
 built without the builder's obstruction handling); hold, missed by 0.9 ps in
@@ -133,10 +148,13 @@ first round) to take hold on the reading from +1.9 to +12.9 ps, where
 sign-off read +6.4 ps, which puts the finished count 288 above the size
 estimate's range; a hold buffer that drives several loads is left to
 the threshold-voltage stage when its net reads over the slew aim
-(`net40956`, 388.8 ps on the guides in run 026); the ECO stage's detailed
+(`net40956`, 388.8 ps on the guides in run 026), and since `a7fd7b3` its
+farthest group of loads gets a midway buffer, not yet through a passing
+run; the ECO stage's detailed
 route held one M6 short from its 5th to its 25th iteration in run 026
-(1 h 12 min); a net whose loads spread without a
-far group (`net32852`) keeps only its driver one size up; the repairs
+(1 h 12 min); a net whose loads lie in one group far from the driver
+kept only its driver one size up until `992aca6` (`net34012`, 419.0 ps in
+run 029), and gets a midway buffer since; the repairs
 before the stage's global route still read new nets on a straight-wire
 estimate, and only the guides' rounds after it see a detour; global route's
 hold repair still puts hold cells on `scan_en`'s tree (the ECO stage takes
