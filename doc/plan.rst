@@ -61,7 +61,8 @@ counters as a count, the macros' setup and hold checks take their 10%
 derate, and the own check of placed instances holds the specification's
 ceiling of 100,000. The current flow's layout (run 031, the ECO stage of
 run 029 restarted) meets hold (+9.1 ps at FF) and slew on its extraction
-and misses setup at SS by 4.2 ps at the output ``m_axis_llr_tvalid``. Its
+and misses setup at SS by 4.5 ps at sign-off at the output
+``m_axis_llr_tvalid`` (SIGNOFF FAIL, 26 checks passing). Its
 stages missed the stage margins, and it places 110,262 instances, so
 ``signoff/pending`` lists ``stage_margins`` and ``placed_instances`` as
 well. The runs are in ``runs/``.

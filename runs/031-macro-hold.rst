@@ -44,9 +44,25 @@ so the stage had nothing left to swap. Run 029 read +42.3 ps on this output.
 The ECO stage's readings before the reroute put the path above its aim, and
 the reroute of every net took the rest.
 
+Sign-off
+--------
+
+The finished stage, the views and sign-off followed::
+
+    SIGNOFF FAIL jmd (not signed off): 26 passed; failed: slack
+    output_setup/func/SS -0.004513 ns (at least 0), u_core_rst_sync.stage[1]$_DFF_P_/QN to m_axis_llr_tvalid; 1 of 89 endpoints miss
+
+Every other item passed: setup +10.3 ps at SS inside the block, +120.5 ps
+at TT and +166.9 ps at FF; hold +9.1 ps at FF; worst slew 288.6 ps; port
+skew 52.7 ps at SS; 80.58 mW; 0 DRC violations; LVS, equivalence, mutants
+and coverage.
+
+.. image:: img/031-final-cells.png
+
 Outcome
 -------
 
-The commit's layout misses setup at SS by 4.2 ps on one output path. A
+The commit's layout misses setup at SS by 4.5 ps at sign-off (4.2 ps in
+OpenROAD) on one output path. A
 further ECO round on this routed database (the ready gate's drive and the
 buffer legs of ``m_axis_llr_tvalid``) is the next step, and was not run.

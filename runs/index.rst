@@ -290,7 +290,7 @@ ideal clocks and estimated wire RC.
    * - :doc:`031 <031-macro-hold>`
      - ``a7fd7b3``
      - ECO stage restarted on run 029's routed database, through the threshold-voltage stage and sign-off
-     - -4.2 (threshold-voltage stage, extracted, at ``m_axis_llr_tvalid``)
+     - -4.5 (sign-off, extracted, at ``m_axis_llr_tvalid``; SIGNOFF FAIL, 26 checks pass)
      - -0.004
      - +9.1
      - 0 with M4 to M7 at 0.10

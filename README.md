@@ -23,8 +23,8 @@ counters as a count, so that two errors at one edge are both counted at it;
 the macros' setup and hold checks take their 10% derate; and the own check
 of placed instances holds the specification's ceiling of 100,000. The
 layout of the current flow (runs 029 to 031, `runs/031-macro-hold.rst`)
-meets hold and slew on its extraction and misses setup at SS by 4.2 ps on
-one output path (`m_axis_llr_tvalid`), so it is not signed off. The open
+meets hold and slew on its extraction and misses setup at SS by 4.5 ps at sign-off on
+one output path (`m_axis_llr_tvalid`, SIGNOFF FAIL with 26 checks passing), so it is not signed off. The open
 rows of `signoff/pending` are listed under Open items, below.
 
 * **Release 1.0** is commit `1d91e8a` (tag `v1.0`); its `make signoff`
@@ -37,7 +37,7 @@ rows of `signoff/pending` are listed under Open items, below.
   hold aim of 15 ps and stopped in the stage's global route (GRT-0116).
   Run 031 restarted it with 10 ps more hold margin at the RAM inputs alone
   and with the far-group slew buffers, and reads hold +9.1 ps and no slew
-  over 320 ps, and setup -4.2 ps at SS, on the routed database.
+  over 320 ps, and setup -4.5 ps at SS at sign-off (SIGNOFF FAIL on that item alone).
 * **Run of record: run 028** (`runs/028-new-machine.rst`), `make signoff`
   of commit `8912135` from a clean checkout on a new machine (3 h 47 min).
   It repeats run 027 (`runs/027-margin-run.rst`, `make signoff` of
@@ -93,7 +93,7 @@ are from the same run's bench, coverage, mutant and model checks.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, mode `func`, SS | 1.176 ns met | met in run 028: WNS +22.9 ps (sign-off, extracted); TT +100.5 ps, FF +141.9 ps. Not met in run 031: -4.2 ps on the extraction of the routed database, at the output `m_axis_llr_tvalid` | runs 028 and 031 |
+| core clock, mode `func`, SS | 1.176 ns met | met in run 028: WNS +22.9 ps (sign-off, extracted); TT +100.5 ps, FF +141.9 ps. Not met in run 031: -4.5 ps at sign-off, at the output `m_axis_llr_tvalid` | runs 028 and 031 |
 | hold, every mode and corner | met | met in run 028: +6.4 ps at FF, +21.6 ps at TT, +30.2 ps at SS, both modes, with the macros' checks not derated. With them derated: -3.9 ps at FF in run 029, +9.1 ps at FF on the extraction in run 031 | runs 028, 029 and 031 |
 | scan shift, mode `shift` | 10 ns met | met: setup +2.93 ns at SS | run 028 |
 | slew | at most 320 ps | met: 291.1 ps at SS, 255.3 ps at TT, 252.1 ps at FF | run 028 |
@@ -110,7 +110,7 @@ are from the same run's bench, coverage, mutant and model checks.
 | M2 to M7 RC fit | within 5% of extraction | met: C within 1.3% on every layer, R within 0.1%, with the fit of run 017 | `scripts/rc_fit.py`, run 028 |
 | global-route capacitance | within 10% for 90% of nets over 20 um | not met: 71.3% of 8,708 nets within 10% | `scripts/groute_cap.py`, run 028 |
 | stage margins | 0 to 30 ps pessimistic | met: sign-off +11.6, +12.0 and +25.6 ps above the placement, tree and global-route predictions (global route's margin derived from runs 022 and 026; run 026 missed on the margin of run 022 alone, +35.6 ps) | `scripts/stage_margins.py`, run 028 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS in run 028, 27 checks passing; own checks 64 passed, 0 failed. SIGNOFF FAIL in run 029 (hold at FF, slew); run 031 misses setup at SS on its routed database | runs 028, 029 and 031 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS in run 028, 27 checks passing; own checks 64 passed, 0 failed. SIGNOFF FAIL in run 029 (hold at FF, slew); SIGNOFF FAIL in run 031 on setup at one output alone (-4.5 ps) | runs 028, 029 and 031 |
 
 ### Open items
 
