@@ -1,4 +1,4 @@
-.PHONY: cts groute droute eco vt final gds
+.PHONY: cts groute droute eco vt setup final gds
 
 ROUTE_THREADS ?= 14
 ROUTE_OPENROAD := ROUTE_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -no_splash -threads $(ROUTE_THREADS)
@@ -41,8 +41,16 @@ $(BUILD)/10_vt.stamp: $(BUILD)/9_eco.odb FORCE
 $(BUILD)/10_vt.odb: $(BUILD)/10_vt.stamp
 	$(call openroad_stage,10_vt,flow/lib/vt_swap.tcl)
 
-$(BUILD)/final.stamp: $(BUILD)/10_vt.odb FORCE
-	$(call stamp,$(BUILD)/10_vt.odb flow/lib/final.tcl $(OPEN_FILES),openroad -version)
+$(BUILD)/11_setup.stamp: $(BUILD)/10_vt.odb FORCE
+	$(call stamp,$(BUILD)/10_vt.odb $(BUILD)/9_eco.spef flow/lib/setup_eco.tcl flow/lib/readings.tcl flow/lib/extract.tcl flow/jmd/layers.tcl $(OPEN_FILES) $(SDC_FILES),openroad -version)
+
+$(BUILD)/11_setup.odb: $(BUILD)/11_setup.stamp
+	@mkdir -p $(LOGS)
+	$(ROUTE_OPENROAD) flow/lib/setup_eco.tcl > $(LOGS)/11_setup.log 2>&1 || { tail -20 $(LOGS)/11_setup.log; exit 1; }
+	@touch $@
+
+$(BUILD)/final.stamp: $(BUILD)/11_setup.odb FORCE
+	$(call stamp,$(BUILD)/11_setup.odb flow/lib/final.tcl $(OPEN_FILES),openroad -version)
 
 $(BUILD)/final.odb: $(BUILD)/final.stamp
 	$(OPENROAD) flow/lib/final.tcl > $(LOGS)/final.log 2>&1 || { tail -20 $(LOGS)/final.log; exit 1; }
@@ -56,5 +64,6 @@ groute: $(BUILD)/7_groute.odb
 droute: $(BUILD)/8_droute.odb
 eco: $(BUILD)/9_eco.odb
 vt: $(BUILD)/10_vt.odb
+setup: $(BUILD)/11_setup.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds

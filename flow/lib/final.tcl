@@ -2,7 +2,7 @@ source flow/lib/open.tcl
 set ::clock_tree_built 1
 # FINAL_FROM and FINAL_OUT let a run finish another stage into another
 # folder, such as the routed database before the ECO stage.
-set from [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "10_vt"}]
+set from [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "11_setup"}]
 set out [expr {[info exists ::env(FINAL_OUT)] ? $::env(FINAL_OUT) : "$build_dir/final"}]
 open_stage $from slow
 set block [ord::get_db_block]
