@@ -92,6 +92,7 @@ proc snapshot {} {
 summary "routed database of $from"
 set spef $from_spef
 set changed_total 0
+set saved 0
 for {set round 1} {$round <= 2} {incr round} {
   set under [endpoints_under $pass_ps]
   puts "round $round: [llength $under] endpoints under $pass_ps ps ([join $under {, }])"
@@ -166,6 +167,13 @@ for {set round 1} {$round <= 2} {incr round} {
     incr antenna_rounds
   }
   elapsed "round $round route"
+  # Saved before extraction, which rewrites the wires without the router's
+  # patches: 9_eco.odb's DEF held 181,399 patch rectangles before
+  # extract_parasitics and 11 after it, and a stage saved after its
+  # extraction gave a GDS that lacked 35 wires and broke the deck's V1
+  # enclosure and M2 and M3 spacing rules thousands of times (run 032).
+  save_stage $stage
+  set saved 1
 
   set_case_analysis 0 $test_pins
   extract_stage $stage
@@ -175,12 +183,15 @@ for {set round 1} {$round <= 2} {incr round} {
   elapsed "round $round extraction"
 }
 
-# The stage always leaves its database and the extraction of its wires.
+# The stage always leaves its database and the extraction of its wires; a
+# database that no round routed is saved here.
 if {$spef ne "$build_dir/$stage.spef"} {
   file copy -force $spef $build_dir/$stage.spef
 }
 set under [endpoints_under $pass_ps]
 puts "$changed_total cells new or resized; [llength $under] endpoints under $pass_ps ps ([join $under {, }])"
-save_stage $stage
+if {!$saved} {
+  save_stage $stage
+}
 report_stage $stage
 elapsed reports
