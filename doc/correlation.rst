@@ -5,9 +5,10 @@ Until the block is routed, the flow judges timing on estimated wires, and
 sign-off judges it on the extraction of the finished layout. This note gives
 the M2 to M7 resistance and capacitance that the flow uses, how close global
 route's capacitance estimate comes to the extraction, and the setup margin
-written for each stage. Figures are from run 028, ``make signoff`` of commit
-``8912135`` from a clean checkout, which repeats run 027 (commit ``f0b8f10``,
-the same flow files) figure for figure.
+written for each stage. Figures are from run 033, the layout of the current
+RTL, constraints and flow (``make signoff`` of commit ``1ca732f`` on the
+routed databases of runs 029 and 031, as the JMD plan, section Status,
+describes), unless a run is named.
 
 Layer RC
 --------
@@ -25,56 +26,56 @@ same fit is made again on the run of record and compared.
 
    * - layer
      - R in the flow (ohm/um)
-     - R fitted to run 028
+     - R fitted to run 033
      - C in the flow (fF/um)
-     - C fitted to run 028
+     - C fitted to run 033
      - C in the flow against the fit
    * - M2
      - 29.73
-     - 29.73
+     - 29.72
      - 0.1801
-     - 0.1806
-     - -0.3%
+     - 0.1821
+     - -1.1%
    * - M3
      - 31.28
      - 31.28
      - 0.1624
-     - 0.1633
-     - -0.6%
+     - 0.1627
+     - -0.2%
    * - M4
      - 18.00
-     - 18.00
+     - 18.01
      - 0.2096
-     - 0.2089
-     - +0.4%
+     - 0.2092
+     - +0.2%
    * - M5
      - 18.97
      - 18.97
      - 0.1740
-     - 0.1742
-     - -0.1%
+     - 0.1715
+     - +1.5%
    * - M6
      - 11.86
      - 11.86
      - 0.1959
-     - 0.1951
-     - +0.5%
+     - 0.1956
+     - +0.2%
    * - M7
      - 12.49
      - 12.50
      - 0.2031
-     - 0.2005
-     - +1.3%
+     - 0.2001
+     - +1.5%
 
-Met: every resistance agrees within 0.1% and every capacitance within 1.3%,
-over 15,189 nets. The residual of single nets is 13.3% RMS in C and 0.2%
+Met: every resistance agrees within 0.1% and every capacitance within 1.5%,
+over 15,266 nets. The residual of single nets is 13.2% RMS in C and 0.2%
 in R, and that spread is the neighbours', which the next section takes up.
-M7 carries the least wire (22,573 um on 1,189 nets), so its capacitance per
-um moves most from run to run. The fit of run 015 read M7 5.5% off on run
-017, so the flow took run 017's fit, which has held within 1.3% on every
-layer in runs 019 to 028. Via resistance is not fitted. The flow's 17.2 ohm
-on V1 to V3 reads 17.6 to 17.7 ohm in the extraction, its 11.8 ohm on V4
-and V5 reads 12.2 ohm, and its 8.2 ohm on V6 reads 8.6 ohm.
+M7 carries the least wire (23,779 um on 1,134 nets). The fit of run 015
+read M7 5.5% off on run 017, so the flow took run 017's fit, which has held
+within 1.5% on every layer in runs 019 to 033. Via resistance is
+not fitted. The flow's 17.2 ohm on V1 to V3 reads 17.6 to 17.7 ohm in the
+extraction, its 11.8 ohm on V4 and V5 reads 12.2 ohm, and its 8.2 ohm on V6
+reads 8.65 ohm.
 
 Global-route capacitance
 ------------------------
@@ -87,8 +88,8 @@ guides on the same and the next layers (``flow/jmd/groute_density.tsv``,
 fitted to run 007 by ``scripts/density_fit.py``). Both sides count wire
 only, with coupling taken as capacitance to ground and no pin capacitance.
 
-Not met: 71.3% of 8,708 nets are within 10%, against 90%, and 74 of the
-8,782 nets over 20 um have no global-route entry (at most 5% allowed). The
+Not met: 71.3% of 8,800 nets are within 10%, against 90%, and 113 of the
+8,913 nets over 20 um have no global-route entry (at most 5% allowed). The
 best figure so far is 72.6% (run 023).
 
 The error has two parts, the guides' length against the routed wire and
@@ -114,7 +115,7 @@ taken next tracks
      - 007
    * - capacitance per um from the gcells' use by other guides (the flow's)
      - 71.3% to 73.0%
-     - 008 to 028
+     - 008 to 033
    * - the same, non-linear in the use, with each net's mean use and fan-out
      - 77.4%, not put in the flow
      - 026
@@ -139,46 +140,49 @@ repair aims, so deriving them changes nothing that the flow builds.
    * - stage
      - derived from
      - margin (ps)
-     - WNS, run 028 (ps)
+     - WNS, run 033 (ps)
      - prediction (ps)
      - sign-off above it (ps)
    * - placement
      - run 022: +2.3 less +26.4, plus 15
      - -9
-     - +2.3
-     - +11.3
-     - +11.6
+     - -146.6
+     - -137.6
+     - +161.1
    * - clock tree
      - run 022: -1.1 less +26.4, plus 15
      - -12
-     - -1.1
-     - +10.9
-     - +12.0
+     - +13.9
+     - +25.9
+     - -2.4
    * - global route
      - runs 022 and 026: mean of -75.9 and -96.6, plus 15
      - -71
-     - -73.7
-     - -2.7
-     - +25.6
+     - -168.6
+     - -97.6
+     - +121.1
 
-Sign-off reads +22.9 ps, so all three margins hold. Global route has given
-two outcomes on placements and trees with equal figures, -49.5 ps in runs
-022 and 024 and -73.7 ps in runs 026 to 028. Its stage repeats on one
-input, so the two part in the databases before it, and its margin is
-derived from both. The large negative margin is the setup that the ECO
-stage's repairs on the extraction recover after global route (in runs 022
-and 024 the worst path there launched from a clock branch that crosses the
+Not met: sign-off reads +23.5 ps, and no margin holds for this layout. Its
+stages 1 to 8 are run 029's, whose placement reading is taken after
+legalisation, which put cells that global placement had left over the east
+matched-filter RAM on both sides of it (a path through ``_119903_`` read
++49.6 ps before legalisation), and the tree stage's repair takes that back.
+The row stays in ``signoff/pending`` with this cause.
+
+The margins held in runs 027 and 028 (+11.6, +12.0 and +25.6 ps above the
+predictions, with sign-off at +22.9 ps). Global route has given two
+outcomes on placements and trees with equal figures, -49.5 ps in runs 022
+and 024 and -73.7 ps in runs 026 to 028. Its stage repeats on one input, so
+the two part in the databases before it, and its margin is derived from
+both. The large negative margin is the setup that the ECO stage's repairs
+on the extraction recover after global route (in runs 022 and 024 the
+worst path there launched from a clock branch that crosses the
 matched-filter RAM).
 
-The margins did not hold for run 029's layout, whose stages read -146.6,
-+13.9 and -168.6 ps, with sign-off at +6.2 ps (+143.8, -19.7 and +103.8 ps
-from the predictions). Its placement reading is taken after legalisation,
-which put cells that global placement had left over the east matched-filter
-RAM on both sides of it (a path through ``_119903_`` read +49.6 ps before
-legalisation), and the tree stage's repair takes that back. The row stays
-in ``signoff/pending`` with this cause.
-
-Setup WNS at SS in run 028, stage by stage: placement +2.3 ps, the tree
--1.1 ps, global route -73.7 ps, detailed route -76.2 ps on OpenROAD's
-extraction, the ECO stage +22.9 ps on its extraction after the reroute, and
-sign-off +22.9 ps. OpenROAD's extraction and sign-off read the same WNS.
+Setup WNS at SS in run 033, stage by stage: placement -146.6 ps, the tree
++13.9 ps, global route -168.6 ps, detailed route -136.2 ps on OpenROAD's
+extraction (those from run 029), the ECO stage -4.2 ps on its extraction
+after the reroute and the threshold-voltage stage the same (run 031), the
+setup ECO stage +22.8 ps on its extraction after its reroute, and sign-off
++23.5 ps. In run 028 OpenROAD's extraction and sign-off read the same WNS
+(+22.9 ps); in run 033 they differ by 0.7 ps, on the same wires.

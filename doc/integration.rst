@@ -8,12 +8,15 @@ layers it takes, how it is powered, clocked, reset and tested, and which
 views it comes with. Ports, formats and registers are in the JMD interface
 document, and the design itself in the JMD plan.
 
-Figures below name the run that made them: run 028, ``make signoff`` of
-commit ``8912135`` from a clean checkout, with the forward-ranking RTL.
+Figures below name the run that made them: run 033, the layout of the
+current RTL, constraints and flow (``make signoff`` of commit ``1ca732f``,
+made on the routed databases of runs 029 and 031 as the JMD plan, section
+Status, describes), or run 028, ``make signoff`` of commit ``8912135`` from
+a clean checkout, where a figure is older.
 
-.. figure:: ../runs/img/026-final-cells.png
+.. figure:: ../runs/img/033-final-cells.png
 
-   The finished block of runs 026 to 028 without its grid, signal wires and
+   The finished block of run 033 without its grid, signal wires and
    fill:
    the sample RAMs at the west edge, the tap RAM on the south edge with the
    two matched-filter RAMs side by side above it, and the three path-stack
@@ -137,13 +140,13 @@ supply to the bumps comes on top.
    :header-rows: 1
 
    * - figure
-     - run 028
+     - run 033
    * - power at TT, workload of the bench
-     - 80.5 mW (macros 48.8, clock 10.7, leakage 1.2 mW)
+     - 80.6 mW (macros 48.8, clock 10.9, leakage 1.2 mW)
    * - static drop, ``VDD``
-     - 0.45% (3.16 mV)
+     - 0.48% (3.35 mV)
    * - static drop, ``VSS``
-     - 1.40% (9.79 mV)
+     - 0.91% (6.36 mV)
 
 Clocks
 ------
@@ -171,32 +174,30 @@ deliver both clocks with the insertion that the timing views state:
      - TT
      - FF
    * - ``core_clk`` insertion in the views (ps)
-     - 240.1 to 472.2
-     - 186.4 to 384.7
-     - 155.0 to 331.9
+     - 247.3 to 467.3
+     - 192.8 to 375.1
+     - 161.1 to 320.7
    * - ``axi_clk`` insertion in the views (ps)
-     - 305.7 to 343.3
-     - 221.0 to 248.0
-     - 173.8 to 195.3
+     - 309.0 to 377.0
+     - 222.6 to 279.9
+     - 175.4 to 224.9
    * - mean insertion at the port registers, ``core_clk`` / ``axi_clk`` (ps)
-     - 369.3 / 321.0
-     - 271.4 / 232.4
-     - 216.8 / 182.8
+     - 370.4 / 339.1
+     - 275.1 / 248.2
+     - 221.5 / 197.5
    * - clock to output in the views (ps)
-     - 369.5 to 851.2
-     - 277.8 to 622.5
-     - 223.8 to 499.4
+     - 372.5 to 871.1
+     - 282.0 to 620.6
+     - 226.6 to 478.7
 
-The insertion and clock-to-output figures are from run 028's views, and the
-mean insertion from run 028's sign-off run.
+The insertion and clock-to-output figures are from run 033's views, and the
+mean insertion from run 033's sign-off run.
 
-Hold inside the block was met with +6.4 ps at FF in run 028, at the write
-data of ``u_pstack_ram``, with the macros' hold checks at their typical
-value. With the 10% derate on those checks (section Estimates), the layout
-of run 031 reads +9.1 ps at FF on its extraction, and that layout is not
-signed off. Either figure leaves little for any difference between the
-block timed alone and the chip timed flat, so a chip that times the block
-flat should check hold inside it again at FF.
+Hold inside the block is met with +9.2 ps at FF in run 033, with the 10%
+derate on the macros' hold checks (section Estimates); the worst path ends
+at a scan input inside the search. That figure leaves little for any
+difference between the block timed alone and the chip timed flat, so a
+chip that times the block flat should check hold inside it again at FF.
 
 Resets
 ------
@@ -301,7 +302,7 @@ never changes clock and needs no lockup latch.
 
    * - chain
      - clock
-     - flip-flops, run 028
+     - flip-flops, run 033
    * - 0, 3
      - ``core_clk``
      - 2,104 each
@@ -390,7 +391,7 @@ and are estimates until characterised memories replace the fakeram views:
 * timing of every path into or out of a macro at SS and FF, including its
   setup and hold. Those paths take twice the cells' derate, 10% instead of
   5%, to allow for it;
-* the macros' power, and with it the block's power (48.8 of 80.5 mW at TT in
-  run 028 is macro power, from the fakeram views and the specification's
+* the macros' power, and with it the block's power (48.8 of 80.6 mW at TT in
+  run 033 is macro power, from the fakeram views and the specification's
   assumed power for each macro);
 * the static drop, which is taken at that power.

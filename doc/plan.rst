@@ -40,32 +40,31 @@ Release 1.0 is commit ``1d91e8a``, built from a clean checkout by run 016,
 whose sign-off verdict is SIGNOFF FAIL with 23 checks passing, the one
 failed item its stale pending row of setup.
 
-The last SIGNOFF PASS is run 028, ``make signoff`` of commit ``8912135`` from
-a clean checkout on a new machine, which repeats run 027 (commit
-``f0b8f10``, the same flow files) figure for figure: SIGNOFF PASS (27
-checks), setup met at every corner
-(+22.9 ps at SS), hold (+6.4 ps at FF), port skew (57.0 ps at SS against
-58.8 ps) and slew (291.1 ps against 320 ps), and on its databases every own
-check passes, the stage margins included, but the two rows of
-``signoff/pending``: the starting utilisation of the forward ranking (63.9%
-against 52%, a conflict in the limits) and global route's capacitance
-(71.3% of nets within 10% against 90%, after three attempts). So the block
-is **not signed off**. Run 026, the first SIGNOFF PASS, is a restarted
-clean checkout with the same figures; its global-route margin missed, and
-runs 027 and 028 confirm the margin derived from runs 022 and 026. Runs of
-one flow can part at placement's mirroring step, so a run's pending list is
-written from its own outcome.
+The run of record is run 033, the layout of the current RTL, constraints
+and flow: ``make signoff`` of commit ``1ca732f`` in a clone that held the
+build folder of runs 029 and 031, so that make ran the setup ECO stage and
+everything after it. Its stages 1 to 8 are run 029's ``make signoff`` of
+``5bd7505`` from a clean checkout, and its ECO and threshold-voltage stages
+run 031's restart with ``a7fd7b3``; no input of those stages has changed
+since. It reads SIGNOFF PASS (27 checks): setup met at every corner (+23.5
+ps at SS, at the output ``m_axis_llr_tvalid``), hold (+9.2 ps at FF, with
+the macros' checks derated by 10%), port skew (51.5 ps at SS against
+58.8 ps) and slew (291.2 ps against 320 ps). On its databases every own
+check passes but the four rows of ``signoff/pending``: the starting
+utilisation of the forward ranking (63.9% against 52%, a conflict in the
+limits), the placed instances (113,525 against the ceiling of 100,000),
+global route's capacitance (71.3% of nets within 10% against 90%, after
+three attempts) and the stage margins, which the layout of runs 029 to 033
+misses. So the block is **not signed off**. A ``make signoff`` of
+``1ca732f`` from a clean checkout has not been run; runs of one flow can
+part at placement's mirroring step, so a run's pending list is written from
+its own outcome.
 
-Run 028 predates three changes: the ingest passes its length errors to the
-counters as a count, the macros' setup and hold checks take their 10%
-derate, and the own check of placed instances holds the specification's
-ceiling of 100,000. The current flow's layout (run 031, the ECO stage of
-run 029 restarted) meets hold (+9.1 ps at FF) and slew on its extraction
-and misses setup at SS by 4.5 ps at sign-off at the output
-``m_axis_llr_tvalid`` (SIGNOFF FAIL, 26 checks passing). Its
-stages missed the stage margins, and it places 110,262 instances, so
-``signoff/pending`` lists ``stage_margins`` and ``placed_instances`` as
-well. The runs are in ``runs/``.
+Run 028, ``make signoff`` of commit ``8912135`` from a clean checkout, is
+the last SIGNOFF PASS before three changes: the ingest passes its length
+errors to the counters as a count, the macros' setup and hold checks take
+their 10% derate, and the own check of placed instances holds the
+specification's ceiling of 100,000. The runs are in ``runs/``.
 
 Detection
 ---------
@@ -1011,6 +1010,14 @@ saves its own in ``build/jmd/``.
    * - ECO
      - ``eco.tcl``, ``merge_spef.py``
      - repair on the extracted parasitics, then every net routed again
+   * - threshold voltage
+     - ``vt_swap.tcl``, ``readings.tcl``
+     - cells swapped between the three flavours of one layout for the last
+       slew, setup and hold misses, with no cell moved and no wire changed
+   * - setup ECO
+     - ``setup_eco.tcl``
+     - setup repair of the endpoints still under 2 ps on the extraction,
+       the changed cells legalised, every net routed again and extracted
    * - finish
      - ``final.tcl``, ``stream.sh``
      - fill, the finished database, layout pictures and the GDS

@@ -296,3 +296,21 @@ ideal clocks and estimated wire RC.
      - 0 with M4 to M7 at 0.10
      - 0
      - 119,158 instances after the ECO stage
+   * - :doc:`032 <032-setup-eco>`
+     - ``700f89e``
+     - setup ECO stage on run 031's threshold-voltage database, through sign-off; saved after its extraction, which dropped the router's patches
+     - +23.5 (sign-off, extracted; SIGNOFF FAIL on routing, drc and lvs)
+     - 0
+     - +9.2
+     - 0 with M4 to M7 at 0.10
+     - 26,847 in the deck's windows
+     - 113,525 placed instances
+   * - :doc:`033 <033-setup-eco-saved>`
+     - ``1ca732f``
+     - setup ECO stage on run 031's threshold-voltage database, saved before its extraction, through sign-off
+     - +23.5 (sign-off, extracted; SIGNOFF PASS, 27 checks)
+     - 0
+     - +9.2
+     - 0 with M4 to M7 at 0.10
+     - 0
+     - 113,525 placed instances
