@@ -35,25 +35,15 @@ capacitance and the stage margins.
   +9.2 ps at FF, port skew 51.5 ps against 58.8 ps, worst slew 291.2 ps
   against 320 ps, 0 DRC violations. Own checks 64 passed, 0 failed, with
   the four pending rows failing as listed.
-* **Runs 029 to 032** lead to it. Run 029 (`make signoff` of `5bd7505`
-  from a clean checkout, the first with the length-error count, the
-  macros' derated checks and the placed-instance ceiling) read SIGNOFF FAIL
-  on hold at FF (-3.9 ps at a path-stack RAM's write data) and on slew at
-  one net's eight loads (419.0 ps). Run 030 restarted its ECO stage with a
-  hold aim of 15 ps and stopped in the stage's global route (GRT-0116).
-  Run 031 restarted it with 10 ps more hold margin at the RAM inputs alone
-  and with the far-group slew buffers, and met hold and slew but missed
-  setup at SS by 4.5 ps at `m_axis_llr_tvalid` after the ECO stage's
-  reroute. Run 032 added the setup ECO stage, which took that output to
-  +23.5 ps, but saved its database after its extraction, which drops the
-  router's patches: SIGNOFF FAIL on routing, drc and lvs. Run 033 saves it
-  before.
+* Runs 029 to 032 (`runs/029-length-count.rst` to `runs/032-setup-eco.rst`)
+  led to it; their records give what each changed and read.
 * **Release 1.0** is commit `1d91e8a` (tag `v1.0`); its `make signoff`
   from a clean checkout is run 016 (SIGNOFF FAIL, 23 checks passing, the
   one failed item its stale pending row of setup).
 * **Run 028** (`runs/028-new-machine.rst`), `make signoff` of commit
   `8912135` from a clean checkout on a new machine (3 h 47 min), is the
-  last SIGNOFF PASS before the three changes of run 029.
+  last SIGNOFF PASS before the length-error count, the macros' derated
+  checks and the placed-instance ceiling.
   It repeats run 027 (`runs/027-margin-run.rst`, `make signoff` of
   `f0b8f10`, whose flow files are the same, 5 h 13 min) figure for figure,
   and the recorded figures and pictures byte for byte. SIGNOFF PASS:
