@@ -1,35 +1,30 @@
 # Setup margins by stage, in ps: a stage's WNS less its margin is the
 # prediction of the sign-off WNS at SS in mode func, and is meant to be
 # pessimistic by 0 to 30 ps (scripts/stage_margins.py checks it on the
-# signed-off run). Each margin is the stage's reading less sign-off's in an
-# earlier run, plus 15 ps. Placement and the tree come from run 022 (make
-# signoff of commit cc79760 from a clean checkout, the first full run with
-# the tree built without the builder's obstruction handling); global route
-# from runs 022 and 026, the two outcomes that its stage has given on the
-# same placement and tree:
+# signed-off run). Each margin is the mean, over earlier signed-off runs, of
+# the stage's WNS less sign-off's, plus 15 ps:
 #
 #   stage         run  WNS (ps)  sign-off (ps)  difference  margin
 #   placement     022    +2.3       +26.4          -24.1        -9
-#   clock tree    022    -1.1       +26.4          -27.5       -12
+#   clock tree    022    -1.1       +26.4          -27.5
+#   clock tree    026    -1.1       +22.9          -24.0
+#   clock tree    033   +13.9       +23.5           -9.6
+#   clock tree    mean                             -20.4        -5
 #   global route  022   -49.5       +26.4          -75.9
 #   global route  026   -73.7       +22.9          -96.6
 #   global route  mean                             -86.3       -71
 #
-# Runs 024 and 026 confirmed placement's and the tree's margins (+16.4 and
-# +16.8 ps, +11.6 and +12.0 ps above their predictions). Global route's
-# margin of -61 from run 022 alone held in run 024 (+16.2 ps) and missed in
-# run 026 (+35.6 ps): that run's global-route stage read -73.7 ps where runs
-# 022 and 024 read -49.5 ps, on a placement and tree whose readings and
-# picture were run 022's, and sign-off read +22.9 ps. Three repeats of run
-# 026's global-route stage on its tree database, with address-space
-# randomisation on and off, read -73.7 ps each, so the stage repeats on one
-# input and the two outcomes part before it. The margin of -71 puts both
-# runs inside the band (run 022 +4.9 ps, run 024 +6.2 ps, run 026 +25.6 ps);
-# the next full run confirms it. Global route reads pessimistic: its worst
-# path launches from a branch that still crosses the matched-filter RAM, and
-# the ECO stage's repairs on the extraction gain the rest.
+# Run 022 is make signoff of commit cc79760, run 026 the layout of commit
+# f0b8f10 that make signoff repeated in runs 027 and 028, and run 033 the
+# layout of commit 1ca732f. The tree's repair either stops short of its aim
+# (runs 022 and 026) or comes near it (run 033), and sign-off lands near
+# +23 ps after the ECO stages either way. Run 033's placement and
+# global-route readings (-146.6 and -168.6 ps) are left out: they measured
+# paths that legalisation had split across the east matched-filter RAM,
+# which the tree's repair took back, and the placement stage now clears the
+# macros before it legalises (flow/lib/macro_clear.tcl).
 set setup_margin_ps(5_place) -9
-set setup_margin_ps(6_cts) -12
+set setup_margin_ps(6_cts) -5
 set setup_margin_ps(7_groute) -71
 
 # Setup repair aims by stage, in ps: each stage's setup repair works until

@@ -1,6 +1,6 @@
 .PHONY: floorplan pdn place ir-floorplan ir-place check-floorplan flow-ci
 
-PLACE_FILES := flow/lib/place.tcl flow/lib/fanout.tcl flow/lib/stitch.tcl flow/jmd/groups.tcl
+PLACE_FILES := flow/lib/place.tcl flow/lib/fanout.tcl flow/lib/stitch.tcl flow/lib/macro_clear.tcl flow/jmd/groups.tcl
 
 # stage rule: database, script, log
 define openroad_stage

@@ -5,7 +5,7 @@ ROUTE_OPENROAD := ROUTE_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -no_spl
 GROUTE_DENSITY_FILES := flow/lib/geometry.tcl flow/lib/groute_density.tcl flow/lib/groute_density.py flow/jmd/groute_density.tsv
 
 $(BUILD)/6_cts.stamp: $(BUILD)/5_place.odb FORCE
-	$(call stamp,$(BUILD)/5_place.odb flow/lib/cts.tcl flow/jmd/clock.tcl flow/lib/fanout.tcl $(OPEN_FILES) $(SDC_FILES),openroad -version)
+	$(call stamp,$(BUILD)/5_place.odb flow/lib/cts.tcl flow/jmd/clock.tcl flow/lib/fanout.tcl flow/lib/macro_clear.tcl $(OPEN_FILES) $(SDC_FILES),openroad -version)
 
 $(BUILD)/6_cts.odb: $(BUILD)/6_cts.stamp
 	$(call openroad_stage,6_cts,flow/lib/cts.tcl)
@@ -14,7 +14,7 @@ $(BUILD)/6_cts.odb: $(BUILD)/6_cts.stamp
 	@grep -E 'port registers beyond|mean insertion less' $(BUILD)/reports/6_cts.port_skew.txt
 
 $(BUILD)/7_groute.stamp: $(BUILD)/6_cts.odb FORCE
-	$(call stamp,$(BUILD)/6_cts.odb flow/lib/groute.tcl flow/jmd/layers.tcl $(GROUTE_DENSITY_FILES) $(OPEN_FILES) $(SDC_FILES),openroad -version)
+	$(call stamp,$(BUILD)/6_cts.odb flow/lib/groute.tcl flow/lib/macro_clear.tcl flow/jmd/layers.tcl $(GROUTE_DENSITY_FILES) $(OPEN_FILES) $(SDC_FILES),openroad -version)
 
 $(BUILD)/7_groute.odb: $(BUILD)/7_groute.stamp
 	$(call openroad_stage,7_groute,flow/lib/groute.tcl)

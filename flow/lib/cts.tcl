@@ -91,6 +91,8 @@ dict for {name net} $enables {
   }
 }
 puts "$trees gate enable nets buffered"
+source flow/lib/macro_clear.tcl
+clear_macros $report_dir/6_cts.clear_gates.txt
 detailed_placement
 estimate_parasitics -placement
 elapsed gate_clones
@@ -148,6 +150,7 @@ set_case_analysis 0 $test_pins
 elapsed repair_timing
 
 set_placement_padding -global -left $::cell_padding -right $::cell_padding
+clear_macros $report_dir/6_cts.clear_repair.txt
 detailed_placement
 optimize_mirroring
 check_placement -verbose

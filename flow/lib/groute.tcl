@@ -1,5 +1,6 @@
 source flow/lib/open.tcl
 source flow/lib/groute_density.tcl
+source flow/lib/macro_clear.tcl
 set ::clock_tree_built 1
 open_stage 6_cts {slow fast}
 set_propagated_clock [all_clocks]
@@ -36,6 +37,7 @@ global_route -start_incremental
 unset_case_analysis $test_pins
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 $test_pins
+clear_macros $report_dir/7_groute.clear_design.txt
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -46,6 +48,7 @@ repair_timing -setup -setup_margin $repair_aim_ps(7_groute) -max_iterations 20
 unset_case_analysis $test_pins
 repair_timing -hold -hold_margin 8
 set_case_analysis 0 $test_pins
+clear_macros $report_dir/7_groute.clear_repair.txt
 detailed_placement
 global_route -end_incremental \
   -congestion_report_file $report_dir/7_groute.congestion_repaired.rpt

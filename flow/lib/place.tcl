@@ -202,6 +202,17 @@ if {[info exists ::env(STOP_AFTER_GLOBAL)]} {
   exit
 }
 
+# Legalisation before repair, so that the repairs and this stage's reading
+# see the cells where the later stages keep them. Global placement leaves
+# cells centred over the macros; clear_macros moves each to the side where its
+# nets are shortest, and the detailed placer legalises them from there.
+source flow/lib/macro_clear.tcl
+set_placement_padding -global -left $::cell_padding -right $::cell_padding
+clear_macros $report_dir/5_place.clear_global.txt
+detailed_placement
+estimate_parasitics -placement
+elapsed legalisation
+
 # The test pins are free for electrical repair, so that their fan-out is
 # buffered for shift.
 unset_case_analysis $test_pins
@@ -217,8 +228,8 @@ repair_timing -setup -setup_margin $repair_aim_ps(5_place) -max_iterations 30
 global_connect
 elapsed repair_timing
 
-# legalisation
-set_placement_padding -global -left $::cell_padding -right $::cell_padding
+# legalisation of the repairs' cells
+clear_macros $report_dir/5_place.clear_repair.txt
 detailed_placement
 optimize_mirroring
 check_placement -verbose
