@@ -220,10 +220,15 @@ proc load_slew {cell} {
 for {set round 1} {$round <= 4} {incr round} {
   unset_case_analysis $test_pins
   set ends [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $hold_aim_ps]
+
+  # Every path's cells are read before the first slack or slew query. Such a
+  # query updates the timing and leaves the other path ends dangling, and
+  # OpenSTA aborted in Path::prevArc on the next one (run 034).
+  set end_cells [lmap path_end $ends {path_cells $path_end}]
   set chosen {}
-  foreach path_end $ends {
+  foreach cells $end_cells {
     set taken 0
-    foreach pair [path_cells $path_end] {
+    foreach pair $cells {
       lassign $pair inst cell
       if {$taken >= 3} break
       if {[dict exists $chosen [$inst getName]]} {
