@@ -11,6 +11,12 @@ set ::clock_tree_built 1
 # nothing to swap (run 031). Here the repair reads every net that it does not
 # change on its extraction, and the reroute follows the same guides.
 #
+# Hold endpoints under the pass mark get hold repair in the same rounds,
+# with the test pins free: the ECO stage's reroute took hold from +11.0 ps
+# on its extraction before the reroute to -8.3 ps after it (run 034), and
+# the threshold-voltage stage found no cell with the setup slack to go one
+# flavour slower.
+#
 # SETUP_ECO_FROM names another routed stage, with the extraction that its
 # wires have, for a trial.
 set from [expr {[info exists ::env(SETUP_ECO_FROM)] ? $::env(SETUP_ECO_FROM) : "10_vt"}]
@@ -48,12 +54,19 @@ proc summary {label} {
   set_case_analysis 0 $::test_pins
   puts "$label: setup WNS [setup_wns] ps, hold WNS [hold_wns] ps, [dict size $over] nets with a pin over 320 ps"
 }
-# The endpoints under the aim in the functional mode, with their slack.
-proc endpoints_under {aim} {
+# The endpoints under the aim, with their slack: setup in the functional
+# mode, hold with the test pins free.
+proc endpoints_under {aim {delay max}} {
+  if {$delay eq "min"} {
+    unset_case_analysis $::test_pins
+  }
   set found {}
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $aim] {
+  foreach path_end [find_timing_paths -path_delay $delay -group_path_count 500 -endpoint_path_count 1 -slack_max $aim] {
     set pin [get_property [get_property $path_end endpoint] full_name]
     lappend found [format "%s %.1f ps" $pin [expr {[get_property $path_end slack]}]]
+  }
+  if {$delay eq "min"} {
+    set_case_analysis 0 $::test_pins
   }
   return $found
 }
@@ -79,6 +92,7 @@ read_wires $from_spef
 # followed by another.
 set aim_ps 20.0
 set pass_ps 2.0
+set hold_aim_ps 10.0
 
 # master, place and orientation of each instance
 proc snapshot {} {
@@ -95,16 +109,26 @@ set changed_total 0
 set saved 0
 for {set round 1} {$round <= 2} {incr round} {
   set under [endpoints_under $pass_ps]
+  set hold_under [endpoints_under $pass_ps min]
   puts "round $round: [llength $under] endpoints under $pass_ps ps ([join $under {, }])"
-  if {[llength $under] == 0} break
-  puts "round $round: [llength [endpoints_under $aim_ps]] endpoints under the aim of $aim_ps ps"
+  puts "round $round: [llength $hold_under] hold endpoints under $pass_ps ps ([join $hold_under {, }])"
+  if {[llength $under] == 0 && [llength $hold_under] == 0} break
   set before [snapshot]
 
   # Buffers stay: on the routed database, removing one left its output net
   # without a pin but with its wire, and the global router then stopped the
   # repair (GRT-0703, run 026). Clock nets are not touched by setup repair.
-  repair_timing -setup -setup_margin $aim_ps -max_iterations 10 -skip_buffer_removal
-  puts "round $round: setup WNS [setup_wns] ps on the resizer's estimate of the changed nets"
+  if {[llength $under] > 0} {
+    puts "round $round: [llength [endpoints_under $aim_ps]] endpoints under the aim of $aim_ps ps"
+    repair_timing -setup -setup_margin $aim_ps -max_iterations 10 -skip_buffer_removal
+    puts "round $round: setup WNS [setup_wns] ps on the resizer's estimate of the changed nets"
+  }
+  if {[llength $hold_under] > 0} {
+    unset_case_analysis $test_pins
+    repair_timing -hold -hold_margin $hold_aim_ps -setup_margin $hold_aim_ps -skip_buffer_removal
+    set_case_analysis 0 $test_pins
+    puts "round $round: setup WNS [setup_wns] ps, hold WNS [hold_wns] ps on the resizer's estimate of the changed nets"
+  }
 
   # Only the new, resized and moved cells are made legal; every other cell
   # is locked in place meanwhile.
@@ -189,7 +213,8 @@ if {$spef ne "$build_dir/$stage.spef"} {
   file copy -force $spef $build_dir/$stage.spef
 }
 set under [endpoints_under $pass_ps]
-puts "$changed_total cells new or resized; [llength $under] endpoints under $pass_ps ps ([join $under {, }])"
+set hold_under [endpoints_under $pass_ps min]
+puts "$changed_total cells new or resized; [llength $under] endpoints under $pass_ps ps ([join $under {, }]), [llength $hold_under] hold endpoints under $pass_ps ps ([join $hold_under {, }])"
 if {!$saved} {
   save_stage $stage
 }
