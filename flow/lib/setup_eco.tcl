@@ -80,9 +80,11 @@ proc read_wires {spef} {
     read_spef -corner $corner $spef
   }
   read_constraints_again
-  # scan_en is held constant in every sign-off mode: at 0 in mode func, at 1
-  # in mode shift, so no mode times a hold path from it
-  set_false_path -hold -from [get_ports scan_en]
+  # scan_en and test_mode are held constant in every sign-off mode (0 in
+  # mode func, 1 in mode shift), so no mode times a path from them. Timed
+  # with the test pins free, test_mode's path to u_search.list_odd read
+  # 12.7 ps of setup and kept hold repair off that endpoint (run 034).
+  set_false_path -from [get_ports {scan_en test_mode}]
 }
 read_wires $from_spef
 
