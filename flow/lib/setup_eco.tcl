@@ -84,7 +84,7 @@ proc read_wires {spef} {
   # mode func, 1 in mode shift), so no mode times a path from them. Timed
   # with the test pins free, test_mode's path to u_search.list_odd read
   # 12.7 ps of setup and kept hold repair off that endpoint (run 034).
-  set_false_path -from [get_ports {scan_en test_mode}]
+  set_false_path -from $::test_pins
 }
 read_wires $from_spef
 
