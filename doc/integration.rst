@@ -8,15 +8,14 @@ layers it takes, how it is powered, clocked, reset and tested, and which
 views it comes with. Ports, formats and registers are in the JMD interface
 document, and the design itself in the JMD plan.
 
-Figures below name the run that made them: run 033, the layout of the
-current RTL, constraints and flow (``make signoff`` of commit ``1ca732f``,
-made on the routed databases of runs 029 and 031 as the JMD plan, section
-Status, describes), or run 028, ``make signoff`` of commit ``8912135`` from
-a clean checkout, where a figure is older.
+Figures below name the run that made them: run 036, the layout of the
+current RTL, constraints and flow (``make signoff`` of commit ``1e00600``,
+made on the databases of runs 034 and 035 as the JMD plan, section Status,
+describes).
 
-.. figure:: ../runs/img/033-final-cells.png
+.. figure:: ../runs/img/036-final-cells.png
 
-   The finished block of run 033 without its grid, signal wires and
+   The finished block of run 036 without its grid, signal wires and
    fill:
    the sample RAMs at the west edge, the tap RAM on the south edge with the
    two matched-filter RAMs side by side above it, and the three path-stack
@@ -140,11 +139,11 @@ supply to the bumps comes on top.
    :header-rows: 1
 
    * - figure
-     - run 033
+     - run 036
    * - power at TT, workload of the bench
      - 80.6 mW (macros 48.8, clock 10.9, leakage 1.2 mW)
    * - static drop, ``VDD``
-     - 0.48% (3.35 mV)
+     - 0.47% (3.32 mV)
    * - static drop, ``VSS``
      - 0.91% (6.36 mV)
 
@@ -174,26 +173,26 @@ deliver both clocks with the insertion that the timing views state:
      - TT
      - FF
    * - ``core_clk`` insertion in the views (ps)
-     - 247.3 to 467.3
-     - 192.8 to 375.1
-     - 161.1 to 320.7
+     - 224.3 to 463.0
+     - 171.7 to 377.8
+     - 140.8 to 326.6
    * - ``axi_clk`` insertion in the views (ps)
-     - 309.0 to 377.0
-     - 222.6 to 279.9
-     - 175.4 to 224.9
+     - 297.4 to 334.2
+     - 216.3 to 240.6
+     - 171.2 to 189.1
    * - mean insertion at the port registers, ``core_clk`` / ``axi_clk`` (ps)
-     - 370.4 / 339.1
-     - 275.1 / 248.2
-     - 221.5 / 197.5
+     - 345.2 / 312.1
+     - 254.3 / 226.9
+     - 202.9 / 179.1
    * - clock to output in the views (ps)
-     - 372.5 to 871.1
-     - 282.0 to 620.6
-     - 226.6 to 478.7
+     - 351.5 to 864.4
+     - 263.2 to 618.5
+     - 211.0 to 475.6
 
-The insertion and clock-to-output figures are from run 033's views, and the
-mean insertion from run 033's sign-off run.
+The insertion and clock-to-output figures are from run 036's views, and the
+mean insertion from run 036's sign-off run.
 
-Hold inside the block is met with +9.2 ps at FF in run 033, with the 10%
+Hold inside the block is met with +10.9 ps at FF in run 036, with the 10%
 derate on the macros' hold checks (section Estimates); the worst path ends
 at a scan input inside the search. That figure leaves little for any
 difference between the block timed alone and the chip timed flat, so a
@@ -302,7 +301,7 @@ never changes clock and needs no lockup latch.
 
    * - chain
      - clock
-     - flip-flops, run 033
+     - flip-flops, run 036
    * - 0, 3
      - ``core_clk``
      - 2,104 each
@@ -392,6 +391,6 @@ and are estimates until characterised memories replace the fakeram views:
   setup and hold. Those paths take twice the cells' derate, 10% instead of
   5%, to allow for it;
 * the macros' power, and with it the block's power (48.8 of 80.6 mW at TT in
-  run 033 is macro power, from the fakeram views and the specification's
+  run 036 is macro power, from the fakeram views and the specification's
   assumed power for each macro);
 * the static drop, which is taken at that power.

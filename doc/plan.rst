@@ -40,31 +40,23 @@ Release 1.0 is commit ``1d91e8a``, built from a clean checkout by run 016,
 whose sign-off verdict is SIGNOFF FAIL with 23 checks passing, the one
 failed item its stale pending row of setup.
 
-The run of record is run 033, the layout of the current RTL, constraints
-and flow: ``make signoff`` of commit ``1ca732f`` in a clone that held the
-build folder of runs 029 and 031, so that make ran the setup ECO stage and
-everything after it. Its stages 1 to 8 are run 029's ``make signoff`` of
-``5bd7505`` from a clean checkout, and its ECO and threshold-voltage stages
-run 031's restart with ``a7fd7b3``; no input of those stages has changed
-since. It reads SIGNOFF PASS (27 checks): setup met at every corner (+23.5
-ps at SS, at the output ``m_axis_llr_tvalid``), hold (+9.2 ps at FF, with
-the macros' checks derated by 10%), port skew (51.5 ps at SS against
-58.8 ps) and slew (291.2 ps against 320 ps). On its databases every own
-check passes but the four rows of ``signoff/pending``: the starting
-utilisation of the forward ranking (63.9% against 52%, a conflict in the
-limits), the placed instances (113,525 against the ceiling of 100,000),
-global route's capacitance (71.3% of nets within 10% against 90%, after
-three attempts) and the stage margins, which the layout of runs 029 to 033
-misses. So the block is **not signed off**. A ``make signoff`` of
-``1ca732f`` from a clean checkout has not been run; runs of one flow can
-part at placement's mirroring step, so a run's pending list is written from
-its own outcome.
-
-Run 028, ``make signoff`` of commit ``8912135`` from a clean checkout, is
-the last SIGNOFF PASS before three changes: the ingest passes its length
-errors to the counters as a count, the macros' setup and hold checks take
-their 10% derate, and the own check of placed instances holds the
-specification's ceiling of 100,000. The runs are in ``runs/``.
+The run of record is run 036, the layout of the current RTL, constraints
+and flow: ``make signoff`` of commit ``1e00600`` in a clone that held the
+build folder of runs 034 and 035, so that make ran the setup ECO stage and
+everything after it. Its stages 1 to 9 are run 034's ``make signoff`` of
+``5db70b1`` from a clean checkout, and its threshold-voltage stage run
+035's with ``65855d2``; no input of those stages has changed since. It
+reads SIGNOFF PASS (27 checks): setup met at every corner (+16.0 ps at SS,
+inside the search), hold (+10.9 ps at FF, with the macros' checks derated
+by 10%), port skew (37.7 ps at SS against 58.8 ps) and slew (277.3 ps
+against 320 ps). The stage margins hold. On its databases every own check
+passes but the three rows of ``signoff/pending``: the starting utilisation
+of the forward ranking (63.9% against 52%, a conflict in the limits), the
+placed instances (115,327 against the ceiling of 100,000) and global
+route's capacitance (70.6% of nets within 10% against 90%, after three
+attempts). So the block is **not signed off**. A ``make signoff`` of
+``1e00600`` from a clean checkout has not been run. The runs are in
+``runs/``.
 
 Detection
 ---------
@@ -997,9 +989,12 @@ saves its own in ``build/jmd/``.
      - ``pdn.tcl``
      - rails, straps up to M9 and the macros' own straps
    * - placement
-     - ``place.tcl``, ``fanout.tcl``, ``stitch.tcl``
+     - ``place.tcl``, ``fanout.tcl``, ``stitch.tcl``, ``macro_clear.tcl``
      - global placement, buffer trees for large fan-outs, chains stitched by
-       location, repair and detailed placement
+       location, then legalisation, repair and legalisation of the repairs'
+       cells; before each legalisation here and in the tree and global-route
+       stages, every cell left over a macro or a blockage moves to the side
+       where its nets are shortest
    * - clock tree
      - ``cts.tcl``
      - the tree on the clock ports' nets, then the block's own clock steps
@@ -1016,8 +1011,9 @@ saves its own in ``build/jmd/``.
        slew, setup and hold misses, with no cell moved and no wire changed
    * - setup ECO
      - ``setup_eco.tcl``
-     - setup repair of the endpoints still under 2 ps on the extraction,
-       the changed cells legalised, every net routed again and extracted
+     - setup and hold repair of the endpoints still under 2 ps on the
+       extraction, the changed cells legalised, every net routed again and
+       extracted
    * - finish
      - ``final.tcl``, ``stream.sh``
      - fill, the finished database, layout pictures and the GDS

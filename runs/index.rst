@@ -314,3 +314,30 @@ ideal clocks and estimated wire RC.
      - 0 with M4 to M7 at 0.10
      - 0
      - 113,525 placed instances
+   * - :doc:`034 <034-macro-clearing>`
+     - ``5db70b1``
+     - clean checkout with macro clearing, through the ECO stage; the threshold-voltage stage aborted in OpenSTA
+     - +14.6 (ECO stage, extracted; placement -15.7, tree +2.0, global route -58.5)
+     - 0
+     - -8.3
+     - 0 with M4 to M7 at 0.10
+     - 0
+     - 120,957 instances after the ECO stage
+   * - :doc:`035 <034-macro-clearing>`
+     - ``65855d2``
+     - threshold-voltage stage again on run 034's databases; no hold cell swapped, stopped in the setup ECO stage
+     - +14.6 (threshold-voltage stage, extracted)
+     - 0
+     - -8.3
+     - 0 with M4 to M7 at 0.10
+     - 0
+     - 120,957 instances
+   * - :doc:`036 <034-macro-clearing>`
+     - ``1e00600``
+     - setup ECO stage with hold repair on run 035's databases, through sign-off
+     - +16.0 (sign-off, extracted; SIGNOFF PASS, 27 checks; stage margins met)
+     - 0
+     - +10.9
+     - 0 with M4 to M7 at 0.10
+     - 0
+     - 115,327 placed instances
