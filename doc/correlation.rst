@@ -5,10 +5,9 @@ Until the block is routed, the flow judges timing on estimated wires, and
 sign-off judges it on the extraction of the finished layout. This note gives
 the M2 to M7 resistance and capacitance that the flow uses, how close global
 route's capacitance estimate comes to the extraction, and the setup margin
-written for each stage. Figures are from run 036, the layout of the current
-RTL, constraints and flow (``make signoff`` of commit ``1e00600`` on the
-databases of runs 034 and 035, as the JMD plan, section Status, describes),
-unless a run is named.
+written for each stage. Figures are from run 037, the layout of the current
+RTL, constraints and flow (``make signoff`` of commit ``82ef047`` from a
+clean checkout), unless a run is named.
 
 Layer RC
 --------
@@ -26,9 +25,9 @@ same fit is made again on the run of record and compared.
 
    * - layer
      - R in the flow (ohm/um)
-     - R fitted to run 036
+     - R fitted to run 037
      - C in the flow (fF/um)
-     - C fitted to run 036
+     - C fitted to run 037
      - C in the flow against the fit
    * - M2
      - 29.73
@@ -72,7 +71,7 @@ over 15,259 nets. The residual of single nets is 13.2% RMS in C and 0.1%
 in R, and that spread is the neighbours', which the next section takes up.
 M7 carries the least wire (22,049 um on 1,138 nets). The fit of run 015
 read M7 5.5% off on run 017, so the flow took run 017's fit, which has held
-within 1.8% on every layer in runs 019 to 036. Via resistance is
+within 1.8% on every layer in runs 019 to 037. Via resistance is
 not fitted. The flow's 17.2 ohm on V1 to V3 reads 17.6 to 17.7 ohm in the
 extraction, its 11.8 ohm on V4 and V5 reads 12.2 ohm, and its 8.2 ohm on V6
 reads 8.65 ohm.
@@ -115,7 +114,7 @@ taken next tracks
      - 007
    * - capacitance per um from the gcells' use by other guides (the flow's)
      - 70.6% to 73.0%
-     - 008 to 036
+     - 008 to 037
    * - the same, non-linear in the use, with each net's mean use and fan-out
      - 77.4%, not put in the flow
      - 026
@@ -140,7 +139,7 @@ repair aims, so deriving them changes nothing that the flow builds.
    * - stage
      - derived from
      - margin (ps)
-     - WNS, runs 034 to 036 (ps)
+     - WNS, run 037 (ps)
      - prediction (ps)
      - sign-off above it (ps)
    * - placement
@@ -170,7 +169,7 @@ recover more setup than this one can leave the band there.
 
 Each stage is read on a legal placement that the later stages keep. Global
 placement leaves cells centred over the macros (925 over all eight in run
-034), and the detailed placer alone would move each to the nearest free
+037), and the detailed placer alone would move each to the nearest free
 site, which splits a group of connected cells between a macro's two sides
 and makes a path through them cross it twice. The placement stage therefore
 moves every such cell to the side where its nets are shortest
@@ -180,11 +179,12 @@ legalisations. Run 033's placement and global-route readings (-146.6 and
 -168.6 ps) measured that split and are not used in the margins.
 
 Global route reads far below sign-off because the ECO stages' repairs on
-the extraction recover that setup. Its worst path in run 034 starts at
+the extraction recover that setup. Its worst path in run 037 starts at
 ``u_search.issue_deferred``.
 
-Setup WNS at SS in run 034, stage by stage: placement -15.7 ps, the tree +2.0 ps, global route
--58.5 ps, detailed route -58.1 ps on OpenROAD's extraction, the ECO stage
-+14.6 ps on its extraction after the reroute and the threshold-voltage
-stage the same (those from runs 034 and 035), the setup ECO stage +16.0 ps
-on its extraction after its reroute, and sign-off +16.0 ps.
+Setup WNS at SS in run 037, stage by stage: placement -15.7 ps, the tree
++2.0 ps, global route -58.5 ps, detailed route -58.1 ps on OpenROAD's
+extraction, the ECO stage +14.6 ps on its extraction after the reroute and
+the threshold-voltage stage the same, the setup ECO stage +16.0 ps on its
+extraction after its reroute, and sign-off +16.0 ps. Runs 034 to 036 read
+the same at every stage.

@@ -8,14 +8,13 @@ layers it takes, how it is powered, clocked, reset and tested, and which
 views it comes with. Ports, formats and registers are in the JMD interface
 document, and the design itself in the JMD plan.
 
-Figures below name the run that made them: run 036, the layout of the
-current RTL, constraints and flow (``make signoff`` of commit ``1e00600``,
-made on the databases of runs 034 and 035 as the JMD plan, section Status,
-describes).
+Figures below name the run that made them: run 037, the layout of the
+current RTL, constraints and flow (``make signoff`` of commit ``82ef047``
+from a clean checkout).
 
-.. figure:: ../runs/img/036-final-cells.png
+.. figure:: ../runs/img/037-final-cells.png
 
-   The finished block of run 036 without its grid, signal wires and
+   The finished block of run 037 without its grid, signal wires and
    fill:
    the sample RAMs at the west edge, the tap RAM on the south edge with the
    two matched-filter RAMs side by side above it, and the three path-stack
@@ -139,7 +138,7 @@ supply to the bumps comes on top.
    :header-rows: 1
 
    * - figure
-     - run 036
+     - run 037
    * - power at TT, workload of the bench
      - 80.6 mW (macros 48.8, clock 10.9, leakage 1.2 mW)
    * - static drop, ``VDD``
@@ -189,10 +188,10 @@ deliver both clocks with the insertion that the timing views state:
      - 263.2 to 618.5
      - 211.0 to 475.6
 
-The insertion and clock-to-output figures are from run 036's views, and the
-mean insertion from run 036's sign-off run.
+The insertion and clock-to-output figures are from run 037's views, and the
+mean insertion from run 037's sign-off run.
 
-Hold inside the block is met with +10.9 ps at FF in run 036, with the 10%
+Hold inside the block is met with +10.9 ps at FF in run 037, with the 10%
 derate on the macros' hold checks (section Estimates); the worst path ends
 at a scan input inside the search. That figure leaves little for any
 difference between the block timed alone and the chip timed flat, so a
@@ -301,7 +300,7 @@ never changes clock and needs no lockup latch.
 
    * - chain
      - clock
-     - flip-flops, run 036
+     - flip-flops, run 037
    * - 0, 3
      - ``core_clk``
      - 2,104 each
@@ -391,6 +390,6 @@ and are estimates until characterised memories replace the fakeram views:
   setup and hold. Those paths take twice the cells' derate, 10% instead of
   5%, to allow for it;
 * the macros' power, and with it the block's power (48.8 of 80.6 mW at TT in
-  run 036 is macro power, from the fakeram views and the specification's
+  run 037 is macro power, from the fakeram views and the specification's
   assumed power for each macro);
 * the static drop, which is taken at that power.

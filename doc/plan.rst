@@ -40,12 +40,8 @@ Release 1.0 is commit ``1d91e8a``, built from a clean checkout by run 016,
 whose sign-off verdict is SIGNOFF FAIL with 23 checks passing, the one
 failed item its stale pending row of setup.
 
-The run of record is run 036, the layout of the current RTL, constraints
-and flow: ``make signoff`` of commit ``1e00600`` in a clone that held the
-build folder of runs 034 and 035, so that make ran the setup ECO stage and
-everything after it. Its stages 1 to 9 are run 034's ``make signoff`` of
-``5db70b1`` from a clean checkout, and its threshold-voltage stage run
-035's with ``65855d2``; no input of those stages has changed since. It
+The run of record is run 037, the layout of the current RTL, constraints
+and flow: ``make signoff`` of commit ``82ef047`` from a clean checkout. It
 reads SIGNOFF PASS (27 checks): setup met at every corner (+16.0 ps at SS,
 inside the search), hold (+10.9 ps at FF, with the macros' checks derated
 by 10%), port skew (37.7 ps at SS against 58.8 ps) and slew (277.3 ps
@@ -54,9 +50,7 @@ passes but the three rows of ``signoff/pending``: the starting utilisation
 of the forward ranking (63.9% against 52%, a conflict in the limits), the
 placed instances (115,327 against the ceiling of 100,000) and global
 route's capacitance (70.6% of nets within 10% against 90%, after three
-attempts). So the block is **not signed off**. A ``make signoff`` of
-``1e00600`` from a clean checkout has not been run. The runs are in
-``runs/``.
+attempts). So the block is **not signed off**. The runs are in ``runs/``.
 
 Detection
 ---------

@@ -170,11 +170,11 @@ from 113,525 to 115,327. Most of that came from the ECO stage, which added
 5,730 cells against run 033's 4,026, after a global route that read
 -43.4 ps of hold (-11.2 ps in run 033).
 
-Not run: a ``make signoff`` of ``1e00600`` from a clean checkout. Run 036
-joins stages of three commits. Its stages 1 to 9 come from run 034's clean
-checkout of ``5db70b1``, the threshold-voltage stage from run 035
-(``65855d2``) and the rest from ``1e00600``. No input of stages 1 to 9
-changed between those commits. Run 034 went from start to the end of its
+Run 036 joins stages of three commits. Its stages 1 to 9 come from run
+034's clean checkout of ``5db70b1``, the threshold-voltage stage from run
+035 (``65855d2``) and the rest from ``1e00600``. No input of stages 1 to 9
+changed between those commits. Run 037 (:doc:`037-clean-checkout`) is the
+``make signoff`` of this flow from a clean checkout. Run 034 went from start to the end of its
 ECO stage in 2 h 19 min, the threshold-voltage stage took 3 min, the setup
 ECO stage 44 min, and the finished stage, views, IR, sign-off and own
 checks 36 min.

@@ -341,3 +341,12 @@ ideal clocks and estimated wire RC.
      - 0 with M4 to M7 at 0.10
      - 0
      - 115,327 placed instances
+   * - :doc:`037 <037-clean-checkout>`
+     - ``82ef047``
+     - clean checkout of the flow of runs 034 to 036, through sign-off; every stage's figure equal to theirs
+     - +16.0 (sign-off, extracted; SIGNOFF PASS, 27 checks; stage margins met)
+     - 0
+     - +10.9
+     - 0 with M4 to M7 at 0.10
+     - 0
+     - 115,327 placed instances
