@@ -84,3 +84,22 @@ which beat 28 reads, so every beat keeps its data and the burst leaves one
 cycle earlier. The interface states no latency from the inputs to the first
 soft beat, so no test written from it can see the change, and the bench does
 not pin the present latency.
+
+Faults outside the draw
+-----------------------
+
+The bench also catches these one-line faults, which lie outside the check's
+draw:
+
+* ``jmd_mf``: the count of the queue to the search without its reset. A
+  core reset then leaves the matched-filter bursts that waited for the
+  search in the queue, and the search decodes them after the reset. Run
+  ``core_reset`` resets the core with the sink stalled and every stage
+  holding a burst (two bursts in the queue), and fails on the first burst
+  out that no record begun after the reset accounts for.
+* ``jmd_csr``: the read response flag reset to 1, so that ``rvalid`` rises
+  after each AXI reset with no read accepted. Every run checks at each AXI
+  edge that ``rvalid`` answers an accepted read and ``bvalid`` an accepted
+  write address and write data, and fails at the first edge after the
+  power-up reset. The write response flag reset to 1 fails the same way on
+  ``bvalid``.

@@ -570,6 +570,9 @@ module jmd_tb;
   longint   ar_cycle;
   int       ar_count;
   int       b_count;
+  int       reads_open;
+  int       addresses_open;
+  int       data_open;
 
   // pairing
   function automatic void add_expected(int tag);
@@ -838,7 +841,35 @@ module jmd_tb;
       end
       b_held = 1'b0;
       r_held = 1'b0;
+      reads_open = 0;
+      addresses_open = 0;
+      data_open = 0;
       return;
+    end
+
+    // A response answers a request accepted at an earlier edge: read data follows an address
+    // handshake, and a write response follows both the address and the data handshakes.
+    if (s_axil_rvalid && reads_open == 0) begin
+      fail($sformatf("rvalid with no read accepted (rdata %08h)", s_axil_rdata));
+    end
+    if (s_axil_bvalid && (addresses_open == 0 || data_open == 0)) begin
+      fail($sformatf("bvalid with %0d write addresses and %0d write data accepted", addresses_open, data_open));
+    end
+    if (s_axil_arvalid && s_axil_arready) begin
+      reads_open++;
+    end
+    if (s_axil_rvalid && s_axil_rready && reads_open > 0) begin
+      reads_open--;
+    end
+    if (s_axil_awvalid && s_axil_awready) begin
+      addresses_open++;
+    end
+    if (s_axil_wvalid && s_axil_wready) begin
+      data_open++;
+    end
+    if (s_axil_bvalid && s_axil_bready && addresses_open > 0 && data_open > 0) begin
+      addresses_open--;
+      data_open--;
     end
 
     if (s_axil_awvalid && s_axil_wvalid && s_axil_awready != s_axil_wready) begin
@@ -1591,9 +1622,18 @@ module jmd_tb;
     check_counters();
   endtask
 
+  // Bursts first to first + count - 1 with tags not yet used, after next_tag.
+  function automatic void queue_fresh_bursts(int first, int count, inout int next_tag);
+    for (int i = first; i < first + count; i++) begin
+      next_tag = fresh_tag(next_tag + 1);
+      queue_burst(i, next_tag);
+    end
+  endfunction
+
   task automatic run_core_reset();
     int next_tag;
     int late_tag [3];
+    int stalled;
     watchdog_limit = 40000;
     start_traffic("nominal", "nominal_alt");
     program_registers(1);
@@ -1670,6 +1710,35 @@ module jmd_tb;
     end
     expect_register(ADDR_SCALE, scale_of(1), "SCALE after core resets");
     expect_register(ADDR_CLIP, clip_of(1), "CLIP after core resets");
+    check_counters();
+
+    // reset with the sink stalled and every stage holding a burst, then two bursts through:
+    // no burst taken before the reset may come out after it. A record whose start beat waits
+    // across the reset is taken after it, and its burst comes out too.
+    set_ready(READY_OFF);
+    queue_fresh_bursts(0, 8, next_tag);
+    stalled = 0;
+    while (stalled < 1500 && (driver_busy[0] || smp_jobs.size() > 0)) begin
+      @(negedge core_clk);
+      stalled = (in_valid[0] && !s_axis_smp_tready) ? stalled + 1 : 0;
+    end
+    if (stalled < 1500) begin
+      fail("every burst was taken with the sink stalled, so the stages never filled");
+    end
+    note($sformatf("core reset with the sink stalled: %0d sample records taken, %0d complete, tvalid %0d",
+                   records_begun[0], smp_done.size() + expected.size(), m_axis_llr_tvalid));
+    smp_jobs.delete();
+    tap_jobs.delete();
+    pulse_core_reset(6);
+    set_ready(READY_ON);
+    queue_fresh_bursts(8, 2, next_tag);
+    wait_drained();
+    note($sformatf("after the reset with the sink stalled: %0d sample records begun, %0d bursts out",
+                   records_begun[0], results.size()));
+    if (results.size() < 2 || results.size() != records_begun[0]) begin
+      fail($sformatf("%0d bursts after the reset with the sink stalled, expected one for each of the %0d sample records begun",
+                     results.size(), records_begun[0]));
+    end
     check_counters();
   endtask
 
@@ -1964,6 +2033,9 @@ module jmd_tb;
     ar_cycle = -1;
     ar_count = 0;
     b_count = 0;
+    reads_open = 0;
+    addresses_open = 0;
+    data_open = 0;
     burst_count = 0;
     poll_running = 1'b0;
     length_poll_running = 1'b0;
