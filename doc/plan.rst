@@ -40,9 +40,10 @@ Release 1.0 is commit ``1d91e8a``, built from a clean checkout by run 016,
 whose sign-off verdict is SIGNOFF FAIL with 23 checks passing, the one
 failed item its stale pending row of setup.
 
-The run of record is run 037, the layout of the current RTL, constraints
-and flow: ``make signoff`` of commit ``82ef047`` from a clean checkout. It
-reads SIGNOFF PASS (27 checks): setup met at every corner (+16.0 ps at SS,
+The run of record is run 038, ``make signoff`` of commit ``bea1434`` from a
+clean checkout with the current RTL, constraints, flow and bench. It
+repeats every figure of run 037 (commit ``82ef047``, the same RTL,
+constraints and flow with the earlier bench) and reads SIGNOFF PASS (27 checks): setup met at every corner (+16.0 ps at SS,
 inside the search), hold (+10.9 ps at FF, with the macros' checks derated
 by 10%), port skew (37.7 ps at SS against 58.8 ps) and slew (277.3 ps
 against 320 ps). The stage margins hold. On its databases every own check

@@ -350,3 +350,12 @@ ideal clocks and estimated wire RC.
      - 0 with M4 to M7 at 0.10
      - 0
      - 115,327 placed instances
+   * - :doc:`038 <038-bench-faults>`
+     - ``bea1434``
+     - clean checkout with the bench's new reset and response checks, through sign-off; every stage's figure equal to run 037's
+     - +16.0 (sign-off, extracted; SIGNOFF PASS, 27 checks; stage margins met)
+     - 0
+     - +10.9
+     - 0 with M4 to M7 at 0.10
+     - 0
+     - 115,327 placed instances

@@ -17,18 +17,20 @@ fill: 237.6 x 151.2 um, the three path-stack macros east of centre and the
 sample, matched-filter and tap RAMs in the west.
 
 **SIGNOFF PASS, and the block is not signed off while `signoff/pending`
-lists three rows.** Run 037 (`runs/037-clean-checkout.rst`), a `make
+lists three rows.** Run 038 (`runs/038-bench-faults.rst`), a `make
 signoff` from a clean checkout, lays out the current RTL, constraints and
-flow and reads SIGNOFF PASS (27 checks): setup
+flow, runs the current bench, and reads SIGNOFF PASS (27 checks): setup
 +16.0 ps at SS (inside the search), hold +10.9 ps at FF, port skew 37.7 ps
 against 58.8 ps, worst slew 277.3 ps against 320 ps and no DRC violation.
 The project's own checks give 64 passed and 0 failed, with the pending rows
 failing as listed under Open items below, and the stage margins met.
 
-* **Run of record: run 037**, `make signoff` of commit `82ef047` from a
-  clean checkout, with nothing carried over. Every stage read the figures
-  of runs 034 to 036, which laid the same flow out in three parts, and the
-  finished cells stand as in run 036.
+* **Run of record: run 038**, `make signoff` of commit `bea1434` from a
+  clean checkout, with nothing carried over. Its RTL, constraints and flow
+  are those of run 037 (`runs/037-clean-checkout.rst`), and every stage
+  and sign-off figure equals run 037's, so the tables below cite run 037
+  for the layout; the bench of run 038 adds a core reset with every stage
+  full and a check that each AXI4-Lite response answers a request.
 * **Release 1.0** is commit `1d91e8a` (tag `v1.0`); its `make signoff`
   from a clean checkout is run 016 (SIGNOFF FAIL, 23 checks passing, the
   one failed item its stale pending row of setup).
@@ -49,9 +51,10 @@ failing as listed under Open items below, and the stage margins met.
 ## Targets
 
 Physical and sign-off figures are from run 037 (`runs/037-clean-checkout.rst`),
-the layout of the current RTL, constraints and flow; its recorded figures
-are in `runs/signoff.csv`. Function figures
-are from the same run's bench, coverage, mutant and model checks.
+the layout of the current RTL, constraints and flow, which run 038 repeated
+figure for figure; the recorded figures are in `runs/signoff.csv`. Function
+figures are from run 038's bench, coverage, mutant and model checks, with
+the current bench.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -59,9 +62,9 @@ are from the same run's bench, coverage, mutant and model checks.
 | hold, every mode and corner | met | met: +10.9 ps at FF, +16.7 ps at TT, +27.6 ps at SS, both modes, with the macros' checks derated by 10% | run 037 |
 | scan shift, mode `shift` | 10 ns met | met: setup +3.07 ns at SS | run 037 |
 | slew | at most 320 ps | met: 277.3 ps at SS, 263.4 ps at TT, 261.6 ps at FF | run 037 |
-| throughput | at most 1,021 cycles a burst | 1,000 cycles (`bench_cycles_per_burst`) | sign-off bench, run 037 |
-| function | bench bit-exact against the model; clean bursts at the input level of the model checks or above decode without error, while weaker bursts lose precision in the scaled matched filter; BER within 1 dB of a joint Viterbi detector | bench 16 of 16 items; coverage 100% of lines and branches; every model check passes: equal taps 232 of 232, 120 noise-free random bursts without a wrong sign, 0.10 dB from Viterbi at a BER of 1e-2 (decaying), 0.38 dB (equal taps) | sign-off bench and coverage, `model/check_model.py`, run 037 |
-| mutants | 85% and 70% caught | 27 of 30 (90%) and 18 of 20 (90%); the survivors are explained in `doc/mutants.rst` | sign-off, run 037 |
+| throughput | at most 1,021 cycles a burst | 1,000 cycles (`bench_cycles_per_burst`) | sign-off bench, run 038 |
+| function | bench bit-exact against the model; clean bursts at the input level of the model checks or above decode without error, while weaker bursts lose precision in the scaled matched filter; BER within 1 dB of a joint Viterbi detector | bench 16 of 16 items; coverage 100% of lines and branches; every model check passes: equal taps 232 of 232, 120 noise-free random bursts without a wrong sign, 0.10 dB from Viterbi at a BER of 1e-2 (decaying), 0.38 dB (equal taps) | sign-off bench and coverage, `model/check_model.py`, run 038 |
+| mutants | 85% and 70% caught | 27 of 30 (90%) and 18 of 20 (90%); the survivors are explained in `doc/mutants.rst` | sign-off, run 038 |
 | size | about 50,000 placed instances, at most 100,000 | not met: 115,327 placed instances finished (the JMD plan, section Size, estimates 110,000 ± 5,500 for the forward-ranking RTL) | `scripts/placement_figures.tcl`, run 037 |
 | SLVT share | at most 35% of instances | 12.9% | `scripts/placement_figures.tcl`, run 037 |
 | static IR | within 2% per rail | VSS 0.91% (6.36 mV), VDD 0.47% (3.32 mV) at 80.62 mW, fed at the bump-pad points of the grid | sign-off, run 037 |
@@ -72,7 +75,7 @@ are from the same run's bench, coverage, mutant and model checks.
 | M2 to M7 RC fit | within 5% of extraction | met: C within 1.8% on every layer, R within 0.1%, with the fit of run 017 | `scripts/rc_fit.py`, run 037 |
 | global-route capacitance | within 10% for 90% of nets over 20 um | not met: 70.6% of 8,723 nets within 10% | `scripts/groute_cap.py`, run 037 |
 | stage margins | 0 to 30 ps pessimistic | met: sign-off +22.7, +9.0 and +3.5 ps above the placement, tree and global-route predictions | `scripts/stage_margins.py`, run 037 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passing; own checks 64 passed, 0 failed, with the three pending rows | run 037 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passing; own checks 64 passed, 0 failed, with the three pending rows | runs 037 and 038 |
 
 ### Open items
 
@@ -136,7 +139,7 @@ correlation note (`doc/correlation.rst`).
 | `make eco` | the ECO stage on the routed database: repairs timed on its extraction, with the nets that a repair changed estimated, hold repair checked for setup and followed by a slew pass, then a global route of the changed nets, a reading of them on their new guides with up to two more repair rounds there, and every net routed again along the guides |
 | `make vt` | the threshold-voltage stage on the ECO stage's routed database: cells swapped between the R, L and SL flavours of one layout, with no cell moved and no wire changed, read on the ECO stage's extraction: a net with a pin over 300 ps gets its driver one flavour faster, logic on paths under 5 ps of setup one flavour faster, and logic with 30 ps of setup to spare on paths under 2 ps of hold one flavour slower |
 | `make setup` | the setup ECO stage on the routed database after the threshold-voltage stage: each endpoint under 2 ps of setup on the extraction gets setup repair aimed at 20 ps, and each endpoint under 2 ps of hold (test pins free) hold repair aimed at 10 ps, with every net that the repairs do not change read on its extraction; only the new and resized cells are legalised, every net is routed again along its guides, and the stage ends on its own extraction, in up to two rounds; with no endpoint under 2 ps the database passes unchanged |
-| `make signoff` | everything from a clean checkout to GDS and views, then the sign-off run and the project's own checks; 3 h 07 min in run 037: synthesis to the end of the ECO stage 1 h 52 min, the threshold-voltage stage 4 min, the setup ECO stage 36 min, and the finished stage, views, IR, sign-off and own checks 35 min |
+| `make signoff` | everything from a clean checkout to GDS and views, then the sign-off run and the project's own checks; 3 h 07 min in run 037: synthesis to the end of the ECO stage 1 h 52 min, the threshold-voltage stage 4 min, the setup ECO stage 36 min, and the finished stage, views, IR, sign-off and own checks 35 min; 4 h 53 min in run 038, on another machine |
 | `make ir-floorplan` | static IR at the floorplan with the bump model of the integration notes |
 | `python3 model/gen_cases.py` | writes the test vectors in `tests/cases/` |
 | `python3 model/check_model.py` | checks the reference model against the mathematics |
